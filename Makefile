@@ -7,8 +7,8 @@ COMMON := flow/common/platform.tcl flow/common/open.tcl
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 
-# Stage that the bank's abstract is written from; the routed database replaces it once routing is in the flow.
-BANK_ABSTRACT_STAGE ?= 4_place
+# Stage that the bank's abstract is written from: the final, routed and extracted bank.
+BANK_ABSTRACT_STAGE ?= 6_final
 
 # Global placement target density of each level: utilization plus room to spread.
 BANK_DENSITY ?= 0.70
@@ -17,7 +17,7 @@ DIE_DENSITY ?= 0.62
 .PHONY: pictures all synth bank-synth die-synth bank-floorplan bank-pdn bank-place bank-report bank-views \
 	die-floorplan die-pdn die-gp die-place die-report ci-flow early early-bank early-die clean-flow FORCE
 
-all: bank-views die-place
+all: bank-views die-final
 
 # A stage reruns when the content of its inputs changes: each stage keeps an md5 list of its inputs (.STAGE.md5)
 # that is rewritten only when a checksum differs, and the stage's output depends on that list, not on file dates.
@@ -118,6 +118,89 @@ die-report:
 	@cat build/die/reports/4_place_area.txt
 	@cat build/die/reports/4_place_func.txt build/die/reports/4_place_capture.txt
 
+# CLOCK TREE TO FINAL DATABASE (both levels)
+# 5_cts: clock trees and repair; 5_1_groute: global routing, repair, antennas, fill cells; 5_2_route: detailed routing;
+# 5_3_eco: the scripted ECO on the routed database; 6_final: database, DEF, netlist and SPEF for sign-off and views.
+# $(1) is the folder (bank, die), $(2) the level, $(3) extra inputs of the clock-tree stage.
+define backend
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-groute: build/$(1)/5_1_groute.odb
+$(1)-route: build/$(1)/5_2_route.odb
+$(1)-eco: build/$(1)/5_3_eco.odb
+$(1)-final: build/$(1)/6_final.odb
+
+build/$(1)/.cts.md5: build/$(1)/4_place.odb FORCE
+	$$(call update,$$< flow/cts.tcl flow/common/clock.tcl $$(wildcard flow/$(1)/cts*.tcl) $(3) $$(COMMON) constraints/$(2).func.sdc)
+build/$(1)/5_cts.odb: build/$(1)/.cts.md5
+	LEVEL=$(2) $$(OPENROAD) flow/cts.tcl 2>&1 | tee build/$(1)/5_cts.log > /dev/null
+	if [ -f flow/$(1)/shift_balance.tcl ]; then \
+	  LEVEL=$(2) $$(OPENROAD) flow/$(1)/shift_balance.tcl 2>&1 | tee build/$(1)/5_cts_shift.log > /dev/null; fi
+	LEVEL=$(2) STAGE=5_cts MODE=func $$(OPENROAD) flow/report.tcl > build/$(1)/5_cts_func.log 2>&1
+	@cat build/$(1)/reports/5_cts_func.txt
+	for mode in func shift; do \
+	  LEVEL=$(2) STAGE=5_cts MODE=$$$$mode $$(OPENROAD) flow/clocks.tcl > build/$(1)/5_cts_clocks_$$$$mode.log 2>&1 || exit 1; \
+	  cat build/$(1)/reports/5_cts_clocks_$$$$mode.txt; \
+	done
+
+build/$(1)/.groute.md5: build/$(1)/5_cts.odb FORCE
+	$$(call update,$$< flow/groute.tcl $$(wildcard flow/$(1)/groute.tcl) $$(COMMON) constraints/$(2).func.sdc)
+build/$(1)/5_1_groute.odb: build/$(1)/.groute.md5
+	LEVEL=$(2) $$(OPENROAD) flow/groute.tcl 2>&1 | tee build/$(1)/5_1_groute.log > /dev/null
+	LEVEL=$(2) STAGE=5_1_groute MODE=func $$(OPENROAD) flow/report.tcl > build/$(1)/5_1_groute_func.log 2>&1
+	@cat build/$(1)/reports/5_1_groute_func.txt
+
+build/$(1)/.route.md5: build/$(1)/5_1_groute.odb FORCE
+	$$(call update,$$< flow/droute.tcl $$(COMMON))
+build/$(1)/5_2_route.odb: build/$(1)/.route.md5
+	LEVEL=$(2) $$(OPENROAD) flow/droute.tcl 2>&1 | tee build/$(1)/5_2_route.log > /dev/null
+
+build/$(1)/.eco.md5: build/$(1)/5_2_route.odb FORCE
+	$$(call update,$$< flow/eco.tcl flow/extract.tcl flow/common/antenna.tcl $$(COMMON) constraints/$(2).func.sdc)
+build/$(1)/5_3_eco.odb: build/$(1)/.eco.md5
+	LEVEL=$(2) STAGE=5_2_route $$(OPENROAD) flow/extract.tcl > build/$(1)/5_2_route_extract.log 2>&1
+	LEVEL=$(2) $$(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/5_3_eco.log > /dev/null
+
+build/$(1)/.final.md5: build/$(1)/5_3_eco.odb FORCE
+	$$(call update,$$< flow/finish.tcl $$(COMMON))
+build/$(1)/6_final.odb: build/$(1)/.final.md5
+	LEVEL=$(2) $$(OPENROAD) flow/finish.tcl 2>&1 | tee build/$(1)/6_final.log > /dev/null
+	for mode in func shift capture; do \
+	  LEVEL=$(2) STAGE=6_final MODE=$$$$mode $$(OPENROAD) flow/report.tcl > build/$(1)/6_final_$$$$mode.log 2>&1 || exit 1; \
+	  cat build/$(1)/reports/6_final_$$$$mode.txt; \
+	  LEVEL=$(2) STAGE=6_final MODE=$$$$mode $$(OPENROAD) flow/clocks.tcl > build/$(1)/6_final_clocks_$$$$mode.log 2>&1 || exit 1; \
+	  cat build/$(1)/reports/6_final_clocks_$$$$mode.txt; \
+	done
+endef
+$(eval $(call backend,bank,dft_bank,))
+# The bank's clock insertion is written by its final stage.
+build/bank/reports/clock_insertion.txt: build/bank/6_final.odb
+	@test -s $@
+$(eval $(call backend,die,bateleur_dcr,build/bank/reports/clock_insertion.txt))
+.PHONY: bank-cts bank-groute bank-route bank-eco bank-final die-cts die-groute die-route die-eco die-final
+
+# HAND-OFF VIEWS
+# Each level's final views in build/handoff/LEVEL: GDS, netlist, SPEF (the platform's nominal extraction) and the
+# SDC of each mode; the bank also its abstract LEF and one Liberty per corner, each written in a session of its own.
+.PHONY: handoff
+handoff: build/bank/6_final.gds build/die/6_final.gds build/bank/views/dft_bank.lef
+	rm -rf build/handoff && mkdir -p build/handoff/dft_bank build/handoff/bateleur_dcr
+	cp build/bank/6_final.gds build/handoff/dft_bank/dft_bank.gds
+	cp build/bank/6_final.v build/handoff/dft_bank/dft_bank.v
+	cp build/bank/6_final.spef build/handoff/dft_bank/dft_bank.spef
+	cp build/bank/views/dft_bank.lef build/bank/views/dft_bank_*.lib build/handoff/dft_bank/
+	cp build/die/6_final.gds build/handoff/bateleur_dcr/bateleur_dcr.gds
+	cp build/die/6_final.v build/handoff/bateleur_dcr/bateleur_dcr.v
+	cp build/die/6_final.spef build/handoff/bateleur_dcr/bateleur_dcr.spef
+	for mode in func shift capture; do \
+	  cp constraints/dft_bank.$$mode.sdc build/handoff/dft_bank/; \
+	  cp constraints/bateleur_dcr.$$mode.sdc build/handoff/bateleur_dcr/; \
+	done
+	cd build/handoff && find . -type f | sort | xargs md5sum > MANIFEST.md5
+	@cat build/handoff/MANIFEST.md5
+
+# GDS: stream-out, fill and seal ring (flow/gds.mk).
+include flow/gds.mk
+
 # PICTURES
 # A PNG of each placed level under runs/pictures, drawn by KLayout from the DEF and the kit's LEF files.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -177,7 +260,7 @@ ci-bench:
 
 # Floorplan and scan targets on the die after detailed placement and repair, where utilization is judged.
 ci-floorplan: build/die/4_place.odb build/bank/4_place.odb
-	checks/floorplan_targets.py build/die/4_place.odb build/bank/4_place.odb
+	checks/floorplan_targets.py --placed build/die/4_place.odb build/bank/4_place.odb
 	checks/pad_order.py build/die/4_place.odb
 	checks/keepout.py build/die/4_place.odb
 

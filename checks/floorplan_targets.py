@@ -458,7 +458,7 @@ def check_chain_ends(die, bank):
 
 # UTILIZATION
 # checks/utilization.py runs its main() when loaded, so it is run as its own process, with its bar.
-def check_utilization(die_path, bank_path):
+def check_utilization(die_path, bank_path, placed=False):
     script = os.path.join(HERE, "utilization.py")
     try:
         run = subprocess.run([script, die_path, bank_path], capture_output=True, text=True, timeout=300)
@@ -470,6 +470,10 @@ def check_utilization(die_path, bank_path):
         report("utilization", [f"checks/utilization.py gave no verdict (exit {run.returncode})"], "no figure")
         return
     verdict, figure = lines[-1].split(": ", 1)
+    if placed:
+        print(f"NOTE utilization: {figure}; not judged on placed databases (--placed), since the clock trees and "
+              "repair add area; the bar applies to the final databases")
+        return
     problems = [] if verdict.startswith("PASS") and run.returncode == 0 else ["outside 52.5% to 53.5%, the bar of checks/utilization.py"]
     report("utilization", problems, figure)
 
@@ -481,10 +485,13 @@ def main():
     parser.add_argument("--die-chains")
     parser.add_argument("--bank-chains")
     parser.add_argument("--flow", default=os.path.join(ROOT, "flow"))
+    # On placed databases utilization is printed and not judged: the clock trees and repair add area after placement,
+    # and the bar applies to the final databases (checks/utilization.py on 6_final.odb).
+    parser.add_argument("--placed", action="store_true")
     try:
         args = parser.parse_args()
     except SystemExit:
-        stop("usage: floorplan_targets.py DIE_ODB BANK_ODB [--die-chains FILE] [--bank-chains FILE] [--flow DIR]")
+        stop("usage: floorplan_targets.py DIE_ODB BANK_ODB [--die-chains FILE] [--bank-chains FILE] [--flow DIR] [--placed]")
     die_chains = args.die_chains or os.path.join(os.path.dirname(args.die), "reports", "scan_chains.txt")
     bank_chains = args.bank_chains or os.path.join(os.path.dirname(args.bank), "reports", "scan_chains.txt")
 
@@ -497,7 +504,7 @@ def main():
                                   ("routing layers", check_routing, (die, bank, args.flow)),
                                   ("chain lengths", check_chain_lengths, (die_chains, bank_chains)),
                                   ("chain ends", check_chain_ends, (die, bank)),
-                                  ("utilization", check_utilization, (args.die, args.bank))):
+                                  ("utilization", check_utilization, (args.die, args.bank, args.placed))):
         try:
             check(*inputs)
         except Exception as error:

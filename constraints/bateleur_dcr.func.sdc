@@ -79,3 +79,42 @@ set_multicycle_path -hold 1 -from [get_ports CS_N] -to [get_cells {miso_c2p*}]
 set core [at_mean_arrival CLK_CORE]
 set_output_delay {*}$core -max -3.49 [get_ports IRQ]
 set_output_delay {*}$core -min 0.0 [get_ports IRQ]
+
+# SCAN INPUTS
+# ADC_REF_D[3:0] and ADC_TGT_D[3:0] are also the scan inputs: each drives the scan-data pin (SCD) of its chain's
+# first flip-flop. A scan flip-flop takes SCD only while its SCE pin, on SCAN_EN, is 1 (Liberty function
+# SCE ? SCD : D). SCAN_EN is 0 here, by case analysis in func and, in capture, from its fall (two functional
+# periods before the first pulse) until after the second pulse, so no ADC pin reaches a register through SCD.
+# The kit's scan flip-flops put no 'when' condition on their SCD checks, so the timer would time these paths.
+# The chain heads are found by tracing each pin's net through its pad and any buffers to the SCD pins it reaches.
+proc scan_heads {ports} {
+    set heads {}
+    set nets {}
+    foreach port $ports {
+        lappend nets [get_nets -quiet [get_full_name $port]]
+    }
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin lib_pin_name] eq "SCD"} {
+                lappend heads $pin
+            } elseif {[string match sg13g2_IOPad* [get_property $cell ref_name]] || \
+                      [string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                    lappend next [get_nets -quiet -of_objects $out]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $heads
+}
+set scan_heads [scan_heads [get_ports {ADC_REF_D[*] ADC_TGT_D[*]}]]
+if {[llength $scan_heads]} {
+    # Not a functional path: the chain heads take SCD only while SCAN_EN is 1 (see above).
+    set_false_path -from [get_ports {ADC_REF_D[*] ADC_TGT_D[*]}] -to $scan_heads
+}

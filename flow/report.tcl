@@ -1,12 +1,12 @@
 source [file dirname [info script]]/common/open.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
-load_stage $dir/$stage.odb {slow fast} $mode
-if {[string match "4_*" $stage] || [string match "3_*" $stage]} {
-    estimate_parasitics -placement
-} else {
-    estimate_parasitics -global_routing
+# Clocks are ideal up to placement and propagated from the clock-tree stage on.
+if {![string match "4_*" $stage] && ![string match "3_*" $stage]} {
+    set ::clock_tree_built 1
 }
+load_stage $dir/$stage.odb {slow fast} $mode
+parasitics $stage
 
 set summary [open $dir/reports/${stage}_$mode.txt w]
 set detail $dir/reports/${stage}_$mode.rpt
@@ -81,8 +81,17 @@ foreach from [all_clocks] {
         worst "[get_name $from] to [get_name $to]" -from $from -to $to
     }
 }
+puts $summary "HOLD, FAST CORNER"
+foreach clock [all_clocks] {
+    set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack -to $clock]
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts $summary [format "%-34s slack %7.3f ns  %s -> %s" "hold [get_name $clock]" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
 puts $summary "TOTALS"
-puts $summary "worst slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, total negative slack [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+puts $summary "worst slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, total negative slack [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns, worst hold slack [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 close $summary
 
 check_setup -verbose > $dir/reports/${stage}_$mode.checks

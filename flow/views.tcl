@@ -8,14 +8,15 @@ file mkdir $dir/views
 # The functional constraints are read without their driving cell, so no outside driver enters the arcs.
 set ::bank_views 1
 load_stage $dir/$stage.odb [list $corner] func
-if {[file exists $dir/$stage.$corner.spef]} {
-    read_spef $dir/$stage.$corner.spef
+# The routed bank's extracted parasitics (one extraction, the platform's nominal rules, for every corner); an earlier
+# stage's estimate where the bank is not routed yet.
+if {![string match "4_*" $stage]} {
     set_propagated_clock [all_clocks]
-} elseif {[string match "4_*" $stage]} {
-    estimate_parasitics -placement
+}
+if {[file exists $dir/$stage.spef]} {
+    read_spef $dir/$stage.spef
 } else {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+    parasitics $stage
 }
 
 write_timing_model -library_name dft_bank_$corner -cell_name dft_bank $dir/views/dft_bank_$corner.lib

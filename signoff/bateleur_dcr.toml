@@ -29,7 +29,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [files]
 synth = "build/die/1_synth.v"
-odb = "build/die/4_place.odb"
+odb = "build/die/6_final.odb"
+gds = "build/die/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -47,6 +48,7 @@ sdc = ["constraints/bateleur_dcr.capture.sdc"]
 [[macro]]
 name = "dft_bank"
 lef = "build/bank/views/dft_bank.lef"
+gds = "build/bank/6_final.gds"
 lib = { slow = "build/bank/views/dft_bank_slow.lib", typical = "build/bank/views/dft_bank_typ.lib", fast = "build/bank/views/dft_bank_fast.lib" }
 
 [[inserted]]

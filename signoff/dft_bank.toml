@@ -10,7 +10,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [files]
 synth = "build/bank/1_synth.v"
-odb = "build/bank/4_place.odb"
+odb = "build/bank/6_final.odb"
+gds = "build/bank/6_final.gds"
 
 [[mode]]
 name = "func"

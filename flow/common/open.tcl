@@ -4,8 +4,9 @@ set level $::env(LEVEL)
 set dir $root/[level_dir $level]
 file mkdir $dir/reports
 
-# Eight threads at most for one flow run on the shared machine.
-set_thread_count 8
+# Eight threads at most for one flow run on the shared machine (THREADS may lower it when runs go side by side);
+# the count is pinned so that runs repeat exactly.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 proc load_stage {odb {corners {slow fast}} {mode func}} {
     global level
@@ -35,4 +36,17 @@ proc um {dbu} {
 
 proc dbu {um} {
     return [expr {round($um * [[block] getDbUnitsPerMicron])}]
+}
+
+# Parasitics of a stage: estimated from placement up to the clock tree, from the global routes after global
+# routing, and extracted with the platform's OpenRCX rules once the design is detail-routed.
+proc parasitics {stage} {
+    global platform_dir
+    if {[regexp {^[345]_(place|place_gp|pdn|floorplan|cts)} $stage]} {
+        estimate_parasitics -placement
+    } elseif {[string match "5_1_*" $stage]} {
+        estimate_parasitics -global_routing
+    } else {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    }
 }

@@ -1,10 +1,10 @@
 # OUTLINE
-# The pad order needs 24 slots a side: a 2,560 um die. The core is sized for 53% flat utilization from the first
-# placement at 8.51 ns: 0.8335 mm2 of cells in both levels and 0.8113 mm2 of SRAM need 3.104 mm2 of core less the
-# keep-out, 0.96 C^2, so C = 1,798 um, taken as 1,800 um. Centred, it leaves 60 um between the pads and the core,
-# 26.5 um of it for the core ring.
+# The pad order needs 24 slots a side: a 2,560 um die. The core is sized for 53% flat utilization on the final
+# databases: the placed cells of both levels (0.871 mm2 with the clock gates of units behind an RTL gate removed),
+# about 5% more from the clock trees and repair, and 0.8113 mm2 of SRAM need 3.25 mm2 of core less the keep-out,
+# 0.96 C^2, so C = 1,840 um. Centred, it leaves 40 um between the pads and the core, 28.5 um of it for the core ring.
 set die 2560.0
-set core_size 1800.0
+set core_size 1840.0
 set core_origin [expr {($die - $core_size) / 2}]
 initialize_floorplan -die_area [list 0 0 $die $die] \
     -core_area [list $core_origin $core_origin [expr {$core_origin + $core_size}] [expr {$core_origin + $core_size}]] \
@@ -173,12 +173,25 @@ dict for {side spans} $side_spans {
 # Bond pads, 70 x 70 um, outside each pad cell (signal and supply), 5 um in from its sides.
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_io_terminals */pad -allow_non_top_layer
+# The terminal gets a pin on each TopMetal2 shape of the pad's pin: the bond pad's 70 x 70 um square and the pad
+# cell's 3 um stub. The detailed router takes one pin per port (DRT-0302), so the largest, the bond pad, stays.
+foreach bterm [[block] getBTerms] {
+    set pins [lsort -command {apply {{a b} {
+        set area {{pin} {set box [lindex [$pin getBoxes] 0]; expr {double([$box getDX]) * [$box getDY]}}}
+        expr {[apply $area $b] > [apply $area $a] ? 1 : -1}
+    }}} [$bterm getBPins]]
+    foreach pin [lrange $pins 1 end] {
+        odb::dbBPin_destroy $pin
+    }
+}
 connect_by_abutment
 
 # KEEP-OUT
 # The core's north-east corner, a square of one fifth of the core width: no cells, no signal routes, no straps.
 # The width is the core's as the rows set it, the figure that the utilization check divides by.
-set keep [expr {($x1 - $x0) / 5.0}]
+# The side is rounded up to the kit's 5 nm manufacturing grid, so that the rails and straps that end at it are on
+# the grid too.
+set keep [expr {ceil(($x1 - $x0) / 5.0 * 200.0) / 200.0}]
 set keep_box [list [expr {$x1 - $keep}] [expr {$y1 - $keep}] $x1 $y1]
 create_blockage -region $keep_box
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {

@@ -1,0 +1,244 @@
+# Stage 5_3_eco: the last setup and hold violations, repaired on the routed database.
+#
+# Timing reads the routed wires' parasitics, extracted in a session of their own (flow/extract.tcl). The resizer's
+# own repair cannot run on them: it needs an estimate for the nets it changes, and with one it rejects the
+# extracted parasitics or stops on nets whose guides miss a pin. The round is therefore written here:
+#   - setup (slow corner): on each violating path, each cell is tried one drive strength up and kept where the
+#     path's slack improves;
+#   - hold (fast corner): a delay cell goes in front of each violating endpoint where the endpoint's setup slack
+#     stays positive;
+#   - the fill cells leave, the changed cells are legalized, the nets whose pins changed or moved lose their wires
+#     and are routed again through an incremental global route, the fill cells come back.
+# Without a violation the routed database passes unchanged.
+source [file dirname [info script]]/common/open.tcl
+set ::clock_tree_built 1
+load_stage $dir/5_2_route.odb {slow fast} func
+set_dont_use $dont_use_pnr
+foreach port {TEST_MODE SCAN_EN test_mode scan_en} {
+    if {[llength [get_ports -quiet $port]]} {
+        unset_case_analysis [get_ports $port]
+    }
+}
+set_level_routing $level
+read_spef $dir/5_2_route.spef
+
+proc slacks {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" $label \
+        [expr {$setup * 1e9}] [expr {$hold * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+    return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+}
+
+proc net_signature {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]/[$inst getOrient]"
+    }
+    return [lsort $items]
+}
+
+# The next stronger cell of the same function: sg13g2_FUNC_N with the next drive N that the library has.
+proc stronger {master} {
+    global dont_use_pnr
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 1000
+    foreach cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_name $cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use_pnr {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && $other > $drive && $other < $best_drive} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+proc endpoint_slack {pin side} {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq ""} {
+        return 1e9
+    }
+    return $slack
+}
+
+lassign [slacks "routed"] setup hold
+if {$setup >= 0 && $hold >= 0} {
+    write_db $dir/5_3_eco.odb
+    exit
+}
+
+set masters_before [dict create]
+foreach inst [[block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set before [dict create]
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+# SETUP: upsizing along the violating paths. Each pass takes the 30 worst endpoints and, on each path, the 8 cells
+# with the longest stage delay (cell and the wire before it), so that a pass stays within minutes.
+set swaps 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 30 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        break
+    }
+    # Path objects go stale once a cell changes: endpoints and stage cells are read out first, by name.
+    set work {}
+    foreach path $paths {
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
+                lappend stages [list [expr {$arrival - $previous}] [get_full_name [get_cells -of_objects $pin]]]
+            }
+            set previous $arrival
+        }
+        set cells [lmap stage [lrange [lsort -real -decreasing -index 0 $stages] 0 7] {lindex $stage 1}]
+        lappend work [list [get_full_name [get_property $path endpoint]] $cells]
+    }
+    set changed 0
+    foreach item $work {
+        lassign $item endpoint_name cells
+        set endpoint [get_pins $endpoint_name]
+        set best [endpoint_slack $endpoint max]
+        if {$best >= 0} {
+            continue
+        }
+        foreach cell_name $cells {
+            set cell [get_cells $cell_name]
+            set master [get_property $cell ref_name]
+            # Clock-tree cells and clock gates stay as the tree builder left them.
+            if {[regexp {^(clkbuf|clkload|delaybuf)} $cell_name] || [string match *lgcp* $master]} {
+                continue
+            }
+            set up [stronger $master]
+            if {$up eq ""} {
+                continue
+            }
+            replace_cell $cell $up
+            set now [endpoint_slack $endpoint max]
+            if {$now > $best + 0.002} {
+                set best $now
+                incr swaps
+                set changed 1
+            } else {
+                replace_cell $cell $master
+            }
+        }
+    }
+    lassign [slacks "setup pass $pass, $swaps cells upsized"] setup hold
+    if {!$changed} {
+        break
+    }
+}
+
+# HOLD: a delay cell in front of each violating endpoint, kept where setup stays met there.
+set delays 0
+set paths [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 2000 \
+    -endpoint_path_count 1 -sort_by_slack]
+set hold_ends {}
+foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+        lappend hold_ends [get_full_name $endpoint]
+    }
+}
+foreach name $hold_ends {
+    set endpoint [get_pins $name]
+    if {[endpoint_slack $endpoint min] >= 0} {
+        continue
+    }
+    foreach cell {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $name] \
+            -buffer_name hold_eco -net_name hold_eco_net]]
+        if {[endpoint_slack $endpoint min] >= 0 && [endpoint_slack $endpoint max] >= 0} {
+            incr delays
+            break
+        }
+        set inst_name [$inst getName]
+        if {[[block] findInst $inst_name] ne $inst} {
+            error "cannot find the inserted cell $inst_name again"
+        }
+        remove_buffers [list $inst_name]
+    }
+}
+lassign [slacks "hold, $delays delay cells"] setup hold
+
+# LEGALIZATION AND ROUTING
+# The incremental global route opens after the edits (with it open, replace_cell on extracted parasitics crashed
+# the session); legalization moves are seen by it, and each other changed net is marked by reconnecting a pin.
+# Only new and upsized cells move: every other cell is locked around legalization, so that few nets need new
+# wires (with every cell free, legalization shifted cells on 2,000 nets of the bank, and their incremental global
+# routes came out too congested for the detailed router, DRT-0352).
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] && \
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {1000 1000}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+    puts "WARNING: placement check after the ECO: $message"
+}
+set touched 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr touched
+    }
+}
+puts "ECO: $swaps cells upsized, $delays delay cells, $touched nets routed again"
+global_route -end_incremental -allow_congestion
+# Antenna diodes on the global routes of the rerouted nets first, as at stage 5_1_groute, then fill and routing.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set route_args [list -output_drc $dir/reports/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+# A fault left after routing gets the routed-antenna rounds of stage 5_2_route. If the router refuses their guides
+# (DRT-0352), the faults stay, check_antennas below lists them, and sign-off's antenna check fails on them.
+source $root/flow/common/antenna.tcl
+if {[catch {repair_routed_antennas $route_args} message]} {
+    puts "WARNING: antenna repair after the ECO stopped: $message"
+}
+check_antennas -report_file $dir/reports/5_3_eco_antenna.rpt
+write_db $dir/5_3_eco.odb

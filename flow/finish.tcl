@@ -1,0 +1,41 @@
+# Stage 6_final: the database, DEF and netlist for sign-off, the GDS stream and the views; then the SPEF.
+source [file dirname [info script]]/common/open.tcl
+read_db $dir/5_3_eco.odb
+# Database and DEF are written before extraction, which drops the router's patches.
+write_db $dir/6_final.odb
+write_def $dir/6_final.def
+write_verilog $dir/6_final.v
+read_corners $level {slow}
+set_rc
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $dir/6_final.spef
+
+# The bank's mean clock insertion at the slow corner, from its clk port to every register and SRAM clock pin,
+# with an ideal edge at the port (the die's tree drives it). The die's clock-tree stage joins the bank's clock pin
+# where its arrival is the die registers' mean less this figure.
+if {$level eq "dft_bank"} {
+    set ::clock_tree_built 1
+    set ::bank_views 1
+    read_sdc [sdc_file $level func]
+    read_spef $dir/6_final.spef
+    set sum 0.0
+    set count 0
+    set low 1e9
+    set high -1e9
+    # Register and SRAM clock pins alike: all_registers counts the SRAMs as edge-triggered registers.
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        incr count
+    }
+    set f [open $dir/reports/clock_insertion.txt w]
+    puts $f [format "%.3f" [expr {$sum / $count}]]
+    puts $f [format "# mean clock insertion (ns) at the slow corner from port clk over %d register and SRAM clock pins; range %.3f to %.3f ns; written by flow/finish.tcl" $count $low $high]
+    close $f
+    puts [format "bank clock insertion: mean %.3f ns over %d pins, %.3f to %.3f ns" [expr {$sum / $count}] $count $low $high]
+}
