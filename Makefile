@@ -143,7 +143,7 @@ build/$(1)/5_cts.odb: build/$(1)/.cts.md5
 	done
 
 build/$(1)/.groute.md5: build/$(1)/5_cts.odb FORCE
-	$$(call update,$$< flow/groute.tcl $$(wildcard flow/$(1)/groute.tcl) $$(COMMON) constraints/$(2).func.sdc)
+	$$(call update,$$< flow/groute.tcl $$(wildcard flow/$(1)/groute.tcl flow/$(1)/grt_layers.tcl) $$(COMMON) constraints/$(2).func.sdc)
 build/$(1)/5_1_groute.odb: build/$(1)/.groute.md5
 	LEVEL=$(2) $$(OPENROAD) flow/groute.tcl 2>&1 | tee build/$(1)/5_1_groute.log > /dev/null
 	LEVEL=$(2) STAGE=5_1_groute MODE=func $$(OPENROAD) flow/report.tcl > build/$(1)/5_1_groute_func.log 2>&1
@@ -155,10 +155,13 @@ build/$(1)/5_2_route.odb: build/$(1)/.route.md5
 	LEVEL=$(2) $$(OPENROAD) flow/droute.tcl 2>&1 | tee build/$(1)/5_2_route.log > /dev/null
 
 build/$(1)/.eco.md5: build/$(1)/5_2_route.odb FORCE
-	$$(call update,$$< flow/eco.tcl flow/extract.tcl flow/common/antenna.tcl $$(COMMON) constraints/$(2).func.sdc)
+	$$(call update,$$< flow/eco.tcl flow/eco_keep.tcl flow/extract.tcl flow/common/antenna.tcl $$(wildcard flow/$(1)/grt_layers.tcl) $$(COMMON) constraints/$(2).func.sdc)
 build/$(1)/5_3_eco.odb: build/$(1)/.eco.md5
 	LEVEL=$(2) STAGE=5_2_route $$(OPENROAD) flow/extract.tcl > build/$(1)/5_2_route_extract.log 2>&1
 	LEVEL=$(2) $$(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/5_3_eco.log > /dev/null
+	if [ -f build/$(1)/reports/5_2_route_slack.txt ] && ! cmp -s build/$(1)/5_3_eco.odb build/$(1)/5_2_route.odb; then \
+	  LEVEL=$(2) STAGE=5_3_eco $$(OPENROAD) flow/extract.tcl > build/$(1)/5_3_eco_extract.log 2>&1 && \
+	  LEVEL=$(2) $$(OPENROAD) flow/eco_keep.tcl 2>&1 | tee build/$(1)/5_3_eco_keep.log | grep "^routed:"; fi
 
 build/$(1)/.final.md5: build/$(1)/5_3_eco.odb FORCE
 	$$(call update,$$< flow/finish.tcl $$(COMMON))
@@ -209,7 +212,15 @@ BANK_LEFS := $(KIT_LEFS) $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.
 DIE_LEFS := $(KIT_LEFS) $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	$(KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(CURDIR)/build/bank/views/dft_bank.lef
 
-pictures: runs/pictures/dft_bank_place.png runs/pictures/bateleur_dcr_place.png
+pictures: runs/pictures/dft_bank_place.png runs/pictures/bateleur_dcr_place.png \
+	runs/pictures/dft_bank_final.png runs/pictures/bateleur_dcr_final.png
+# The routed levels, from the DEF that the final stage writes with its database.
+runs/pictures/dft_bank_final.png: build/bank/6_final.odb
+	@mkdir -p runs/pictures
+	klayout -zz -r flow/picture.py -rd def=build/bank/6_final.def -rd png=$@ -rd lefs="$(BANK_LEFS)"
+runs/pictures/bateleur_dcr_final.png: build/die/6_final.odb
+	@mkdir -p runs/pictures
+	klayout -zz -r flow/picture.py -rd def=build/die/6_final.def -rd png=$@ -rd lefs="$(DIE_LEFS)"
 runs/pictures/dft_bank_place.png: build/bank/4_place.odb
 	@mkdir -p runs/pictures
 	LEVEL=dft_bank STAGE=4_place $(OPENROAD) flow/write_def.tcl > build/bank/4_place_def.log 2>&1

@@ -7,7 +7,14 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 set ::clock_tree_built 1
 load_stage $dir/$stage.odb {slow fast} $mode
-parasitics $stage
+# A routed stage's parasitics come from its SPEF, extracted in a session of its own (flow/finish.tcl,
+# flow/extract.tcl): extraction inside a session that has two corners loaded gave slack figures that disagree with
+# the SPEF's.
+if {[file exists $dir/$stage.spef]} {
+    read_spef $dir/$stage.spef
+} else {
+    parasitics $stage
+}
 set bank_insertion 0.0
 if {$level eq "bateleur_dcr" && [file exists $root/build/bank/reports/clock_insertion.txt]} {
     set f [open $root/build/bank/reports/clock_insertion.txt]

@@ -7,8 +7,7 @@
 #     path's slack improves;
 #   - hold (fast corner): a delay cell goes in front of each violating endpoint where the endpoint's setup slack
 #     stays positive;
-#   - the fill cells leave, the changed cells are legalized, the nets whose pins changed or moved lose their wires
-#     and are routed again through an incremental global route, the fill cells come back.
+#   - the fill cells leave, the changed cells are legalized, and the design is routed again.
 # Without a violation the routed database passes unchanged.
 source [file dirname [info script]]/common/open.tcl
 set ::clock_tree_built 1
@@ -28,15 +27,6 @@ proc slacks {label} {
     puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" $label \
         [expr {$setup * 1e9}] [expr {$hold * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
     return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-}
-
-proc net_signature {net} {
-    set items {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]/[$inst getOrient]"
-    }
-    return [lsort $items]
 }
 
 # The next stronger cell of the same function: sg13g2_FUNC_N with the next drive N that the library has.
@@ -75,6 +65,10 @@ proc endpoint_slack {pin side} {
 }
 
 lassign [slacks "routed"] setup hold
+# flow/eco_keep.tcl compares the rerouted result with these figures.
+set f [open $dir/reports/5_2_route_slack.txt w]
+puts $f "$setup $hold"
+close $f
 if {$setup >= 0 && $hold >= 0} {
     write_db $dir/5_3_eco.odb
     exit
@@ -83,12 +77,6 @@ if {$setup >= 0 && $hold >= 0} {
 set masters_before [dict create]
 foreach inst [[block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set before [dict create]
-foreach net [[block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set before [$net getName] [net_signature $net]
-    }
 }
 # SETUP: upsizing along the violating paths. Each pass takes the 30 worst endpoints and, on each path, the 8 cells
 # with the longest stage delay (cell and the wire before it), so that a pass stays within minutes.
@@ -184,13 +172,11 @@ foreach name $hold_ends {
 lassign [slacks "hold, $delays delay cells"] setup hold
 
 # LEGALIZATION AND ROUTING
-# The incremental global route opens after the edits (with it open, replace_cell on extracted parasitics crashed
-# the session); legalization moves are seen by it, and each other changed net is marked by reconnecting a pin.
-# Only new and upsized cells move: every other cell is locked around legalization, so that few nets need new
-# wires (with every cell free, legalization shifted cells on 2,000 nets of the bank, and their incremental global
-# routes came out too congested for the detailed router, DRT-0352).
+# Only new and upsized cells move: every other cell is locked around legalization. An incremental global route of
+# the changed nets left guides that missed pins of port nets (DRT-0206) or were too congested for the detailed
+# router (DRT-0352), so every signal and clock wire is routed again, with the settings of stages 5_1_groute and
+# 5_2_route; the supply grid stays.
 remove_fillers
-global_route -start_incremental
 set locked {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -208,37 +194,23 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} {
     puts "WARNING: placement check after the ECO: $message"
 }
-set touched 0
 foreach net [[block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        incr touched
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: $swaps cells upsized, $delays delay cells, $touched nets routed again"
-global_route -end_incremental -allow_congestion
-# Antenna diodes on the global routes of the rerouted nets first, as at stage 5_1_groute, then fill and routing.
+puts "ECO: $swaps cells upsized, $delays delay cells; every net routed again"
+set_grt_adjustments $level
+if {[file exists $root/flow/[file tail [level_dir $level]]/grt_layers.tcl]} {
+    source $root/flow/[file tail [level_dir $level]]/grt_layers.tcl
+}
+global_route -congestion_iterations 100 -congestion_report_file $dir/reports/5_3_eco_congestion.rpt -verbose
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set route_args [list -output_drc $dir/reports/5_3_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-# A fault left after routing gets the routed-antenna rounds of stage 5_2_route. If the router refuses their guides
-# (DRT-0352), the faults stay, check_antennas below lists them, and sign-off's antenna check fails on them.
 source $root/flow/common/antenna.tcl
-if {[catch {repair_routed_antennas $route_args} message]} {
-    puts "WARNING: antenna repair after the ECO stopped: $message"
-}
+repair_routed_antennas $route_args
 check_antennas -report_file $dir/reports/5_3_eco_antenna.rpt
 write_db $dir/5_3_eco.odb

@@ -24,12 +24,14 @@ report_worst_slack -min
 report_tns
 
 # TIMING REPAIR ON THE GLOBAL ROUTES
-# Setup reads worse at global route than after extraction, so only a negative slack is repaired here; the
-# global routes of changed nets are updated incrementally.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Repair aims 0.3 ns above zero: in the bank the detailed routes cost up to 1 ns more than the global routes on
+# paths through its crowded pin band (worst slack -0.06 ns at global route, -1.06 ns extracted after detailed
+# routing). The global routes of changed nets are updated incrementally.
+set groute_margin 0.3
+if {[sta::worst_slack_cmd max] < $groute_margin * 1e-9 || [sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 85
+    repair_timing -setup -setup_margin $groute_margin -repair_tns 100 -max_utilization 85
     repair_timing -hold -hold_margin 0.03 -max_utilization 85 -max_buffer_percent 20
     # In the die, repeaters on nets that cross the bank's abstract land over it, up to 440 um from the nearest row;
     # the default displacement limit (500 sites, 100 rows) left three of them unplaced.

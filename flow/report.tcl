@@ -6,7 +6,14 @@ if {![string match "4_*" $stage] && ![string match "3_*" $stage]} {
     set ::clock_tree_built 1
 }
 load_stage $dir/$stage.odb {slow fast} $mode
-parasitics $stage
+# A routed stage's parasitics come from its SPEF, extracted in a session of its own (flow/finish.tcl,
+# flow/extract.tcl): extraction inside a session that has two corners loaded gave slack figures that disagree with
+# the SPEF's.
+if {[file exists $dir/$stage.spef]} {
+    read_spef $dir/$stage.spef
+} else {
+    parasitics $stage
+}
 
 set summary [open $dir/reports/${stage}_$mode.txt w]
 set detail $dir/reports/${stage}_$mode.rpt

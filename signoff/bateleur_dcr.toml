@@ -1,5 +1,7 @@
 include = "signoff/bateleur_dcr.limits.toml"
 design = "design.json"
+# 2.56 mm die with fill, 30,000 cells and ten SRAMs over both levels: every tool gets three times its time-out.
+patience = 3
 
 # The kit's SRAMs: REF_A, REF_B, TGT_A, TGT_B (2P), WIN, CAR0..CAR3, RESQ.
 [[macro]]

@@ -1,5 +1,7 @@
 include = "signoff/dft_bank.limits.toml"
 design = "designs/dft_bank.json"
+# 24,000 cells and five SRAMs: every tool gets twice its time-out.
+patience = 2
 
 # The kit's SRAMs inside the bank: WIN and CAR0..CAR3.
 [[macro]]

@@ -114,6 +114,21 @@ yosys -q -p "read_liberty -lib $lib; read_liberty -lib $io; \
     || { echo "FAILED synthesis of the die-shaped top"; exit 1; }
 expect PASS "2 controllers (CLK_CORE, CLK_SMP)" checks/two_pulse.py bateleur_dcr "$OUT/two_pulse_die.v"
 
+# From the die-shaped top: the CLK_CORE controller's gate on the pulse register's first bit; parasitics of 50 ps a
+# wire on the SCAN_EN and CLK_CORE pad outputs (folded into the loads' paths, or kept as INTERCONNECT into the
+# synchronizers' D pins); the same with the first synchronizer flip-flop behind a module port, which Icarus cannot
+# annotate; a missing SPEF.
+$HERE/make_two_pulse_cases.py "$OUT/two_pulse_die.v" "$OUT/two_pulse" >"$OUT/make_two_pulse.log" 2>&1 \
+    || { echo "FAILED make_two_pulse_cases.py"; exit 1; }
+expect FAIL "slow CLK_CORE controller: capture 0: 1 pulses after SCAN_EN falls, 2 expected" \
+    checks/two_pulse.py bateleur_dcr "$OUT/two_pulse/one_pulse.v"
+expect PASS "cell and wire delays, 0 delayed wires on the controllers' paths not annotated" \
+    checks/two_pulse.py bateleur_dcr "$OUT/two_pulse_die.v" --parasitics "$OUT/two_pulse/spef"
+expect FAIL "wire u_pad_scan_en/p2c to u_wrap/u_flop/D on a controller's path not annotated" \
+    checks/two_pulse.py bateleur_dcr "$OUT/two_pulse/wrapped.v" --parasitics "$OUT/two_pulse/spef_wrapped"
+expect FAIL "cannot read .*slow_1p08V_125C.spef" \
+    checks/two_pulse.py bateleur_dcr "$OUT/two_pulse_die.v" --parasitics "$OUT/two_pulse/missing"
+
 # FLOORPLAN TARGETS
 # The placed databases of both levels (the die's detailed placement if present, else its global placement) and
 # copies of them with one planted fault each; a chain-length file with chain 3 20% short; a flow copy that routes
