@@ -57,14 +57,15 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_ports RST_N]
 set_false_path -hold -from [get_ports RST_N]
 
 # PORT BUDGETS
-source /opt/signoff/sdc.tcl
+# The budgets are the specification's at the pins: each counts from its clock's edge at the clock pad, so the
+# delays name the clock alone, with no reference to the registers' clock arrival.
 
-set smp [at_mean_arrival CLK_SMP]
+set smp [list -clock CLK_SMP]
 set adc [get_ports {ADC_REF_D[*] ADC_REF_OR ADC_TGT_D[*] ADC_TGT_OR}]
 set_input_delay {*}$smp -max 5.0 $adc
 set_input_delay {*}$smp -min 1.0 $adc
 
-set sclk [at_mean_arrival SCLK]
+set sclk [list -clock SCLK]
 set_input_delay {*}$sclk -max 30.0 [get_ports {MOSI CS_N}]
 set_input_delay {*}$sclk -min 5.0 [get_ports {MOSI CS_N}]
 set_output_delay {*}$sclk -clock_fall -max 28.0 [get_ports MISO]
@@ -76,45 +77,7 @@ set_multicycle_path -setup 2 -from [get_ports CS_N] -to [get_cells {miso_c2p*}]
 # The hold check of that release stays on the falling edge before the first rise.
 set_multicycle_path -hold 1 -from [get_ports CS_N] -to [get_cells {miso_c2p*}]
 
-set core [at_mean_arrival CLK_CORE]
+set core [list -clock CLK_CORE]
 set_output_delay {*}$core -max -3.49 [get_ports IRQ]
 set_output_delay {*}$core -min 0.0 [get_ports IRQ]
 
-# SCAN INPUTS
-# ADC_REF_D[3:0] and ADC_TGT_D[3:0] are also the scan inputs: each drives the scan-data pin (SCD) of its chain's
-# first flip-flop. A scan flip-flop takes SCD only while its SCE pin, on SCAN_EN, is 1 (Liberty function
-# SCE ? SCD : D). SCAN_EN is 0 here, by case analysis in func and, in capture, from its fall (two functional
-# periods before the first pulse) until after the second pulse, so no ADC pin reaches a register through SCD.
-# The kit's scan flip-flops put no 'when' condition on their SCD checks, so the timer would time these paths.
-# The chain heads are found by tracing each pin's net through its pad and any buffers to the SCD pins it reaches.
-proc scan_heads {ports} {
-    set heads {}
-    set nets {}
-    foreach port $ports {
-        lappend nets [get_nets -quiet [get_full_name $port]]
-    }
-    while {[llength $nets]} {
-        set next {}
-        foreach pin [get_pins -quiet -of_objects $nets] {
-            if {[get_property $pin direction] ne "input"} {
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            if {[get_property $pin lib_pin_name] eq "SCD"} {
-                lappend heads $pin
-            } elseif {[string match sg13g2_IOPad* [get_property $cell ref_name]] || \
-                      [string match sg13g2_buf_* [get_property $cell ref_name]]} {
-                foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-                    lappend next [get_nets -quiet -of_objects $out]
-                }
-            }
-        }
-        set nets $next
-    }
-    return $heads
-}
-set scan_heads [scan_heads [get_ports {ADC_REF_D[*] ADC_TGT_D[*]}]]
-if {[llength $scan_heads]} {
-    # Not a functional path: the chain heads take SCD only while SCAN_EN is 1 (see above).
-    set_false_path -from [get_ports {ADC_REF_D[*] ADC_TGT_D[*]}] -to $scan_heads
-}

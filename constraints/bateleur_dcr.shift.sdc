@@ -48,9 +48,10 @@ set_false_path -hold -from [get_ports SCAN_EN] -to [get_clocks {CLK_CORE CLK_SMP
 
 # PORT BUDGETS
 # The tester applies inputs 5 to 20 ns after SCAN_CLK rises and strobes outputs 40 ns after it.
-source /opt/signoff/sdc.tcl
+# The budgets are the specification's at the pins: each counts from its clock's edge at the clock pad, so the
+# delays name the clock alone, with no reference to the registers' clock arrival.
 
-set scan [at_mean_arrival SCAN_CLK]
+set scan [list -clock SCAN_CLK]
 set inputs [get_ports {ADC_REF_D[*] ADC_REF_OR ADC_TGT_D[*] ADC_TGT_OR MOSI CS_N}]
 set_input_delay {*}$scan -max 20.0 $inputs
 set_input_delay {*}$scan -min 5.0 $inputs

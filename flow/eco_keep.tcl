@@ -26,4 +26,6 @@ puts [format "routed: setup %.3f ns, hold %.3f ns; after ECO: setup %.3f ns, hol
     $routed_setup $routed_hold $setup $hold $verdict]
 if {$worse} {
     file copy -force $dir/5_2_route.odb $dir/5_3_eco.odb
+    # The copy keeps the routed database's date; make must see the stage's output as new.
+    file mtime $dir/5_3_eco.odb [clock seconds]
 }

@@ -172,7 +172,8 @@ def read_lefs(paths):
                 macros[macro] = {"class": [], "size": None, "layers": set()}
             elif keyword == "SITE" and len(fields) >= 2:
                 site = fields[1]
-            elif keyword == "VIA" and len(fields) >= 2:
+            elif keyword.upper() == "VIA" and len(fields) >= 2:
+                # LEF keywords are case-insensitive: the kit's technology LEF writes "Via  Via1_XY DEFAULT".
                 vias.add(fields[1])
     return macros, vias, sites
 

@@ -108,3 +108,18 @@ load_ff = 10000.0
 [[timing.port]]
 name = ["ADC_REF_D", "ADC_REF_OR", "ADC_TGT_D", "ADC_TGT_OR", "MOSI", "CS_N", "SCAN_EN", "TEST_MODE", "RST_N", "CLK_CORE", "CLK_SMP", "SCLK", "SCAN_CLK"]
 driver = "sg13g2_buf_4"
+
+# The supplies enter at their pads: on each supply pad, where the core ring's strap enters it (VDD, VSS), or the
+# pad's own supply pin (IOVDD, IOVSS, which have no core grid). Points written by flow/power_sources.tcl from the
+# die's grid stage (build/die/3_pdn.odb); they change only with the floorplan.
+[power]
+sources.IOVDD = [["TopMetal2", 2360.50, 520.00], ["TopMetal2", 2360.50, 840.00], ["TopMetal2", 1720.00, 2360.50], ["TopMetal2", 199.50, 1660.00]]
+sources.IOVSS = [["TopMetal2", 2353.00, 360.00], ["TopMetal2", 2353.00, 680.00], ["TopMetal2", 1560.00, 2353.00], ["TopMetal2", 207.00, 1320.00]]
+sources.VDD = [["TopMetal2", 2331.00, 1240.00], ["TopMetal2", 2331.00, 1720.00], ["TopMetal2", 1320.00, 2331.00], ["TopMetal2", 2120.00, 2331.00], ["TopMetal2", 690.00, 229.00], ["TopMetal2", 229.00, 1570.00]]
+sources.VSS = [["TopMetal2", 2250.00, 1566.65], ["TopMetal2", 2250.00, 1086.65], ["TopMetal2", 1160.00, 2331.00], ["TopMetal2", 1960.00, 2331.00], ["TopMetal2", 600.00, 229.00], ["TopMetal2", 310.00, 1416.65]]
+
+# The board loads MISO, IRQ and SCAN_OUT with 10 pF, beyond the output pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns),
+# though their tables reach 10 to 30 pF: the outside pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pads.u_pad_MISO/pad", "u_pads.u_pad_IRQ/pad", "u_pads.u_pad_SCAN_OUT_*/pad"]
+reason = "a 10 pF board load on an output pad; the pad's Liberty limit is below any board load, its tables cover it"

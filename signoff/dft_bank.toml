@@ -41,3 +41,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flip-flop by its scan twin, stitches the three chains and joins the clock gates' scan enable after synthesis"
+
+# smp_data[15:14] carry the spare bit and the overrange flag of a stored sample word; the DFT reads bits 13:0 only
+# (the specification, section DFT bank). test_mode is a port for the flow: the bank's scan muxing is driven by
+# scan_en, and test_mode is kept so that the bank's ports match the die's scan plan.
+[[allow]]
+what = "unread_input"
+names = ["smp_data[14]", "smp_data[15]", "test_mode"]
+reason = "smp_data[15:14] are the spare bit and overrange flag of the sample word, not used by the DFT; test_mode is kept for the scan plan and read by no bank logic"

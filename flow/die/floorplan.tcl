@@ -173,6 +173,25 @@ dict for {side spans} $side_spans {
 # Bond pads, 70 x 70 um, outside each pad cell (signal and supply), 5 um in from its sides.
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_io_terminals */pad -allow_non_top_layer
+# A supply pad's bond pad joins the pad's own supply net, as its pin is that supply at the pad opening.
+foreach inst [[block] getInsts] {
+    set supply [dict create sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $supply $master]} {
+        continue
+    }
+    set bond [[block] findInst "IO_BOND_[$inst getName]"]
+    if {$bond eq "NULL"} {
+        error "no bond pad IO_BOND_[$inst getName]"
+    }
+    set net [[block] findNet [dict get $supply $master]]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] [dict get $supply $master]]
+        $net setSpecial
+        $net setSigType [expr {[string match *Vss $master] ? "GROUND" : "POWER"}]
+    }
+    [$bond findITerm pad] connect $net
+}
 # The terminal gets a pin on each TopMetal2 shape of the pad's pin: the bond pad's 70 x 70 um square and the pad
 # cell's 3 um stub. The detailed router takes one pin per port (DRT-0302), so the largest, the bond pad, stays.
 foreach bterm [[block] getBTerms] {
