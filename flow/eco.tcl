@@ -65,6 +65,8 @@ proc endpoint_slack {pin side} {
 }
 
 lassign [slacks "routed"] setup hold
+set routed_setup $setup
+set routed_hold $hold
 # flow/eco_keep.tcl compares the rerouted result with these figures.
 set f [open $dir/reports/5_2_route_slack.txt w]
 puts $f "$setup $hold"
@@ -170,6 +172,22 @@ foreach name $hold_ends {
     }
 }
 lassign [slacks "hold, $delays delay cells"] setup hold
+
+# WORTH A REROUTE?
+# Every net is routed again below, and in the bank that reroute lost 0.85 ns on new detours where the repair had
+# gained 0.38 ns (-0.75 ns routed, -1.60 ns after the ECO). Unless the repair gains at least 0.5 ns of setup slack
+# or mends a hold miss, the routed database stands unchanged and the 30 minutes of routing are not spent.
+lassign [slacks "after repair"] setup_now hold_now
+if {$setup_now - $routed_setup < 0.5 && !($routed_hold < 0 && $hold_now > $routed_hold)} {
+    puts [format "ECO: the repair gains %.3f ns of setup slack, under 0.5 ns: the routed database stands" \
+        [expr {$setup_now - $routed_setup}]]
+    set out [open $dir/reports/5_3_eco_decision.txt w]
+    puts $out [format "routed: setup %.3f ns, hold %.3f ns; repair estimate: setup %.3f ns, hold %.3f ns; gain under 0.5 ns, kept the routed database (5_2_route) without rerouting" $routed_setup $routed_hold $setup_now $hold_now]
+    close $out
+    file copy -force $dir/5_2_route.odb $dir/5_3_eco.odb
+    file mtime $dir/5_3_eco.odb [clock seconds]
+    exit
+}
 
 # LEGALIZATION AND ROUTING
 # Only new and upsized cells move: every other cell is locked around legalization. An incremental global route of
