@@ -43,7 +43,8 @@ FIRST_STAGE = re.compile(r"(^|[./])(meta|stage1_q)($|[$\[_.])")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 FLOP = re.compile(r"^sg13g2_(sdf|df)")
 LOCKUP = re.compile(r"^sg13g2_dll")
-SEQUENTIAL = re.compile(r"^(sg13g2_(sdf|df|dl|lgcp|slgcp)|RM_IHPSG13_)")
+# Latches are sg13g2_dll* and sg13g2_dlh*; sg13g2_dlygate* are delay buffers, which the hold repair puts on chains.
+SEQUENTIAL = re.compile(r"^(sg13g2_(sdf|df|dll|dlh|lgcp|slgcp)|RM_IHPSG13_)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 PASS_CELL = {  # output pin: input pin followed back along a clock
     "buf": ("X", "A"), "dlygate": ("X", "A"), "lgcp": ("GCLK", "CLK"), "slgcp": ("GCLK", "CLK"),

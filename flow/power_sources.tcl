@@ -1,6 +1,5 @@
 # Feed points of the die's supplies for sign-off's IR check ([power] sources in signoff/bateleur_dcr.toml): on each
-# supply pad, the centre of the overlap between the pad cell and the widest grid shape of its net that enters it
-# (the core ring's connection to the pad); for the I/O supplies, the pad's own supply pin. Prints TOML lines; run on the die's grid stage (3_pdn.odb).
+# supply pad, the point of the core ring nearest the pad; for the I/O supplies, the pad's own supply pin. Prints TOML lines; run on the die's grid stage (3_pdn.odb).
 source [file dirname [info script]]/common/open.tcl
 read_db $dir/3_pdn.odb
 set supply [dict create sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS]
@@ -12,28 +11,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     set name [dict get $supply $master]
     set box [$inst getBBox]
+    # The point is on the core ring, nearest the pad: sign-off reads no wire of the net inside the pad cell, where
+    # the ring's connection to the pad lies. Ring and strap segments are the net's shapes over 500 um long.
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    set best_area 0
+    set best_d 1e18
     foreach swire [[[block] findNet $name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia]} {
                 continue
             }
             set layer [[$wire getTechLayer] getName]
-            if {$layer ni {TopMetal1 TopMetal2}} {
+            if {$layer ni {TopMetal1 TopMetal2} || max([$wire getDX], [$wire getDY]) < [dbu 500.0]} {
                 continue
             }
-            set x0 [expr {max([$wire xMin], [$box xMin])}]
-            set y0 [expr {max([$wire yMin], [$box yMin])}]
-            set x1 [expr {min([$wire xMax], [$box xMax])}]
-            set y1 [expr {min([$wire yMax], [$box yMax])}]
-            if {$x1 <= $x0 || $y1 <= $y0} {
-                continue
-            }
-            set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-            if {$area > $best_area} {
-                set best_area $area
-                set best [list $layer [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
+            set px [expr {min(max($cx, [$wire xMin] + min([dbu 10.0], [$wire getDX] / 2)), [$wire xMax] - min([dbu 10.0], [$wire getDX] / 2))}]
+            set py [expr {min(max($cy, [$wire yMin] + min([dbu 10.0], [$wire getDY] / 2)), [$wire yMax] - min([dbu 10.0], [$wire getDY] / 2))}]
+            set d [expr {hypot($px - $cx, $py - $cy)}]
+            if {$d < $best_d} {
+                set best_d $d
+                set best [list $layer [um $px] [um $py]]
             }
         }
     }

@@ -109,17 +109,70 @@ load_ff = 10000.0
 name = ["ADC_REF_D", "ADC_REF_OR", "ADC_TGT_D", "ADC_TGT_OR", "MOSI", "CS_N", "SCAN_EN", "TEST_MODE", "RST_N", "CLK_CORE", "CLK_SMP", "SCLK", "SCAN_CLK"]
 driver = "sg13g2_buf_4"
 
-# The supplies enter at their pads: on each supply pad, where the core ring's strap enters it (VDD, VSS), or the
+# The supplies enter at their pads: for each supply pad, the core ring's point nearest the pad (VDD, VSS), or the
 # pad's own supply pin (IOVDD, IOVSS, which have no core grid). Points written by flow/power_sources.tcl from the
 # die's grid stage (build/die/3_pdn.odb); they change only with the floorplan.
 [power]
 sources.IOVDD = [["TopMetal2", 2360.50, 520.00], ["TopMetal2", 2360.50, 840.00], ["TopMetal2", 1720.00, 2360.50], ["TopMetal2", 199.50, 1660.00]]
 sources.IOVSS = [["TopMetal2", 2353.00, 360.00], ["TopMetal2", 2353.00, 680.00], ["TopMetal2", 1560.00, 2353.00], ["TopMetal2", 207.00, 1320.00]]
-sources.VDD = [["TopMetal2", 2331.00, 1240.00], ["TopMetal2", 2331.00, 1720.00], ["TopMetal2", 1320.00, 2331.00], ["TopMetal2", 2120.00, 2331.00], ["TopMetal2", 690.00, 229.00], ["TopMetal2", 229.00, 1570.00]]
-sources.VSS = [["TopMetal2", 2250.00, 1566.65], ["TopMetal2", 2250.00, 1086.65], ["TopMetal2", 1160.00, 2331.00], ["TopMetal2", 1960.00, 2331.00], ["TopMetal2", 600.00, 229.00], ["TopMetal2", 310.00, 1416.65]]
+sources.VDD = [["TopMetal1", 2221.34, 1240.00], ["TopMetal1", 2221.34, 1720.00], ["TopMetal2", 1320.00, 2221.46], ["TopMetal2", 2120.00, 2221.46], ["TopMetal2", 690.00, 341.38], ["TopMetal1", 338.50, 1570.00]]
+sources.VSS = [["TopMetal1", 2209.34, 1560.00], ["TopMetal1", 2209.34, 1080.00], ["TopMetal2", 1160.00, 2209.46], ["TopMetal2", 1805.00, 2209.46], ["TopMetal2", 600.00, 353.38], ["TopMetal1", 350.50, 1410.00]]
 
 # The board loads MISO, IRQ and SCAN_OUT with 10 pF, beyond the output pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns),
 # though their tables reach 10 to 30 pF: the outside pins are held to the tables' range.
 [[timing.macro_pin]]
 name = ["u_pads.u_pad_MISO/pad", "u_pads.u_pad_IRQ/pad", "u_pads.u_pad_SCAN_OUT_*/pad"]
 reason = "a 10 pF board load on an output pad; the pad's Liberty limit is below any board load, its tables cover it"
+
+# Lockup latches between chain segments on different clock trees, added by the flow's scan stitching.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) between scan-chain segments of different clock trees; open in shift only"
+
+# CROSSINGS (the specification's clocking; each scheme is the plan's)
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_en", "cfg_snap_chan", "u_pair_sync_ref.count_tgl_q", "u_pair_sync_ref.u_closed_sync_a.d", "u_pair_sync_ref.u_closed_sync_b.d", "u_pair_sync_ref.u_free_sync_a.d", "u_pair_sync_ref.u_free_sync_b.d", "u_pair_sync_tgt.count_tgl_q", "u_pair_sync_tgt.u_closed_sync_a.d", "u_pair_sync_tgt.u_closed_sync_b.d", "u_pair_sync_tgt.u_free_sync_a.d", "u_pair_sync_tgt.u_free_sync_b.d", "u_snapshot.arm_toggle", "u_snapshot.match_toggle", "u_spi.ack_toggle", "u_spi.req_toggle"]
+reason = "toggles and levels into a sync2 of the receiving domain: window closed and buffer free per channel, the sample count, EN, snapshot arm and match, SPI request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pair_sync_tgt.hold_s_q", "u_pair_sync_tgt.hold_ovr_q", "u_pair_sync_tgt.hold_ovr_cnt_q", "u_pair_sync_tgt.hold_drop_q", "u_pair_sync_ref.hold_s_q", "u_pair_sync_ref.hold_ovr_q", "u_pair_sync_ref.hold_event_q", "u_pair_sync_ref.hold_ovr_cnt_q", "u_pair_sync_ref.hold_drop_q"]
+to = ["tgt_win_s", "tgt_win_ovr", "tgt_core_ovr_cnt", "tgt_core_drop_cnt", "ref_win_s", "ref_win_ovr", "ref_win_event", "ref_core_ovr_cnt", "ref_core_drop_cnt"]
+reason = "window data held in CLK_SMP from the closed toggle until the buffer-free toggle returns; CLK_CORE takes it on the synchronized closed toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.held_wdata", "u_spi.held_rw", "u_spi.held_commit", "u_spi.held_addr"]
+to = ["host_wdata", "snap_rd_chan", "host_rw", "host_commit", "host_addr"]
+reason = "SPI command, address and data held in SCLK from the request toggle until the acknowledge; CLK_CORE takes them on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.read_hold"]
+to = ["u_spi.read_shift"]
+reason = "read data held in CLK_CORE until the acknowledge toggle, which SCLK synchronizes before loading its shift register"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_snap_mask", "cfg_snap_pattern", "cfg_tgt_offset", "cfg_tgt_thr", "cfg_ref_offset", "cfg_ref_thr", "cfg_holdoff", "cfg_env_shift"]
+reason = "settings, static while CTRL.EN = 1 (the interface specification, section Normal operation); CLK_SMP uses them only while EN is 1"
+
+[[crossing]]
+scheme = "reset"
+from = ["RST_N"]
+modes = ["func"]
+reason = "the asynchronous reset pin, into the reset synchronizers of each domain and the SCLK domain's clear"
+
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizers are bypassed (TEST_MODE), so RST_N reaches registers directly; the tester holds it inactive"
+
+[[crossing]]
+scheme = "other"
+from = ["buf_dout", "irq_c2p"]
+to = ["SCAN_OUT", "IRQ"]
+reason = "output registers to their pads: SCAN_OUT is timed against SCAN_CLK by the tester's strobe, IRQ against CLK_CORE at its pad"
