@@ -1,4 +1,24 @@
 name,figure,value
+bateleur_dcr,bench_dft_cycles,2048
+bateleur_dcr,bench_lanes,4
+bateleur_dcr,bench_pair_cycles,2204
+bateleur_dcr,bench_workload_from_ns,4.10347e+06
+bateleur_dcr,bench_workload_to_ns,4.30384e+06
+bateleur_dcr,cell_area_um2,620280
+bateleur_dcr,core_area_um2,3.37993e+06
+bateleur_dcr,dft_lane_cycles,8192
+bateleur_dcr,die_area_um2,6.5536e+06
+bateleur_dcr,excepted_endpoints,21394
+bateleur_dcr,exceptions,35
+bateleur_dcr,hold_slack_ns,-0.439775
+bateleur_dcr,max_delays_ns,147.51
+bateleur_dcr,multicycles,3
+bateleur_dcr,period_ns,8.51
+bateleur_dcr,power_mw,31.0413
+bateleur_dcr,setup_slack_ns,-1.10634
+bateleur_dcr,synth_cells,22814
+bateleur_dcr,timed_endpoints,48418
+bateleur_dcr,wire_length_um,2.42409e+06
 dft_bank,cell_area_um2,366933
 dft_bank,core_area_um2,1.07889e+06
 dft_bank,die_area_um2,1.1041e+06

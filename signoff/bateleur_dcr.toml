@@ -160,6 +160,13 @@ from = ["cfg_snap_mask", "cfg_snap_pattern", "cfg_tgt_offset", "cfg_tgt_thr", "c
 reason = "settings, static while CTRL.EN = 1 (the interface specification, section Normal operation); CLK_SMP uses them only while EN is 1"
 
 [[crossing]]
+scheme = "other"
+from = ["RST_N"]
+to = ["miso_c2p", "u_spi.ack_sync", "u_spi.bit_count", "u_spi.command_shift", "u_spi.held_addr", "u_spi.held_commit", "u_spi.held_rw", "u_spi.held_wdata", "u_spi.read_shift", "u_spi.req_toggle", "u_spi.u_ack_sync.meta"]
+modes = ["func"]
+reason = "RST_N clears the SPI's SCLK-domain registers directly, since SCLK runs only while CS_N is low; the release is not synchronized to SCLK, so no frame may begin during it (not tested by the bench)"
+
+[[crossing]]
 scheme = "reset"
 from = ["RST_N"]
 modes = ["func"]
@@ -173,6 +180,6 @@ reason = "in test modes the reset synchronizers are bypassed (TEST_MODE), so RST
 
 [[crossing]]
 scheme = "other"
-from = ["buf_dout", "irq_c2p"]
+from = ["buf_dout", "irq_c2p", "u_bank.scan_out", "u_bin_store.entry", "u_capture.ref_env", "u_combiner.u_kmul.a_q"]
 to = ["SCAN_OUT", "IRQ"]
-reason = "output registers to their pads: SCAN_OUT is timed against SCAN_CLK by the tester's strobe, IRQ against CLK_CORE at its pad"
+reason = "chain ends and output registers to their pads: SCAN_OUT is read by the tester's strobe after shift, with no functional clock running; IRQ is timed against CLK_CORE at its pad"
