@@ -75,3 +75,68 @@ Bank sign-off
   corner reads the extraction's capacitance times 1.12, so its setup figure is 0.6 ns worse than the flow's.
 - Hold: +0.036 ns at the fast corner.
 - Clock insertion 1.45 ns at slow from the clk port, 0.62 ns at fast.
+
+Die
+---
+
+- Placement with the routed bank's views, then the clock trees: CLK_CORE controller fixed at the core's centre
+  (multiplexer at 1,248.0, 1,285.2 um), CLK_SMP controller beside its pad; SCAN_CLK feeds balanced to group means of
+  4.10 to 4.15 ns (slow, placement parasitics).
+- Global route: -1.97 ns before repair, -1.18 ns after (estimated wires), no overflow. Detailed routing: 0
+  violations after the antenna rounds, 22 minutes on 8 threads.
+- Routed, extracted: setup -0.967 ns, hold -0.047 ns. The ECO's upsizing reached -0.775 ns (22 cells); a gain under
+  0.5 ns does not pay for a reroute, so the routed database stands (``build/die/reports/5_3_eco_decision.txt``).
+- Final utilization, flat over both levels less the keep-out: 55.43% against 53% (die cells 0.620 mm2 after
+  0.530 mm2 at placement).
+
+Die sign-off
+------------
+
+``signoff run signoff/bateleur_dcr.toml --record`` (44 minutes, 29 of them DRC): SIGNOFF FAIL.
+
+- pass: lock, design, size, placement, antenna, bench, parasitics, corners, sdc, exceptions, constrained, coverage,
+  macros, power (31.0 mW), mutants, LVS, goals (DFT 8,192 lane cycles; 2,204 cycles a pair).
+- fail on the configuration, mended, and passing in a re-run of those groups: structure (the lockup latches),
+  crossings (no entries), grid and IR (feed points inside the pads; on the core ring: IR 0.26%, 3.14 mV).
+- fail, each a pending row: setup -1.106 ns (30 endpoints); hold in func, capture and shift; the IRQ register's port
+  skew (0.58 ns); clock slew at 17 ADC input registers (405 ps at typical); 8 nets over 300 fF; the bank's scan
+  inputs joined after synthesis (equivalence); RTL comparison of 197 registers and 21 macro inputs, not analysed;
+  the regs run of the gate simulation on the synthesized netlist, one seed, not analysed; the ports' bond-pad pins on
+  TopMetal2; fill coverage of Metal2 to Metal5 in 13 windows; levels (the bank is OPEN).
+
+Own checks on final data
+------------------------
+
+Each was run on the databases of the final stages or on the sign-off runs' netlists and SPEFs (copied before the
+re-run of five groups emptied the die's output folder):
+
+.. code-block:: text
+
+    checks/utilization.py   FAIL 55.43% (target 53%): cells die 620280 + bank 366933 um2, SRAMs 811296 um2,
+                            core 1839.84 x 1837.08 um less keep-out 135400 um2
+    checks/keepout.py       PASS keep-out 367.97 um square: 0 cells, 0 signal shapes, 0 grid shapes; 32918 nets routed
+    checks/pad_order.py     PASS 49/49 signal pads in their slots, supply VDD 6 VSS 6 IOVDD 4 IOVSS 4
+    checks/floorplan_targets.py  6 of 7 targets (macros, pin sides, keep-out, routing layers, chain lengths,
+                            chain ends) pass; utilization fails as above
+    checks/scan_flush.py    PASS die: 8 chains, lengths [857 x 7, 852], 10 off chain; PASS bank: 3 chains of 618
+    checks/two_pulse.py     PASS 2 controllers, 3 captures each at slow and fast, SDF with cell and wire delays,
+                            0 delayed wires on the controllers' paths not annotated (6 minutes a corner)
+    checks/clock_flat.py    FAIL worst insertion 4.651 ns (bar 3.5), worst skew 3.369 ns (bar 0.6) at slow;
+                            flat setup WNS -1.514 ns at slow, hold WNS -0.507 ns
+    checks/ir_total.py      FAIL the die's voltage table has no row for the bank's supply pins
+
+The scan flush first failed on the bank's final netlist: it took the hold repair's delay cells (sg13g2_dlygate*)
+for latches. Its pattern of sequential cells now names the latches (sg13g2_dll*, sg13g2_dlh*).
+
+Flat clock figures (``checks/clock_flat.py``), insertion from the pad, min to max over flip-flops and SRAM clock
+pins of both levels, slow / fast:
+
+.. code-block:: text
+
+    func     CLK_CORE  1.281 to 4.651 ns (skew 3.369) / 0.541 to 2.013 ns (skew 1.472)
+             CLK_SMP   0.919 to 3.575 ns (skew 2.655) / 0.379 to 1.539 ns (skew 1.160)
+             SCLK      1.998 to 3.012 ns (skew 1.015) / 0.786 to 1.256 ns (skew 0.470)
+    shift    SCAN_CLK  2.784 to 4.569 ns (skew 1.785) / 1.108 to 1.976 ns (skew 0.868)
+    capture  CLK_CORE, CLK_SMP as func; SCAN_CLK (SCLK domain) 3.204 to 4.218 ns (skew 1.014)
+
+The minima are the controllers' own registers, which sit on the pad's net ahead of the clock gate.
