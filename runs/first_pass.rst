@@ -107,8 +107,8 @@ Die sign-off
 Own checks on final data
 ------------------------
 
-Each was run on the databases of the final stages or on the sign-off runs' netlists and SPEFs (copied before the
-re-run of five groups emptied the die's output folder):
+Each was run on the databases of the final stages, or on the whole sign-off runs' final netlists and SPEFs (copied
+to ``build/final_copy`` so that later runs cannot empty them):
 
 .. code-block:: text
 
