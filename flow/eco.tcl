@@ -2,24 +2,28 @@
 #
 # Timing reads the routed wires' parasitics, extracted in a session of their own (flow/extract.tcl). The resizer's
 # own repair cannot run on them: it needs an estimate for the nets it changes, and with one it rejects the
-# extracted parasitics or stops on nets whose guides miss a pin. The round is therefore written here:
+# extracted parasitics or stops on nets whose guides miss a pin. The round is therefore written here, under the
+# functional constraints as sign-off sets them:
 #   - setup (slow corner): on each violating path, each cell is tried one drive strength up and kept where the
 #     path's slack improves;
 #   - hold (fast and slow corners): delay cells go in front of each violating endpoint where the endpoint's setup slack
 #     stays positive;
-#   - the fill cells leave, the changed cells are legalized, and the design is routed again.
+#   - capture: the buffers and inverters on each path with a setup miss in capture mode (reports/5_3_eco_capture.txt,
+#     written by flow/eco_mode.tcl) go up to a drive of 4, where the functional setup slack does not drop;
+#   - shift: delay cells in front of each register input with a hold miss in shift mode (reports/5_3_eco_shift.txt),
+#     as many as the miss needs at the slow corner, where the functional setup slack at that input stays positive;
+#   - the fill cells leave, the changed cells are legalized with every other cell locked, and only the nets of new,
+#     resized or moved cells are routed again (incremental global route, then detailed route); every other wire stays.
 # Without a violation the routed database passes unchanged.
 source [file dirname [info script]]/common/open.tcl
 set ::clock_tree_built 1
+file delete -force $dir/reports/5_3_eco_plan.txt
 load_stage $dir/5_2_route.odb {slow fast} func
 set_dont_use $dont_use_pnr
-foreach port {TEST_MODE SCAN_EN test_mode scan_en} {
-    if {[llength [get_ports -quiet $port]]} {
-        unset_case_analysis [get_ports $port]
-    }
-}
 set_level_routing $level
-read_stage_spef $dir 5_2_route
+if {![read_stage_spef $dir 5_2_route]} {
+    error "5_2_route has no extracted parasitics: run flow/extract.tcl with STAGE=5_2_route first"
+}
 
 proc slacks {label} {
     set setup [sta::worst_slack_cmd max]
@@ -71,7 +75,27 @@ set routed_hold $hold
 set f [open $dir/reports/5_2_route_slack.txt w]
 puts $f "$setup $hold"
 close $f
-if {$setup >= 0 && $hold >= 0} {
+# Misses in the test modes, found by flow/eco_mode.tcl in sessions of their own.
+proc mode_misses {mode kind} {
+    global dir
+    set file $dir/reports/5_3_eco_$mode.txt
+    if {![file exists $file]} {
+        error "missing $file: flow/eco_mode.tcl runs before the ECO"
+    }
+    set found {}
+    set f [open $file]
+    while {[gets $f line] >= 0} {
+        if {[lindex $line 0] eq $kind} {
+            lappend found [lrange $line 1 end]
+        }
+    }
+    close $f
+    return $found
+}
+set capture_setup [mode_misses capture setup]
+set shift_hold [mode_misses shift hold]
+puts "test modes: [llength $capture_setup] setup misses in capture, [llength $shift_hold] hold misses in shift"
+if {$setup >= 0 && $hold >= 0 && ![llength $capture_setup] && ![llength $shift_hold]} {
     write_db $dir/5_3_eco.odb
     exit
 }
@@ -141,6 +165,96 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
 }
 
+# Insertions kept, in order: {insert LOAD_PIN CELL} puts a cell in front of one load pin, {drive DRIVER_PIN CELL X Y}
+# puts a buffer at (X, Y) um between a driver and all its loads. flow/eco_apply.tcl makes them again, in this order,
+# on the routed database.
+set inserts {}
+
+# SETUP BY BUFFERING: a stage whose driver cannot go stronger (the bank's output pins, cells whose family has one
+# drive only, such as sg13g2_xor2_1) and whose loads lie over 250 um away gets a sg13g2_buf_8 beside the driver,
+# which then drives the long wire. The new nets carry no extracted parasitics until the ECO is routed, so the
+# estimate flatters the buffer: it stays only where the endpoint gains 20 ps, and flow/eco_keep.tcl judges the
+# routed result. At most 20 buffers.
+proc pin_xy {name} {
+    set iterm [[block] findITerm $name]
+    if {$iterm eq "NULL"} {
+        return ""
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+set drives 0
+set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 30 \
+    -endpoint_path_count 1 -sort_by_slack]
+set work {}
+foreach path $paths {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
+            lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
+        }
+        set previous $arrival
+    }
+    lappend work [list [get_full_name [get_property $path endpoint]] $stages]
+}
+set driven {}
+foreach item $work {
+    lassign $item endpoint_name stages
+    set endpoint [get_pins $endpoint_name]
+    set best [endpoint_slack $endpoint max]
+    if {$best >= 0 || $drives >= 20} {
+        continue
+    }
+    foreach stage $stages {
+        lassign $stage delay driver
+        if {$delay < 0.4 || $driver in $driven || $drives >= 20} {
+            continue
+        }
+        set cell [get_cells -of_objects [get_pins $driver]]
+        set master [get_property $cell ref_name]
+        if {[string match *lgcp* $master] || [stronger $master] ne ""} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $driver]]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+            continue
+        }
+        lassign [pin_xy $driver] dx dy
+        set far 0
+        foreach load $loads {
+            lassign [pin_xy [get_full_name $load]] lx ly
+            set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+        }
+        if {[um $far] < 250} {
+            continue
+        }
+        set x [um $dx]
+        set y [um $dy]
+        set load_names [lmap load $loads {get_full_name $load}]
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list $x $y] -buffer_name eco_drive -net_name eco_drive_net]]
+        set now [endpoint_slack $endpoint max]
+        if {$now > $best + 0.02} {
+            set best $now
+            incr drives
+            lappend driven $driver
+            lappend inserts [list drive $driver sg13g2_buf_8 $x $y]
+        } else {
+            remove_buffers [list [$inst getName]]
+        }
+    }
+}
+lassign [slacks "setup, $drives buffers at weak drivers of long wires"] setup hold
+
 # HOLD: a delay cell in front of each violating endpoint, kept where setup stays met there.
 set delays 0
 # Both corners: at the slow corner the ADC inputs' hold binds (data may change 1.0 ns after the clock edge at the
@@ -165,6 +279,7 @@ foreach name $hold_ends {
                 -buffer_name hold_eco -net_name hold_eco_net]]
             if {[endpoint_slack $endpoint max] >= 0} {
                 incr delays
+                lappend inserts [list insert $name $cell]
                 set kept 1
                 break
             }
@@ -181,62 +296,179 @@ foreach name $hold_ends {
 }
 lassign [slacks "hold, $delays delay cells"] setup hold
 
-# WORTH A REROUTE?
-# Every net is routed again below, and in the bank that reroute lost 0.85 ns on new detours where the repair had
-# gained 0.38 ns (-0.75 ns routed, -1.60 ns after the ECO). Unless the repair gains at least 0.5 ns of setup slack
-# or mends a hold miss, the routed database stands unchanged and the 30 minutes of routing are not spent.
-lassign [slacks "after repair"] setup_now hold_now
-if {$setup_now - $routed_setup < 0.5 && !($routed_hold < 0 && $hold_now > $routed_hold)} {
-    puts [format "ECO: the repair gains %.3f ns of setup slack, under 0.5 ns: the routed database stands" \
-        [expr {$setup_now - $routed_setup}]]
+# CAPTURE: the buffers and inverters on the paths that miss setup in capture mode. In this design they are the
+# scan-enable trees, which the flow builds under the functional constraints, where scan enable has no bound. Each
+# goes up to a drive of 4 (one step at a time), kept where neither the functional worst setup slack nor its total
+# negative slack drops.
+set capture_swaps 0
+set capture_cells {}
+foreach item $capture_setup {
+    foreach cell_name [lrange $item 2 end] {
+        if {$cell_name ni $capture_cells} {
+            lappend capture_cells $cell_name
+        }
+    }
+}
+foreach cell_name $capture_cells {
+    set cell [get_cells -quiet $cell_name]
+    if {![llength $cell]} {
+        continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind drive] || $drive >= 4} {
+        continue
+    }
+    set before [sta::worst_slack_cmd max]
+    set tns_before [sta::total_negative_slack_cmd max]
+    set up [stronger $master]
+    while {$up ne ""} {
+        replace_cell $cell $up
+        if {([sta::worst_slack_cmd max] < $before - 1e-12 && [sta::worst_slack_cmd max] < 0) || \
+            [sta::total_negative_slack_cmd max] < $tns_before - 1e-12} {
+            replace_cell $cell $master
+            break
+        }
+        set master $up
+        incr capture_swaps
+        regexp {_([0-9]+)$} $up -> drive
+        set up [expr {$drive < 4 ? [stronger $up] : ""}]
+    }
+}
+lassign [slacks "capture, $capture_swaps steps of upsizing on capture paths"] setup hold
+
+# SHIFT: delay cells in front of each register input that misses hold in shift mode. In shift every register runs
+# on SCAN_CLK through three multiplexers and trees of different depth; the misses lie on data paths between
+# registers of different functional clocks, which the functional repair never sees. The count of cells follows the
+# miss at the slow corner (sg13g2_dlygate4sd1_1 about 0.2 ns, sg13g2_dlygate4sd3_1 about 0.55 ns at a light load,
+# from the kit's slow Liberty), with 0.1 ns of margin (0.05 ns left misses of 30 ps in the die). Each cell stays only where the input's functional setup slack
+# stays at 0.05 ns or more.
+set shift_delays 0
+foreach item $shift_hold {
+    lassign $item name slack
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} {
+        puts "WARNING: shift hold endpoint $name not found"
+        continue
+    }
+    set need [expr {-$slack + 0.1}]
+    set cells {}
+    while {$need > 0} {
+        if {$need > 0.25} {
+            lappend cells sg13g2_dlygate4sd3_1
+            set need [expr {$need - 0.55}]
+        } else {
+            lappend cells sg13g2_dlygate4sd1_1
+            set need [expr {$need - 0.2}]
+        }
+    }
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $name] \
+            -buffer_name hold_shift -net_name hold_shift_net]]
+        if {[endpoint_slack $endpoint max] >= 0.05} {
+            incr shift_delays
+            lappend inserts [list insert $name $cell]
+            continue
+        }
+        remove_buffers [list [$inst getName]]
+        break
+    }
+}
+lassign [slacks "shift, $shift_delays delay cells"] setup hold
+
+# ELECTRICAL: pins over their slew or capacitance limit (the kit's Liberty: 300 fF on a drive-1 output, 600 fF on
+# drive 2). The driver of each such net goes one drive strength up, at most two steps, where neither worst slack
+# drops below zero because of it. Two passes, each reading the violators again.
+proc limit_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+set electrical_swaps 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set drivers {}
+    foreach name [limit_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} {
+                continue
+            }
+            set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $pin] != 1} {
+                continue
+            }
+        }
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        if {$cell_name ni $drivers} {
+            lappend drivers $cell_name
+        }
+    }
+    set changed 0
+    foreach cell_name $drivers {
+        set cell [get_cells $cell_name]
+        set master [get_property $cell ref_name]
+        if {[string match *lgcp* $master] || [string match *IOPad* $master]} {
+            continue
+        }
+        set up [stronger $master]
+        if {$up eq ""} {
+            continue
+        }
+        set setup_before [sta::worst_slack_cmd max]
+        set hold_before [sta::worst_slack_cmd min]
+        replace_cell $cell $up
+        set setup_after [sta::worst_slack_cmd max]
+        set hold_after [sta::worst_slack_cmd min]
+        if {($setup_after < 0 && $setup_after < $setup_before - 1e-12) || ($hold_after < 0 && $hold_after < $hold_before - 1e-12)} {
+            replace_cell $cell $master
+        } else {
+            incr electrical_swaps
+            set changed 1
+        }
+    }
+    puts "electrical pass $pass: [llength $drivers] drivers of nets over a limit, $electrical_swaps upsized so far"
+    if {!$changed} {
+        break
+    }
+}
+lassign [slacks "electrical, $electrical_swaps cells upsized"] setup hold
+
+if {$swaps + $drives + $delays + $capture_swaps + $shift_delays + $electrical_swaps == 0} {
+    puts "ECO: no change found: the routed database stands"
     set out [open $dir/reports/5_3_eco_decision.txt w]
-    puts $out [format "routed: setup %.3f ns, hold %.3f ns; repair estimate: setup %.3f ns, hold %.3f ns; gain under 0.5 ns, kept the routed database (5_2_route) without rerouting" $routed_setup $routed_hold $setup_now $hold_now]
+    puts $out [format "routed: setup %.3f ns, hold %.3f ns; the ECO found no change; kept the routed database (5_2_route)" $routed_setup $routed_hold]
     close $out
     file copy -force $dir/5_2_route.odb $dir/5_3_eco.odb
     file mtime $dir/5_3_eco.odb [clock seconds]
     exit
 }
 
-# LEGALIZATION AND ROUTING
-# Only new and upsized cells move: every other cell is locked around legalization. An incremental global route of
-# the changed nets left guides that missed pins of port nets (DRT-0206) or were too congested for the detailed
-# router (DRT-0352), so every signal and clock wire is routed again, with the settings of stages 5_1_groute and
-# 5_2_route; the supply grid stays.
-remove_fillers
-set locked {}
+# THE PLAN
+# The edits are written out and made again by flow/eco_apply.tcl in a session of its own, on the routed database
+# with the global router recording what they touch. Cells taken out again above (a delay cell that broke setup)
+# cannot be taken out while the router records: its net removal fails there.
+set plan [open $dir/reports/5_3_eco_plan.txt w]
+puts $plan [format "# Written by flow/eco.tcl: the ECO's edits on 5_2_route. Routed: setup %.3f ns, hold %.3f ns; after the edits, estimated on the routed parasitics: setup %.3f ns, hold %.3f ns." $routed_setup $routed_hold $setup $hold]
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] && \
-        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        puts $plan "resize $name [[$inst getMaster] getName]"
     }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {1000 1000}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach item $inserts {
+    puts $plan $item
 }
-if {[catch {check_placement -verbose} message]} {
-    puts "WARNING: placement check after the ECO: $message"
-}
-foreach net [[block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: $swaps cells upsized, $delays delay cells; every net routed again"
-set_grt_adjustments $level
-if {[file exists $root/flow/[file tail [level_dir $level]]/grt_layers.tcl]} {
-    source $root/flow/[file tail [level_dir $level]]/grt_layers.tcl
-}
-global_route -congestion_iterations 100 -congestion_report_file $dir/reports/5_3_eco_congestion.rpt -verbose
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-set route_args [list -output_drc $dir/reports/5_3_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-source $root/flow/common/antenna.tcl
-repair_routed_antennas $route_args
-check_antennas -report_file $dir/reports/5_3_eco_antenna.rpt
-write_db $dir/5_3_eco.odb
+close $plan
+puts "ECO plan: $swaps cells upsized for setup, $drives buffers at long wires, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized for slew and capacitance"

@@ -1,0 +1,163 @@
+# Stage 5_3_eco, second step: the ECO's edits (reports/5_3_eco_plan.txt, from flow/eco.tcl) made again on the
+# routed database, and only the nets that they touch routed again.
+#   - The fill cells leave the rows, and the global router starts recording the nets that the edits touch.
+#   - Each resize and each delay cell of the plan is made, in the plan's order.
+#   - Only new and resized cells move: every other cell is locked around legalization.
+#   - The wires of every net on a new, resized or moved cell are removed; the global router routes the nets that
+#     it recorded, the fill cells return, and the detailed router routes the nets without wires. Every other wire
+#     stays as routed, so the routed paths that the ECO did not touch keep their delays.
+source [file dirname [info script]]/common/open.tcl
+read_db $dir/5_2_route.odb
+read_corners $level {slow}
+set_rc
+set_dont_use $dont_use_pnr
+set_level_routing $level
+
+set resizes {}
+set inserts {}
+set f [open $dir/reports/5_3_eco_plan.txt]
+while {[gets $f line] >= 0} {
+    switch -- [lindex $line 0] {
+        resize {lappend resizes [lrange $line 1 2]}
+        insert {lappend inserts $line}
+        drive {lappend inserts $line}
+        "#" {}
+        default {error "5_3_eco_plan.txt: unparsed line: $line"}
+    }
+}
+close $f
+
+set masters_before [dict create]
+set location_before [dict create]
+foreach inst [[block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set location_before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+set_grt_adjustments $level
+if {[file exists $root/flow/[file tail [level_dir $level]]/grt_layers.tcl]} {
+    source $root/flow/[file tail [level_dir $level]]/grt_layers.tcl
+}
+global_route -start_incremental
+
+foreach item $resizes {
+    lassign $item name master
+    replace_cell [get_cells $name] $master
+}
+set count 0
+foreach item $inserts {
+    lassign $item kind pin cell x y
+    if {![llength [get_pins -quiet $pin]]} {
+        error "5_3_eco_plan.txt: no pin $pin"
+    }
+    if {$kind eq "insert"} {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_delay -net_name eco_delay_net
+    } else {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name eco_drive \
+            -net_name eco_drive_net
+    }
+    incr count
+}
+puts "ECO: [llength $resizes] cells resized, $count cells inserted"
+
+# Legalization: new and resized cells take their place, and only the cells within 10 um of one may make room for
+# them; every other cell is locked. Left alone, a resized cell without room beside it moved 239 um in the bank and
+# put a 1.4 ns stage on the path it was resized for. Cells are found by 20 um bins of the changed cells.
+set bin [dbu 20]
+set reach [dbu 10]
+set changed_bins [dict create]
+set changed_boxes {}
+set changed_insts {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        set box [$inst getBBox]
+        lappend changed_insts $inst
+        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend changed_bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" [expr {[llength $changed_boxes] - 1}]
+    }
+}
+proc near_changed {inst} {
+    upvar #0 bin bin reach reach changed_bins changed_bins changed_boxes changed_boxes
+    set box [$inst getBBox]
+    set bx [expr {[$box xMin] / $bin}]
+    set by [expr {[$box yMin] / $bin}]
+    for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -1} {$dy <= 1} {incr dy} {
+            set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+            if {![dict exists $changed_bins $key]} {
+                continue
+            }
+            foreach i [dict get $changed_bins $key] {
+                lassign [lindex $changed_boxes $i] x0 y0 x1 y1
+                if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && \
+                    [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set locked {}
+set free 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name] || \
+        [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[near_changed $inst]} {
+        incr free
+    } else {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO legalization: [llength $changed_boxes] new or resized cells, $free neighbours free to move, [llength $locked] locked"
+# The one-site padding of the other stages goes to the new and resized cells only: the routed rows do not keep it
+# everywhere, and with it on their neighbours too, 27 cells found no place in the bank.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -instances [get_cells [lmap inst $changed_insts {$inst getName}]] -left 1 -right 1
+detailed_placement -max_displacement {100 40}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# The routed rows do not keep the one-site padding everywhere (antenna diodes and fill abut cells), so legality is
+# checked without it.
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+set touched [dict create]
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] && \
+        [dict get $location_before $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $dir/reports/5_3_eco_congestion.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set route_args [list -output_drc $dir/reports/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+source $root/flow/common/antenna.tcl
+repair_routed_antennas $route_args
+check_antennas -report_file $dir/reports/5_3_eco_antenna.rpt
+write_db $dir/5_3_eco.odb

@@ -1,0 +1,69 @@
+# Stage 5_3_eco, first step for each test mode: the violations that the ECO (flow/eco.tcl) must mend in MODE.
+#
+# One session holds one mode's constraints, and the ECO itself runs under the functional ones, so this step reads
+# the routed database with MODE's constraints exactly as sign-off sets them (case analysis included), reads the
+# routed parasitics, and writes reports/5_3_eco_MODE.txt for flow/eco.tcl:
+#   hold ENDPOINT SLACK_NS      each register input with a hold miss at the slow or the fast corner (worst of both);
+#   setup ENDPOINT SLACK_NS CELL ...
+#                               each register input with a setup miss at the slow corner, with the cells of its
+#                               worst path ordered by stage delay, longest first (clock cells left out).
+# Ports are left out: the ECO only changes cells inside the level.
+source [file dirname [info script]]/common/open.tcl
+set mode $::env(MODE)
+set ::clock_tree_built 1
+load_stage $dir/5_2_route.odb {slow fast} $mode
+if {![read_stage_spef $dir 5_2_route]} {
+    error "5_2_route has no extracted parasitics: run flow/extract.tcl with STAGE=5_2_route first"
+}
+
+set out [open $dir/reports/5_3_eco_$mode.txt w]
+puts $out "# Written by flow/eco_mode.tcl from 5_2_route in mode $mode: hold and setup misses for flow/eco.tcl."
+set hold_count 0
+set hold_worst {}
+foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 5000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint is_port]} {
+            continue
+        }
+        set name [get_full_name $endpoint]
+        set slack [get_property $path slack]
+        if {![dict exists $hold_worst $name] || $slack < [dict get $hold_worst $name]} {
+            dict set hold_worst $name $slack
+        }
+    }
+}
+dict for {name slack} $hold_worst {
+    puts $out [format "hold %s %.4f" $name $slack]
+    incr hold_count
+}
+
+set setup_count 0
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 500 \
+        -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+        continue
+    }
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            # Clock-tree cells and clock gates stay as the tree builder and the balancing left them.
+            if {![regexp {^(clkbuf|clkload|delaybuf|clkroot|clkrep)} $cell] && \
+                ![string match *lgcp* [get_property [get_cells $cell] ref_name]]} {
+                lappend stages [list [expr {$arrival - $previous}] $cell]
+            }
+        }
+        set previous $arrival
+    }
+    set cells [lmap stage [lsort -real -decreasing -index 0 $stages] {lindex $stage 1}]
+    puts $out [format "setup %s %.4f %s" [get_full_name $endpoint] [get_property $path slack] $cells]
+    incr setup_count
+}
+close $out
+puts "eco_mode $mode: $hold_count hold endpoints and $setup_count setup endpoints with a miss"
