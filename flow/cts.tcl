@@ -113,7 +113,15 @@ if {[remove_rebuffer_chains] > 0} {
 }
 detailed_placement
 optimize_mirroring
-# One more balancing pass to the first target: repair and legalization move cells on the clock paths too.
+# One more balancing pass to the first target: repair and legalization move cells on the clock paths too. The
+# functional case analysis comes back first: with TEST_MODE free, SCAN_CLK reaches every register through the
+# controllers' multiplexers, and the pass read mixed arrivals and added nothing.
+foreach port {TEST_MODE SCAN_EN test_mode scan_en} {
+    if {[llength [get_ports -quiet $port]]} {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
+estimate_parasitics -placement
 foreach port [dict keys $balance_targets] {
     balance_clock $port [string tolower $port]_final $balance_window $balance_offsets 1 [dict get $balance_targets $port]
 }

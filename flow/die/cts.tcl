@@ -42,3 +42,6 @@ foreach pair $detached {
     puts [format "bank clk on a branch of its own from %s; its buffer at (%.1f, %.1f) um; offset %.3f ns" \
         [$root_net getName] [um $px] [um $py] $bank_insertion]
 }
+
+# The ADC input registers get a clock branch of their own.
+source [file dirname [info script]]/cts_adc_clock.tcl
