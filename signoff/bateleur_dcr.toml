@@ -209,8 +209,20 @@ from = ["RST_N"]
 modes = ["shift", "capture"]
 reason = "in test modes the reset synchronizers are bypassed (TEST_MODE), so RST_N reaches registers directly; the tester holds it inactive"
 
+# In capture each chain's last register drives its SCAN_OUT port. The scan stitching orders the chains by placement,
+# so that register is any CLK_CORE or CLK_SMP register of the die, or the bank's scan_out, and changes with every
+# build: the entry names no register. The stitch drives SCAN_OUT only from a chain's last register, through the
+# TEST_MODE gate, so every crossing into SCAN_OUT is a chain end.
 [[crossing]]
 scheme = "other"
-from = ["buf_dout", "irq_c2p", "u_bank.scan_out", "u_bin_store.entry", "u_capture.ref_env", "u_combiner.u_kmul.a_q"]
-to = ["SCAN_OUT", "IRQ"]
-reason = "chain ends and output registers to their pads: SCAN_OUT is read by the tester's strobe after shift, with no functional clock running; IRQ is timed against CLK_CORE at its pad"
+from = ["*"]
+to = ["SCAN_OUT"]
+modes = ["capture"]
+reason = "chain ends to SCAN_OUT in capture: the capture pulses of CLK_CORE and CLK_SMP may change each chain's last register, and the capture constraints time no path from them to SCAN_OUT; the tester strobes SCAN_OUT no earlier than 140 ns after SCAN_EN falls, more than 70 ns after the last pulse (integration notes, section Scan test). In shift every chain register runs on SCAN_CLK."
+
+[[crossing]]
+scheme = "other"
+from = ["irq_c2p"]
+to = ["IRQ"]
+modes = ["capture"]
+reason = "the IRQ register to its pad in capture: the capture pulses of CLK_CORE may change irq_c2p, and the capture constraints time no path from them to IRQ; the tester strobes IRQ only in shift, 40 ns after SCAN_CLK rises, when irq_c2p runs on SCAN_CLK (integration notes, section Scan test). In func IRQ is timed against CLK_CORE at its pad."
