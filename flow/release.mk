@@ -17,7 +17,8 @@ THREADS ?= 8
 export THREADS
 
 # The hand-off is written after both sign-off runs, because it takes sign-off's SPEF of each corner.
-RELEASE_BUILD := bank-final bank-gds bank-views die-final die-gds
+# The bank's GDS fill reads its final abstract, so the views come before it.
+RELEASE_BUILD := bank-final bank-views bank-gds die-final die-gds
 
 .PHONY: signoff release-record handoff-check release-test
 # Outputs of an earlier run are removed first, so that the record can read nothing stale.
