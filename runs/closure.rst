@@ -183,3 +183,74 @@ What the closure builds showed, and what stays open:
 - The bank was rebuilt from its clock-tree stage (clock fanout split) after the die's floorplan had read its views;
   sign-off's macros check sees the die laid out with the earlier abstract (same outline and pins, other
   obstruction shapes). A rebuild of the die from its floorplan removes it.
+
+Second pass: the ECO that reroutes only what it touched
+=======================================================
+
+The ECO (flow/eco_mode.tcl, flow/eco.tcl, flow/eco_apply.tcl; ``make bank-eco``, ``make die-eco``) now runs in
+three steps:
+
+- flow/eco_mode.tcl reads the routed database once in shift and once in capture, with that mode's constraints as
+  sign-off sets them, and lists the hold misses of shift and the setup misses of capture with the cells of their
+  paths.
+- flow/eco.tcl plans under the functional constraints, on the routed parasitics: upsizing on setup paths; a
+  sg13g2_buf_8 beside a driver that cannot go stronger where its loads lie over 250 um away; delay cells for hold
+  at both corners; the buffers and inverters of the capture misses up to a drive of 4; delay cells for the shift
+  misses, sized by the miss at slow with 0.1 ns of margin, where the functional setup slack at that input stays
+  0.05 ns or more; drivers of nets over their slew or capacitance limit one or two drives up. Each edit stays only
+  where it gains and where neither worst slack drops below zero because of it. It writes the kept edits as a plan.
+- flow/eco_apply.tcl makes the plan on the routed database with the global router recording the nets that the
+  edits touch (``global_route -start_incremental``). Only new and resized cells and their neighbours within 10 um
+  move. The wires of every net on a moved or changed cell are removed, and only those nets are routed again
+  (``-end_incremental``, then the detailed router). Every other wire stays.
+
+The ECO's loss to rerouting was 0.8 to 2.7 ns of setup with the full reroute. With the incremental reroute, on the
+routed databases of the closure builds (commit f454a24), the flow's own extraction gave (runs of commit a656858's
+scripts on copies of those databases, 4 and 8 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (flow extraction, slow and fast)
+     - routed
+     - after the ECO
+   * - bank setup, func / capture
+     - -0.625 / -1.880 ns
+     - +0.088 / +0.09 ns
+   * - bank hold, func
+     - -0.020 ns
+     - +0.008 ns
+   * - bank edits; reroute time
+     - 
+     - 126 cells resized (most on the scan-enable tree), 2 delay cells; 552 nets rerouted in 7 minutes
+   * - die setup, func
+     - -0.510 ns
+     - -0.511 ns (the combiner's dt and period subtraction, which no edit shortened)
+   * - die hold, func / shift
+     - -0.142 / -0.325 ns
+     - -0.002 / -0.03 ns (0.05 ns margin; the margin is now 0.1 ns)
+   * - die edits; reroute time
+     - 
+     - 25 cells resized, 148 delay cells; 619 nets rerouted in 4.5 minutes
+
+The first trial legalized the changed cells with every other cell locked and a displacement of up to 1 mm: a
+resized cell without room beside it moved 239 um and put a 1.4 ns stage on the path it had been resized for
+(bank -0.44 ns after the ECO). Freeing the neighbours within 10 um, with the one-site padding on the changed cells
+only, took the same edits to +0.088 ns.
+
+The ADC input registers' clock (flow/die/cts_adc_clock.tcl)
+============================================================
+
+The 30 ADC input registers lie beside the TGT pads on the west side (15) and along the REF pads at the west end of
+the north side (15, from x = 373 to 1,090 um). The tree builder hung them on leaf nets of up to 1 mm. A CLK_SMP
+branch of their own now feeds them: one buf_16 branch buffer from the CLK_SMP root buffer, eight leaf buffers
+(the kit's fanout limit of 8 allows no fewer), leaves evened out by size and by a cell on the leaf input, and a
+delay on the branch input that puts the group in the middle of the balancing window. At the clock-tree stage
+(placement parasitics, commit d56f6d8's scripts on the closure build's placed die): clock slew at typical 575.7 ps
+before, 85.8 ps after; arrival spread of the 30 at slow 0.273 ns before, 0.064 ns after; CLK_SMP skew over all its
+registers unchanged at 0.397 ns at slow.
+
+The balancing pass after timing repair now sets the functional case analysis first (TEST_MODE and SCAN_EN at 0).
+On the same placed die it added one delay point to CLK_CORE (2.961 to 3.363 ns at slow, skew 0.401 ns at the
+clock-tree stage).
