@@ -165,95 +165,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
 }
 
-# Insertions kept, in order: {insert LOAD_PIN CELL} puts a cell in front of one load pin, {drive DRIVER_PIN CELL X Y}
-# puts a buffer at (X, Y) um between a driver and all its loads. flow/eco_apply.tcl makes them again, in this order,
-# on the routed database.
+# Insertions kept, in order: {insert LOAD_PIN CELL} puts a cell in front of one load pin. flow/eco_apply.tcl makes
+# them again, in this order, on the routed database. (A buffer between a weak driver and a long wire was tried here
+# too: taking one out again when it gained nothing left the timing graph without a worst slack, and the die's ECO
+# stopped in the full run of commit 9c468cd; on the closure build it had not moved the worst path.)
 set inserts {}
-
-# SETUP BY BUFFERING: a stage whose driver cannot go stronger (the bank's output pins, cells whose family has one
-# drive only, such as sg13g2_xor2_1) and whose loads lie over 250 um away gets a sg13g2_buf_8 beside the driver,
-# which then drives the long wire. The new nets carry no extracted parasitics until the ECO is routed, so the
-# estimate flatters the buffer: it stays only where the endpoint gains 20 ps, and flow/eco_keep.tcl judges the
-# routed result. At most 20 buffers.
-proc pin_xy {name} {
-    set iterm [[block] findITerm $name]
-    if {$iterm eq "NULL"} {
-        return ""
-    }
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-set drives 0
-set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 30 \
-    -endpoint_path_count 1 -sort_by_slack]
-set work {}
-foreach path $paths {
-    set stages {}
-    set previous ""
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
-            lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
-        }
-        set previous $arrival
-    }
-    lappend work [list [get_full_name [get_property $path endpoint]] $stages]
-}
-set driven {}
-foreach item $work {
-    lassign $item endpoint_name stages
-    set endpoint [get_pins $endpoint_name]
-    set best [endpoint_slack $endpoint max]
-    if {$best >= 0 || $drives >= 20} {
-        continue
-    }
-    foreach stage $stages {
-        lassign $stage delay driver
-        if {$delay < 0.4 || $driver in $driven || $drives >= 20} {
-            continue
-        }
-        set cell [get_cells -of_objects [get_pins $driver]]
-        set master [get_property $cell ref_name]
-        if {[string match *lgcp* $master] || [stronger $master] ne ""} {
-            continue
-        }
-        set net [get_nets -of_objects [get_pins $driver]]
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
-            continue
-        }
-        lassign [pin_xy $driver] dx dy
-        set far 0
-        foreach load $loads {
-            lassign [pin_xy [get_full_name $load]] lx ly
-            set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
-        }
-        if {[um $far] < 250} {
-            continue
-        }
-        set x [um $dx]
-        set y [um $dy]
-        set load_names [lmap load $loads {get_full_name $load}]
-        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-            -location [list $x $y] -buffer_name eco_drive -net_name eco_drive_net]]
-        set now [endpoint_slack $endpoint max]
-        if {$now > $best + 0.02} {
-            set best $now
-            incr drives
-            lappend driven $driver
-            lappend inserts [list drive $driver sg13g2_buf_8 $x $y]
-        } else {
-            remove_buffers [list [$inst getName]]
-        }
-    }
-}
-lassign [slacks "setup, $drives buffers at weak drivers of long wires"] setup hold
 
 # HOLD: a delay cell in front of each violating endpoint, kept where setup stays met there.
 set delays 0
@@ -445,7 +361,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 lassign [slacks "electrical, $electrical_swaps cells upsized"] setup hold
 
-if {$swaps + $drives + $delays + $capture_swaps + $shift_delays + $electrical_swaps == 0} {
+if {$swaps + $delays + $capture_swaps + $shift_delays + $electrical_swaps == 0} {
     puts "ECO: no change found: the routed database stands"
     set out [open $dir/reports/5_3_eco_decision.txt w]
     puts $out [format "routed: setup %.3f ns, hold %.3f ns; the ECO found no change; kept the routed database (5_2_route)" $routed_setup $routed_hold]
@@ -471,4 +387,4 @@ foreach item $inserts {
     puts $plan $item
 }
 close $plan
-puts "ECO plan: $swaps cells upsized for setup, $drives buffers at long wires, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized for slew and capacitance"
+puts "ECO plan: $swaps cells upsized for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized for slew and capacitance"

@@ -193,8 +193,8 @@ three steps:
 - flow/eco_mode.tcl reads the routed database once in shift and once in capture, with that mode's constraints as
   sign-off sets them, and lists the hold misses of shift and the setup misses of capture with the cells of their
   paths.
-- flow/eco.tcl plans under the functional constraints, on the routed parasitics: upsizing on setup paths; a
-  sg13g2_buf_8 beside a driver that cannot go stronger where its loads lie over 250 um away; delay cells for hold
+- flow/eco.tcl plans under the functional constraints, on the routed parasitics: upsizing on setup paths; delay
+  cells for hold
   at both corners; the buffers and inverters of the capture misses up to a drive of 4; delay cells for the shift
   misses, sized by the miss at slow with 0.1 ns of margin, where the functional setup slack at that input stays
   0.05 ns or more; drivers of nets over their slew or capacitance limit one or two drives up. Each edit stays only
@@ -226,7 +226,8 @@ scripts on copies of those databases, 4 and 8 threads):
      - 126 cells resized (most on the scan-enable tree), 2 delay cells; 552 nets rerouted in 7 minutes
    * - die setup, func
      - -0.510 ns
-     - -0.511 ns (the combiner's dt and period subtraction, which no edit shortened)
+     - -0.511 ns (the combiner's dt and period subtraction, which no edit shortened; this trial also put five
+       sg13g2_buf_8 beside weak drivers of long wires, a step since taken out, see below)
    * - die hold, func / shift
      - -0.142 / -0.325 ns
      - -0.002 / -0.03 ns (0.05 ns margin; the margin is now 0.1 ns)
@@ -254,3 +255,7 @@ registers unchanged at 0.397 ns at slow.
 The balancing pass after timing repair now sets the functional case analysis first (TEST_MODE and SCAN_EN at 0).
 On the same placed die it added one delay point to CLK_CORE (2.961 to 3.363 ns at slow, skew 0.401 ns at the
 clock-tree stage).
+
+In the full run of commit 9c468cd the die's ECO stopped in that buffer step (taking a buffer out again left the
+timing graph without a worst slack, ``can't use empty string``), and the routed database stood, as
+reports/5_3_eco_decision.txt records. The step is taken out of flow/eco.tcl.
