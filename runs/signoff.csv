@@ -19,16 +19,16 @@ bateleur_dcr,setup_slack_ns,-0.273865
 bateleur_dcr,synth_cells,22744
 bateleur_dcr,timed_endpoints,48197
 bateleur_dcr,wire_length_um,2.41087e+06
-dft_bank,cell_area_um2,367124
+dft_bank,cell_area_um2,368084
 dft_bank,core_area_um2,1.07889e+06
 dft_bank,die_area_um2,1.1041e+06
-dft_bank,excepted_endpoints,3738
+dft_bank,excepted_endpoints,3740
 dft_bank,exceptions,6
-dft_bank,hold_slack_ns,0.011578
+dft_bank,hold_slack_ns,0.040475
 dft_bank,max_delays_ns,6
 dft_bank,period_ns,8.51
-dft_bank,power_mw,21.0106
-dft_bank,setup_slack_ns,-1.8233
+dft_bank,power_mw,21.0167
+dft_bank,setup_slack_ns,0.146371
 dft_bank,synth_cells,23980
-dft_bank,timed_endpoints,16482
-dft_bank,wire_length_um,1.30028e+06
+dft_bank,timed_endpoints,16483
+dft_bank,wire_length_um,1.29851e+06
