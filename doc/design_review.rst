@@ -20,7 +20,7 @@ A state names the commit or the run that it refers to.
 At commit a6362e8 ``signoff run`` with ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` passes for the die and for the bank.
 At that commit the testbench runs are on RTL, no netlist run was made, and the 45 model tests pass.
 The die and the bank are then placed at 8.51 ns and not routed, so that commit has no clock tree and no figure for skew, insertion, IR drop, DRC, LVS or sign-off timing.
-Rows L6 and B1 to B4 name later runs: the own checks on the placed die of commit d8869b3 (runs/checks_placed.rst), and the first full pass, whose builds are those of commit 38acae7 (runs/first_pass.rst, with the whole sign-off runs of both levels recorded in runs/signoff.csv).
+Rows L6, B1 to B4 and I2 name the full run (``make signoff`` of commit 9c468cd from a clean checkout) and the die ECO rerun on its routed die (runs/full_run.rst, runs/release.rst).
 Row R5 names the model tests and the die bench run on the sources that add the case ``crossing``; there the 54 model tests pass.
 A row is closed only by a passing run that shows the whole fix.
 A row is open when it needs a run that has not been made, or when its run fails.
@@ -73,27 +73,27 @@ A row is open when it needs a run that has not been made, or when its run fails.
      - The MISO register was planned on SCLK falling, but every sg13g2 flip-flop is rising-edge.
      - medium
      - The MISO register is clocked through the ``clk_inv`` wrapper and is the last element of a chain.
-     - Function closed by die bench ``regs`` at a6362e8. Timing closed by the die's whole sign-off run of the first full pass (runs/first_pass.rst, read in its timing reports): MISO output setup +2.746 ns (func, slow), output hold +2.640 ns (func, fast); SCAN_EN to the MISO register +6.789 ns in shift at slow, where placement missed by 1.088 ns; the register's own setup and hold are positive in every mode at slow and fast. That run fails on other items (README).
+     - Function closed by die bench ``regs`` at a6362e8. Timing closed by the die's sign-off in the full run (``make signoff`` of 9c468cd, runs/full_run.rst): no MISO or SCAN_EN port item fails in func, shift or capture.
    * - B1
      - The bank outline (0.90 mm2) was too small for its content, and utilization was undefined across the levels. Its five SRAMs take 0.36 mm2, and at 53% nothing is left for three chains, nine multipliers and eight accumulators.
      - high
      - Utilization is flat over both levels. The bank is sized from its own synthesized area at about 60% (885 x 1,300 um in the specification).
-     - Open, fails. ``checks/utilization.py`` on both final databases (runs/first_pass.rst, and run again on the same databases, the ones that the recorded sign-off runs read): 55.43% against 53% (52.5% to 53.5%); die cells 0.620 mm2, bank cells 0.367 mm2, SRAMs 0.811 mm2 over a core of 1,839.8 x 1,837.1 um less the keep-out. Clock trees and repair added 17% to the die's cell area after placement (README).
+     - Closed: ``checks/utilization.py`` on both final databases of the full run: 53.06% (target 53%, band 52.5% to 53.5%); 53.20% after the die ECO rerun.
    * - B2
      - The pad order did not fit a 2.3 to 2.4 mm die. With pad rows 140 um in from the edge a side has (D - 640 um)/80 um slots, 20 at 2.3 mm, and the south group alone needs 21 plus the ADC wrap.
      - high
      - Die estimate corrected to 2.45 to 2.5 mm, clock pads within two slots of their side's middle, supply count from the drop and switching estimates, and the die grows by the least amount if the order still does not fit. The specification derives 24 slots and a 2.56 mm die, because CLK_SMP and SCAN_CLK cannot both sit near their middles with 22 or 23 slots.
-     - Closed by ``checks/pad_order.py`` on the placed die of d8869b3 (runs/checks_placed.rst) and on the final die (runs/first_pass.rst, and run again on the same database): 49 of 49 signal pads in their slots, VDD 6, VSS 6, IOVDD 4, IOVSS 4, 24 slots a side on the 2,560 um die.
+     - Closed: ``checks/pad_order.py`` on the full run's final die: 49 of 49 signal pads in their slots, VDD 6, VSS 6, IOVDD 4, IOVSS 4, 24 slots a side (2,600 um die).
    * - B3
      - Shift insertion over 3.5 ns. The pad, gate and mux leave no room for a trunk, and SCAN_CLK from the south pad to a controller at the north pad adds about 0.9 ns, 3.7 to 3.85 ns in all.
      - high
      - The CLK_CORE controller sits at the core's centre with trunks of about equal length from the CLK_CORE pad (north middle) and the SCAN_CLK pad (south middle). The tree budget is 2.1 ns with about 1.1 ns inside the bank.
-     - Open, fails. ``checks/clock_flat.py`` on the sign-off netlists and SPEFs of both levels (runs/first_pass.rst; not run again): shift SCAN_CLK insertion 2.784 to 4.569 ns at slow against 3.5 ns, skew 1.785 ns against 0.6 ns; func CLK_CORE insertion up to 4.651 ns. The CLK_CORE pad to the controller's multiplexer takes 1.7 ns at slow against the specification's 1.3 ns (README).
+     - Open, fails. ``checks/clock_flat.py`` on the full run's sign-off netlists and SPEFs: shift SCAN_CLK insertion 2.580 to 3.629 ns at slow (bar 3.5 ns), skew 1.049 ns (bar 0.6 ns); func CLK_CORE 2.733 to 3.532 ns, skew 0.799 ns, set by one gated group (cfg_carriers). The fast corner is within both bars in every domain.
    * - B4
      - The west band was narrower than its two buffers: two 2P 512x16 side by side need 2 x 402.6 + 40 = 845 um, and 45% of a 1.73 mm core is 0.78 mm.
      - medium
      - Band width derived from the macros. The bank takes the east half. The specification places the band at 845 um and the bank at 885 um in a 1,740 um core.
-     - Closed by the ``macros`` check of the die's whole sign-off run (runs/first_pass.rst, read in its report: no macro outside the die, none off the 0.005 um grid, no overlap) and ``checks/floorplan_targets.py``: 7 of 7 targets on the placed databases of d8869b3 (runs/checks_placed.rst); on the final databases (runs/first_pass.rst, and run again on the same databases) 6 of 7, with REF_A and REF_B side by side above the spine, TGT_A and TGT_B below it and the bank at core x 954 um; the seventh target is utilization (row B1).
+     - Closed: ``checks/floorplan_targets.py`` 7 of 7 in the full run; the ``macros`` check of the die's sign-off 15 of 15 in the die ECO rerun (runs/full_run.rst).
    * - B5
      - Two lanes leave CAR2 and CAR3 without a reader and take 4,096 cycles. Three, five or six lanes miss 8,192/LANES.
      - medium
@@ -133,4 +133,4 @@ A row is open when it needs a run that has not been made, or when its run fails.
      - The bank's ``ld_rdata`` came through a 5:1 mux after the SRAM pin registers, which lie up to 900 um from the bank's west edge. At placement it missed the 40% output budget by 0.95 ns.
      - high
      - The answer is registered at the port. ``ld_ack``, ``ld_err`` and ``ld_rdata`` come 4 cycles after ``ld_req``.
-     - Function closed at 322ee90: bank runs ``host`` and ``reset`` (latency 4 checked on every access) and the nine die runs pass. Timing open until the bank placement of the final run (runs/table.rst).
+     - Function closed at 322ee90 (bank runs ``host`` and ``reset``, latency 4 on every access; the die runs pass). The bank's side closed by its sign-off in the full run (setup +0.146 ns). Open on the die's side: the smp_chan to buf_addr path, -0.152 ns in the flow after the die ECO rerun.

@@ -6,18 +6,11 @@ This table tracks the known risks of the design and the runs that close them.
 A risk is closed only by a recorded run that shows it met.
 The design-review findings are described in the design review, which also names the testbench runs and their cases.
 
-Every state refers to commit a6362e8.
-At that commit ``signoff run`` with ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` passes for the die and for the bank.
-The die testbench runs ``workload``, ``drop``, ``ld_busy``, ``regs``, ``reset``, ``reset_close``, ``snap``, ``test_mode`` and ``queue`` pass on RTL.
-The bank testbench runs ``case``, ``random``, ``extremes``, ``host`` and ``reset`` pass on RTL.
-No netlist run was made.
-On the die, coverage of lines and branches is over 90%, and the benches catch 26 of 30 mutants and 18 of 20 control mutants.
-The ``workload`` run gives lanes 4, dft_cycles 2,048 and pair_cycles 2,204.
-The 56 model tests pass (at the closure build).
-The die and the bank are placed at 8.51 ns with positive register-to-register setup slack in func and capture.
-Nothing is routed.
-No clock tree was built, and skew, insertion, IR drop, DRC, LVS and sign-off timing were not run.
-The design checks exist and pass their tests on bad inputs, but scan flush, flat clocks and total IR drop have not run on final data.
+Each state names its run.
+"Full run" is ``make signoff`` of commit 9c468cd from a clean checkout (runs/full_run.rst, runs/release.rst).
+"Die ECO rerun" is the ECO of commit 38acdc2 on the full run's routed die, then the die's final stages and its whole
+sign-off run (runs/full_run.rst).
+States at commit a6362e8 are those of the benches, coverage and mutants on RTL; the 56 model tests pass.
 
 Risks named in the requirements
 ===============================
@@ -31,19 +24,19 @@ Risks named in the requirements
      - state
    * - The forwarded clock's tree takes much of its cycle against the 6 ns ADC valid window.
      - Func and capture timing of the ADC inputs at the slow and fast corners with extracted parasitics (setup against the 5.0 ns maximum, hold against the 1.0 ns minimum with the data-input delay), and CLK_SMP insertion and skew per mode.
-     - Open: needs the routed die, extraction and the flat clocks check.
+     - Open. Full run: CLK_SMP insertion 2.18 to 2.77 ns and skew 0.587 ns at slow (``checks/clock_flat.py``); the 30 ADC input registers on a branch of their own; the ADC input ports meet setup and hold at sign-off in func and capture (no port item fails). The slow corner's func setup of the die still fails elsewhere (see the README).
    * - The controller's mux sits at the root of both fast trees in every mode.
      - Skew and insertion per domain and mode from the pad (at most 0.6 ns and 3.5 ns). Clock-gating checks in every mode. The two-pulse check of each controller on the final netlist.
-     - Open: needs the routed die, the flat clocks check and the two-pulse check on the final netlist.
+     - Open, fails. Full run: CLK_CORE skew 0.799 ns and insertion 3.532 ns at slow (one gated group, cfg_carriers); SCAN_CLK in shift 1.049 ns and 3.629 ns; fast corner within 0.6 ns in every domain. Clock-gating checks pass at sign-off in every mode. Two-pulse check on the final netlist: see runs/release.rst.
    * - The DFT accumulate loop is fixed at one cycle.
      - Setup in func at the slow corner on the bank's accumulator paths, at the bank level and flat. Bank bench ``case``, ``random`` and ``extremes`` for the values.
-     - Values closed by bank bench ``case``, ``random`` and ``extremes`` at a6362e8. Open: needs sign-off setup on the routed bank and flat. Bank registers +0.092 ns at placement.
+     - Closed at the bank: setup +0.146 ns at slow in the bank's sign-off of the full run; values by bank bench ``case``, ``random`` and ``extremes``. Flat setup over both levels still fails elsewhere (-0.749 ns, the die's combiner, ``checks/clock_flat.py`` of the full run).
    * - The trigger fires at most seven sample clocks after a sample reaches the pads, a constant that the firmware subtracts.
      - Die bench ``workload``: stamps against the model, which uses L = 5 (6 edges from the pads).
      - Closed by die bench ``workload`` at a6362e8.
    * - Ten SRAM strips feed eight multipliers in a core that is short one corner.
      - Placement and routing of both levels with the keep-out (congestion, overflow), and func setup on the SRAM-to-multiplier paths.
-     - Open: needs routing and sign-off setup. Both levels are placed with positive func setup.
+     - Closed by the full run: both levels route with no overflow; DRC and LVS pass at both levels; the SRAM-to-register paths meet setup at sign-off (bank +0.146 ns worst; the die's SRAM outputs +0.776 ns in the flow).
 
 Design-review findings
 ======================
@@ -78,19 +71,19 @@ Design-review findings
      - Closed at a6362e8.
    * - L6
      - die bench ``regs``, MISO budgets in sign-off timing
-     - Closed by the die's sign-off run on the closure build (commit f454a24): MISO output setup and hold met in func, SCAN_EN to the MISO register met in shift. Function closed at a6362e8.
+     - Closed by the die's sign-off in the full run: no MISO or SCAN_EN port item fails in any mode (MISO output setup +2.2 ns in the flow's report). Function closed at a6362e8.
    * - B1
      - utilization check on the final databases
-     - Closed: 53.06% on both 6_final databases of the closure build (commit f454a24, runs/closure_checks.rst).
+     - Closed: 53.06% on both 6_final databases of the full run (``checks/utilization.py``), 53.20% after the die ECO rerun.
    * - B2
      - pad order check on the placed die
-     - Closed: PASS on the closure build's 6_final database, with doc/pads.rst.
+     - Closed: ``checks/pad_order.py`` PASS on the full run's 6_final database (49 of 49 signal pads), with doc/pads.rst.
    * - B3
      - flat clocks check (skew and insertion per domain and mode)
-     - Open, fails: CLK_CORE skew 0.80 ns and insertion 3.52 ns, SCAN_CLK in shift 1.02 and 3.65 ns at slow on the closure build (runs/closure_checks.rst).
+     - Open, fails: CLK_CORE skew 0.799 ns and insertion 3.532 ns, SCAN_CLK in shift 1.049 and 3.629 ns at slow in the full run (``checks/clock_flat.py``); the fast corner is within the limits.
    * - B4
      - floorplan checks and the macro check of ``signoff``
-     - Floorplan targets: 7 of 7 on the closure build. Macro check of the die's sign-off: the SRAMs pass; the bank's abstract differs in its obstructions (pending row).
+     - Closed: ``checks/floorplan_targets.py`` 7 of 7 in the full run; the ``macros`` check of the die's sign-off passes 15 of 15 in the die ECO rerun (the bank's abstract from the same build).
    * - B5
      - die bench ``workload`` (lanes, dft_cycles)
      - Closed at a6362e8 (lanes 4, dft_cycles 2,048).
@@ -102,7 +95,7 @@ Design-review findings
      - Closed at a6362e8.
    * - I2
      - bank and die benches, bank placement
-     - Function closed at 322ee90 (bank and die benches). Timing: see the final placement in runs/table.rst.
+     - Function closed at 322ee90 (bank and die benches); the bank's side closed by its sign-off in the full run (setup +0.146 ns). Open on the die's side: the path from the bank's smp_chan output to buf_addr reads -0.152 ns in the flow after the die ECO rerun (see the README for its sign-off figure).
 
 Risks found while writing the specification
 ===========================================
@@ -116,10 +109,10 @@ Risks found while writing the specification
      - state
    * - The pad order needs 24 slots a side, so the die is 2.56 mm and the clock trunks are about 1.0 mm. The func insertion estimate is 3.38 ns of 3.5 ns.
      - flat clocks check (skew and insertion) on the routed die
-     - Open: needs the routed die.
+     - Open, fails. Full run: the die is 2.60 mm; func CLK_CORE insertion 2.733 to 3.532 ns at slow, 0.032 ns over 3.5 ns on one gated group; SCAN_CLK in shift 3.629 ns (``checks/clock_flat.py``).
    * - The buffer band (845 um) and the bank (885 um) fill the 1,740 um core width with a 10 um gap.
      - the macro check of ``signoff`` on the placed die
-     - Open: not run. The macros are placed at a6362e8.
+     - Closed by the ``macros`` check of the die's sign-off in the die ECO rerun (15 of 15) and ``checks/floorplan_targets.py`` (7 of 7) in the full run.
    * - Capture restarting while the bank still reads a buffer (CTRL.EN written 0 and 1 within one pair).
      - ``tests/unit/smp`` (EN = 0 while CLK_CORE holds a buffer), die bench ``reset`` (EN = 0 with a window pending)
      - Closed at a6362e8 (finding I1). The die bench does not clear EN while the bank reads a buffer.

@@ -1,92 +1,51 @@
-====================================
-Full run of commit 9c468cd (partial)
-====================================
+======================================
+Full run of 9c468cd and die ECO rerun
+======================================
 
-``make signoff`` (flow/release.mk) from a clean checkout of commit 9c468cd with an empty build/, THREADS=8.
-The ``signoff/pending`` file of commit 4a2e358 was brought into that checkout before its sign-off steps (the bank's
-two setup rows removed); no flow input changed. The steps recorded so far (build/release/steps.tsv of that run):
+Full run
+========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 8 10 60
+``make signoff`` (flow/release.mk) from a clean checkout of commit 9c468cd with an empty build/, THREADS=8. Its
+record is runs/release.rst, written by flow/release_record.py. Three things about this run are not in that record:
 
-   * - step
-     - exit
-     - seconds
-     - result
-   * - bank-final
-     - 0
-     - 1259
-     - done: fast  CLK_CORE  pins  1860  min  0.508  mean  0.577  max  0.688  spread  0.180 ns
-   * - bank-views
-     - 0
-     - 19
-     - done: done
-   * - bank-gds
-     - 0
-     - 66
-     - PASS gds: build/bank/6_final.gds in 63 s
-   * - die-final
-     - 0
-     - 2038
-     - done: fast  SCAN_CLK  pins   122  min  0.975  mean  1.021  max  1.044  spread  0.069 ns
-   * - die-gds
-     - 0
-     - 225
-     - PASS gds: build/die/6_final.gds in 218 s
-   * - signoff_dft_bank
-     - 0
-     - 610
-     - SIGNOFF OPEN dft_bank (not signed off): 25 passed; open: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+- The ``signoff/pending`` file of commit 4a2e358 was brought into the run's checkout (``git pull``) before its
+  sign-off steps: the bank's two setup rows were removed, since the bank's ``signoff run --release`` on the same
+  build had shown them met. No flow input changed. The record's "0 tracked files changed" was taken at the start.
+- The ``make`` process was stopped by a stray kill after step ``scan_flush_bateleur_dcr`` (a kill aimed at the die
+  ECO rerun's sign-off matched the recipe's command line). The remaining steps (``scan_flush_dft_bank``,
+  ``clock_flat``, ``two_pulse``, ``ir_total``) and flow/release_record.py were run by hand in the same checkout,
+  with the step function of flow/release.mk, appending to the same steps.tsv. The record's wall time, 8,370 s,
+  includes about 10 minutes between the kill and those steps.
+- The die's ECO stopped in its driver-buffer step (``can't use empty string as operand``: taking a trial buffer out
+  again left the timing graph without a worst slack), so the routed die stood (reports/5_3_eco_decision.txt). That
+  step is taken out at commit 38acdc2.
 
-The die's ECO in this run stopped (reports/5_3_eco_decision.txt: "flow/eco.tcl failed (5_3_eco.log): kept the
-routed database (5_2_route)"); the routed die went on to its final stage. Its flow figures after routing: setup
--0.749 ns, hold -0.190 ns, 17 setup misses in capture, 250 hold misses in shift.
+Its verdicts (runs/release.rst): ``dft_bank`` SIGNOFF OPEN (25 pass; open: one antenna net, one output at
+306.6 fF); ``bateleur_dcr`` SIGNOFF FAIL: the pending row for the bank's abstract had nothing left to fail (a clean
+build gives the die the bank's final abstract), and open rows for setup (-0.481 ns, the combiner), hold in func and
+capture (-0.177 ns at slow, SRAM data and scan-data inputs) and shift (-0.384 ns, 82 endpoints), clock slew,
+electrical and levels. Criterion 2 (two pulses, clock-gating checks) is met; criteria 1 and 3 are not.
 
-The bank's sign-off in this run, as printed (``signoff run signoff/dft_bank.toml --record``):
+The bank's ``signoff run --release`` on the same build (beside the full run, with the pending file of 9c468cd):
+SIGNOFF FAIL on antenna, electrical (hold4460/X at 306.6 fF), record (figures not yet recorded) and slack (the two
+setup rows under which nothing failed any more).
 
-.. code-block:: text
+Die ECO rerun
+=============
 
-   N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 5 s
-   PASS  placement    3 of 3 items passed, 15 s
-   PASS  structure    7 of 7 items passed, 16 s
-   PASS  bench        8 of 8 items passed, 21 s
-   OPEN  antenna      0 of 1 items passed, 27 s
-           fail nets: 1 nets break an antenna rule: u_seq.vld_d[7] on Metal2 at g_lane[2].u_lane.u_mul_im.sum_q[18]$_DFF_P_/SCD (ratio 247.97, at most 200.00); see /var/cache/bateleur/release/build/signoff/dft_bank/antenna/antenna.rpt [open: u_seq.vld_d[7] on Metal2 at a scan input, cumulative ratio 248 against 200: the routed antenna repair rounds left it (check_antennas in the flow counts differently)]
-   PASS  grid         7 of 7 items passed, 31 s
-   PASS  parasitics   3 of 3 items passed, 41 s
-   PASS  corners      15 of 15 items passed, 44 s
-   PASS  slack        63 of 63 items passed, 47 s
-   OPEN  electrical   25 of 28 items passed, 48 s
-           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold4460/X 306.6 fF (at most 300) [open: hold4460/X drives 306.6 fF at slow (limit 300 fF): a hold buffer placed by the global-route repair, on a net that routing made longer; the ECO reads it under 300 fF with the flow's extraction, so it left it]
-           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst hold4460/X 306.6 fF (at most 300) [open: hold4460/X drives 306.6 fF at slow (limit 300 fF): a hold buffer placed by the global-route repair, on a net that routing made longer; the ECO reads it under 300 fF with the flow's extraction, so it left it]
-           fail capacitance/capture/slow_1p08V_125C: 1 pins over; worst hold4460/X 306.6 fF (at most 300) [open: hold4460/X drives 306.6 fF at slow (limit 300 fF): a hold buffer placed by the global-route repair, on a net that routing made longer; the ECO reads it under 300 fF with the flow's extraction, so it left it]
-   PASS  equiv        6 of 6 items passed, 52 s
-   PASS  crossings    6 of 6 items passed, 56 s
-   PASS  macros       11 of 11 items passed, 62 s
-   PASS  coverage     3 of 3 items passed, 64 s
-   PASS  clocks       15 of 15 items passed, 70 s
-   PASS  exceptions   3 of 3 items passed, 70 s
-   PASS  constrained  26 of 26 items passed, 72 s
-   PASS  sdc          29 of 29 items passed, 73 s
-   PASS  gatesim      10 of 10 items passed, 102 s
-   PASS  power        3 of 3 items passed, 156 s
-   PASS  mutants      2 of 2 items passed, 177 s
-   PASS  routing      5 of 5 items passed, 179 s
-   PASS  rtl          7 of 7 items passed, 194 s
-   PASS  ir           2 of 2 items passed, 194 s
-   PASS  lvs          11 of 11 items passed, 275 s
-   PASS  drc          3 of 3 items passed, 605 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   record       13 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN dft_bank (not signed off): 25 passed; open: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+In a copy of the full run's build: the ECO of commit 38acdc2 (``flow/eco_mode.tcl``, ``flow/eco.tcl``,
+``flow/eco_apply.tcl``, 4 and 8 threads) on the full run's routed die, then ``make -o build/die/5_3_eco.odb
+die-final`` and ``make die-gds`` (8 threads), then ``signoff run signoff/bateleur_dcr.toml --record`` with the
+pending file of commit 5586926, and the own checks on that final data.
 
-The same build, ``signoff run signoff/dft_bank.toml --release`` (run beside the full run, with the pending file of
-commit 9c468cd): SIGNOFF FAIL on antenna, electrical (hold4460/X at 306.6 fF), record (figures not yet recorded)
-and slack (the two setup rows under which nothing failed any more).
+- ECO: 13 cells upsized for setup, 45 delay cells for hold, 3 upsizing steps on capture paths, 265 delay cells for
+  shift, 3 drivers upsized for slew and capacitance; 1,133 nets touched, 823 wires removed and routed again; the
+  flow's extraction: setup -0.749 to -0.745 ns, hold -0.190 to +0.003 ns.
+- Sign-off (``signoff run --record``): **SIGNOFF OPEN**, 25 checks pass; open: slack (setup -0.476 ns at slow in
+  func and capture on 6 endpoints, the combiner's subtractions), clocks (239.5 ps at typical on 8 clock pins, worst
+  scan_lockup_1/GATE_N), electrical (11 pins over 2.507 ns, worst wire8608/A 3.208 ns; bin_rd_data[11] at
+  303.4 fF), levels (the bank is OPEN). Hold passes in every mode and corner (worst +0.019 ns). Power 30.8 mW.
+- Own checks on that final data: utilization 53.20% PASS, keep-out PASS, pad order PASS, floorplan targets 7 of 7
+  PASS, ``checks/ir_total.py`` PASS (VDD 0.35%, VSS 0.31%), ``checks/clock_flat.py`` FAIL: insertion 3.629 ns and
+  skew 1.051 ns at slow (SCAN_CLK in shift), CLK_CORE 2.739 to 3.527 ns, skew 0.788 ns; flat setup -0.745 ns at
+  slow, flat hold -0.013 ns at fast in shift.

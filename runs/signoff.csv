@@ -4,21 +4,21 @@ bateleur_dcr,bench_lanes,4
 bateleur_dcr,bench_pair_cycles,2204
 bateleur_dcr,bench_workload_from_ns,4.10351e+06
 bateleur_dcr,bench_workload_to_ns,4.30388e+06
-bateleur_dcr,cell_area_um2,616598
+bateleur_dcr,cell_area_um2,620383
 bateleur_dcr,core_area_um2,3.52417e+06
 bateleur_dcr,dft_lane_cycles,8192
 bateleur_dcr,die_area_um2,6.76e+06
-bateleur_dcr,excepted_endpoints,21244
+bateleur_dcr,excepted_endpoints,21252
 bateleur_dcr,exceptions,35
-bateleur_dcr,hold_slack_ns,-0.324598
+bateleur_dcr,hold_slack_ns,0.0186
 bateleur_dcr,max_delays_ns,147.51
 bateleur_dcr,multicycles,3
 bateleur_dcr,period_ns,8.51
-bateleur_dcr,power_mw,30.8151
-bateleur_dcr,setup_slack_ns,-0.273865
+bateleur_dcr,power_mw,30.8145
+bateleur_dcr,setup_slack_ns,-0.475533
 bateleur_dcr,synth_cells,22744
-bateleur_dcr,timed_endpoints,48197
-bateleur_dcr,wire_length_um,2.41087e+06
+bateleur_dcr,timed_endpoints,48201
+bateleur_dcr,wire_length_um,2.41632e+06
 dft_bank,cell_area_um2,368084
 dft_bank,core_area_um2,1.07889e+06
 dft_bank,die_area_um2,1.1041e+06
