@@ -48,4 +48,6 @@ pending file of commit 5586926, and the own checks on that final data.
 - Own checks on that final data: utilization 53.20% PASS, keep-out PASS, pad order PASS, floorplan targets 7 of 7
   PASS, ``checks/ir_total.py`` PASS (VDD 0.35%, VSS 0.31%), ``checks/clock_flat.py`` FAIL: insertion 3.629 ns and
   skew 1.051 ns at slow (SCAN_CLK in shift), CLK_CORE 2.739 to 3.527 ns, skew 0.788 ns; flat setup -0.745 ns at
-  slow, flat hold -0.013 ns at fast in shift.
+  slow, flat hold -0.013 ns at fast in shift. ``checks/two_pulse.py`` PASS (2 controllers, 3 captures each, SDF
+  at slow and fast). ``checks/scan_flush.py`` on the die: FAIL once ("verilator build failed", run beside
+  ``checks/two_pulse.py``), then PASS when run alone: 8 chains of 851 to 854 flip-flops.
