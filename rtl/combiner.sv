@@ -34,12 +34,14 @@ module combiner (
 );
 
   // One wide add or subtract per state; adds over 24 bits are split in a low and a high state with the
-  // carry or borrow registered between them.
+  // carry or borrow registered between them. The 54-bit period and delay subtractions take three 18-bit states:
+  // in two 27-bit halves their low half missed setup by 0.48 ns at the slow corner (sign-off report of the die).
   typedef enum logic [4:0] {
     S_IDLE,
     S_TIME_LO,
     S_TIME_HI,
     S_DIFF_LO,
+    S_DIFF_MID,
     S_DIFF_HI,
     S_CMP,
     S_CHECK,
@@ -100,8 +102,10 @@ module combiner (
   logic        bw_ovf;
   logic [27:0] sum_ref_lo;
   logic [27:0] sum_tgt_lo;
-  logic [27:0] dif_per_lo;
-  logic [27:0] dif_dt_lo;
+  logic [18:0] dif_per_lo;
+  logic [18:0] dif_dt_lo;
+  logic [18:0] dif_per_mid;
+  logic [18:0] dif_dt_mid;
   logic [27:0] neg_lo;
   logic [15:0] ovf_lo;
   logic [15:0] ovf_hi;
@@ -242,8 +246,10 @@ module combiner (
   // WIDE ADD HALVES
   assign sum_ref_lo = {1'b0, ctx_s_ref[20:0], 6'd0} + {13'd0, ctx_c_ref};
   assign sum_tgt_lo = {1'b0, ctx_s_tgt[20:0], 6'd0} + {13'd0, ctx_c_tgt};
-  assign dif_per_lo = {1'b0, t_ref[26:0]} - {1'b0, prev_t[26:0]};
-  assign dif_dt_lo = {1'b0, t_tgt[26:0]} - {1'b0, t_ref[26:0]};
+  assign dif_per_lo = {1'b0, t_ref[17:0]} - {1'b0, prev_t[17:0]};
+  assign dif_dt_lo = {1'b0, t_tgt[17:0]} - {1'b0, t_ref[17:0]};
+  assign dif_per_mid = {1'b0, t_ref[35:18]} - {1'b0, prev_t[35:18]} - {18'd0, bw_per};
+  assign dif_dt_mid = {1'b0, t_tgt[35:18]} - {1'b0, t_ref[35:18]} - {18'd0, bw_dt};
   assign neg_lo = {1'b0, ~dt[26:0]} + 28'd1;
 
   // PERIOD CHECK
@@ -344,6 +350,9 @@ module combiner (
           state <= S_DIFF_LO;
         end
         S_DIFF_LO: begin
+          state <= S_DIFF_MID;
+        end
+        S_DIFF_MID: begin
           state <= S_DIFF_HI;
         end
         S_DIFF_HI: begin
@@ -497,14 +506,20 @@ module combiner (
         t_tgt[53:27] <= ctx_s_tgt[47:21] + {26'd0, cy_tgt};
       end
       S_DIFF_LO: begin
-        t_per[26:0] <= dif_per_lo[26:0];
-        bw_per <= dif_per_lo[27];
-        dt[26:0] <= dif_dt_lo[26:0];
-        bw_dt <= dif_dt_lo[27];
+        t_per[17:0] <= dif_per_lo[17:0];
+        bw_per <= dif_per_lo[18];
+        dt[17:0] <= dif_dt_lo[17:0];
+        bw_dt <= dif_dt_lo[18];
+      end
+      S_DIFF_MID: begin
+        t_per[35:18] <= dif_per_mid[17:0];
+        bw_per <= dif_per_mid[18];
+        dt[35:18] <= dif_dt_mid[17:0];
+        bw_dt <= dif_dt_mid[18];
       end
       S_DIFF_HI: begin
-        t_per[53:27] <= t_ref[53:27] - prev_t[53:27] - {26'd0, bw_per};
-        dt[53:27] <= t_tgt[53:27] - t_ref[53:27] - {26'd0, bw_dt};
+        t_per[53:36] <= t_ref[53:36] - prev_t[53:36] - {17'd0, bw_per};
+        dt[53:36] <= t_tgt[53:36] - t_ref[53:36] - {17'd0, bw_dt};
       end
       S_CMP: begin
         per_hi_zero <= (t_per[53:30] == 24'd0);
