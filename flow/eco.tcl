@@ -4,6 +4,8 @@
 # own repair cannot run on them: it needs an estimate for the nets it changes, and with one it rejects the
 # extracted parasitics or stops on nets whose guides miss a pin. The round is therefore written here, under the
 # functional constraints as sign-off sets them:
+#   - clock slew (typical corner): a local buffer in front of each group of clock pins over the limit
+#     (reports/5_3_eco_clock.txt, written by flow/eco_clock.tcl);
 #   - setup (slow corner): on each violating path, each cell is tried one drive strength up and kept where the
 #     path's slack improves;
 #   - hold (fast and slow corners): delay cells go in front of each violating endpoint where the endpoint's setup slack
@@ -12,6 +14,9 @@
 #     written by flow/eco_mode.tcl) go up to a drive of 4, where the functional setup slack does not drop;
 #   - shift: delay cells in front of each register input with a hold miss in shift mode (reports/5_3_eco_shift.txt),
 #     as many as the miss needs at the slow corner, where the functional setup slack at that input stays positive;
+#   - slew and capacitance: the driver of each net over a limit goes up in drive, and a net still over it gets a
+#     buffer beside its driver;
+#   - antenna: a gate pin left over the antenna ratio after routing gets a buffer beside its net's driver;
 #   - the fill cells leave, the changed cells are legalized with every other cell locked, and only the nets of new,
 #     resized or moved cells are routed again (incremental global route, then detailed route); every other wire stays.
 # Without a violation the routed database passes unchanged.
@@ -95,7 +100,61 @@ proc mode_misses {mode kind} {
 set capture_setup [mode_misses capture setup]
 set shift_hold [mode_misses shift hold]
 puts "test modes: [llength $capture_setup] setup misses in capture, [llength $shift_hold] hold misses in shift"
-if {$setup >= 0 && $hold >= 0 && ![llength $capture_setup] && ![llength $shift_hold]} {
+# Clock pins over the slew limit at typical, with their local buffers, found by flow/eco_clock.tcl.
+set clock_file $dir/reports/5_3_eco_clock.txt
+if {![file exists $clock_file]} {
+    error "missing $clock_file: flow/eco_clock.tcl runs before the ECO"
+}
+set clock_splits {}
+set f [open $clock_file]
+while {[gets $f line] >= 0} {
+    if {[lindex $line 0] eq "split"} {
+        lappend clock_splits [lrange $line 1 end]
+    }
+}
+close $f
+puts "clock pins over the slew limit: [llength $clock_splits] groups"
+proc limit_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+# Gate pins with an antenna fault that the router's diodes left (reports/5_2_route_antenna.rpt, written by
+# flow/droute.tcl): each net, pin and the word VIOLATED under a layer of that pin.
+proc antenna_faults {} {
+    global dir
+    set file $dir/reports/5_2_route_antenna.rpt
+    if {![file exists $file]} {
+        error "missing $file: flow/droute.tcl writes it"
+    }
+    set faults {}
+    set net ""
+    set pin ""
+    set f [open $file]
+    while {[gets $f line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $pin ne "" && [list $net $pin] ni $faults} {
+            lappend faults [list $net $pin]
+        }
+    }
+    close $f
+    return $faults
+}
+set antenna [antenna_faults]
+puts "antenna faults after routing: [llength $antenna] gate pins"
+if {$setup >= 0 && $hold >= 0 && ![llength $capture_setup] && ![llength $shift_hold] && ![llength $clock_splits] && \
+    ![llength [limit_violators]] && ![llength $antenna]} {
     write_db $dir/5_3_eco.odb
     exit
 }
@@ -104,6 +163,29 @@ set masters_before [dict create]
 foreach inst [[block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# Insertions kept, in order: {split CELL X Y PIN ...} puts a buffer at (X, Y) um in front of the listed pins of one
+# net, {insert LOAD_PIN CELL} puts a cell in front of one load pin, {drive DRIVER_PIN CELL X Y} puts a buffer at
+# (X, Y) um between a driver and all its loads. flow/eco_apply.tcl makes them again, in this order, on the routed
+# database. None is taken out again once made: taking a trial buffer out left the timing graph without a worst
+# slack (die, full run of commit 9c468cd).
+set inserts {}
+
+# CLOCK SLEW: the local clock buffers first, so that the timing steps below see the arrivals they give. The new
+# nets have no extracted parasitics until the ECO is routed; flow/eco_keep.tcl judges the routed result.
+set clock_buffers 0
+foreach split $clock_splits {
+    set names [lassign $split cell x y]
+    set pins [get_pins $names]
+    if {[llength $pins] != [llength $names]} {
+        error "5_3_eco_clock.txt: pins not found among: $names"
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name eco_clk \
+        -net_name eco_clk_net
+    lappend inserts [concat [list split $cell $x $y] $names]
+    incr clock_buffers
+}
+lassign [slacks "clock slew, $clock_buffers local clock buffers"] setup hold
+
 # SETUP: upsizing along the violating paths. Each pass takes the 30 worst endpoints and, on each path, the 8 cells
 # with the longest stage delay (cell and the wire before it), so that a pass stays within minutes.
 set swaps 0
@@ -165,19 +247,17 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
 }
 
-# Insertions kept, in order: {insert LOAD_PIN CELL} puts a cell in front of one load pin. flow/eco_apply.tcl makes
-# them again, in this order, on the routed database. (A buffer between a weak driver and a long wire was tried here
-# too: taking one out again when it gained nothing left the timing graph without a worst slack, and the die's ECO
-# stopped in the full run of commit 9c468cd; on the closure build it had not moved the worst path.)
-set inserts {}
 
-# HOLD: a delay cell in front of each violating endpoint, kept where setup stays met there.
+# HOLD: a delay cell in front of each endpoint under 30 ps of hold slack, kept where setup stays met there. The
+# 30 ps cover what the plan cannot see: new nets carry no extracted parasitics until the ECO is routed (the die's
+# ECO rerun of 38acdc2 planned +0.002 ns and routed -0.017 ns behind its local clock buffers).
+set hold_margin 0.03
 set delays 0
 # Both corners: at the slow corner the ADC inputs' hold binds (data may change 1.0 ns after the clock edge at the
 # pads, while the input registers' clock arrives over 2 ns after it), at the fast corner the register paths do.
 set hold_ends {}
 foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 2000 \
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 2000 \
             -endpoint_path_count 1 -sort_by_slack] {
         set endpoint [get_property $path endpoint]
         if {![get_property $endpoint is_port] && [get_full_name $endpoint] ni $hold_ends} {
@@ -188,7 +268,7 @@ foreach corner {fast slow} {
 # Up to four delay cells in front of each endpoint, each kept only where setup stays met there.
 foreach name $hold_ends {
     set endpoint [get_pins $name]
-    for {set n 0} {$n < 4 && [endpoint_slack $endpoint min] < 0} {incr n} {
+    for {set n 0} {$n < 4 && [endpoint_slack $endpoint min] < $hold_margin} {incr n} {
         set kept 0
         foreach cell {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
             set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $name] \
@@ -294,20 +374,6 @@ lassign [slacks "shift, $shift_delays delay cells"] setup hold
 # ELECTRICAL: pins over their slew or capacitance limit (the kit's Liberty: 300 fF on a drive-1 output, 600 fF on
 # drive 2). The driver of each such net goes one drive strength up, at most two steps, where neither worst slack
 # drops below zero because of it. Two passes, each reading the violators again.
-proc limit_violators {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators
-    }
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            if {$pin ni $pins} {
-                lappend pins $pin
-            }
-        }
-    }
-    return $pins
-}
 set electrical_swaps 0
 for {set pass 1} {$pass <= 2} {incr pass} {
     set drivers {}
@@ -361,7 +427,86 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 lassign [slacks "electrical, $electrical_swaps cells upsized"] setup hold
 
-if {$swaps + $delays + $capture_swaps + $shift_delays + $electrical_swaps == 0} {
+# ELECTRICAL, BUFFERING: a net still over a limit gets a sg13g2_buf_8 beside its driver, which then drives the long
+# wire; the driver sees one input. In the die's ECO rerun of commit 38acdc2 the nets left over the slew limit were
+# driven by cells whose family has one drive (sg13g2_o21ai_1, sg13g2_xnor2_1) from 0.4 to 1.1 mm away, across
+# the SRAM rows or the bank. Ports, pads and clock gates are left out. The step is planned without a trial:
+# flow/eco_keep.tcl judges the routed result.
+proc pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+set drives 0
+set driven {}
+foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [llength [get_ports -quiet -of_objects $net]]} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set driver_name [get_full_name $driver]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {$driver_name in $driven || [string match *lgcp* $master] || [string match *IOPad* $master] || \
+        [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [pin_xy $driver] dx dy
+    set x [format %.2f [um $dx]]
+    set y [format %.2f [um $dy]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] -buffer_name eco_drive \
+        -net_name eco_drive_net
+    lappend inserts [list drive $driver_name sg13g2_buf_8 $x $y]
+    lappend driven $driver_name
+    incr drives
+}
+lassign [slacks "electrical, $drives buffers beside drivers of long nets"] setup hold
+
+# ANTENNA: a gate pin that the router's diodes left over the antenna ratio sits at the far end of a long wire
+# whose lower-metal piece reaches the gate before any diffusion joins it (the bank's u_seq.vld_d[7] to a scan
+# input 290 um away in the full run of commit 9c468cd, with six diodes beside the pin). A sg13g2_buf_1 beside the
+# driver takes that one pin, so that the long wire becomes a two-pin net that starts on the buffer's output
+# diffusion.
+set antenna_buffers 0
+foreach fault $antenna {
+    lassign $fault net_name pin_name
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+        error "5_2_route_antenna.rpt: no pin $pin_name"
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [llength [get_ports -quiet -of_objects $net]]} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set x [format %.2f [um $dx]]
+    set y [format %.2f [um $dy]]
+    set name [get_full_name $pin]
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -location [list $x $y] -buffer_name eco_ant \
+        -net_name eco_ant_net
+    lappend inserts [list split sg13g2_buf_1 $x $y $name]
+    incr antenna_buffers
+}
+lassign [slacks "antenna, $antenna_buffers buffers beside drivers"] setup hold
+
+if {$clock_buffers + $swaps + $delays + $capture_swaps + $shift_delays + $electrical_swaps + $drives + $antenna_buffers == 0} {
     puts "ECO: no change found: the routed database stands"
     set out [open $dir/reports/5_3_eco_decision.txt w]
     puts $out [format "routed: setup %.3f ns, hold %.3f ns; the ECO found no change; kept the routed database (5_2_route)" $routed_setup $routed_hold]
@@ -387,4 +532,4 @@ foreach item $inserts {
     puts $plan $item
 }
 close $plan
-puts "ECO plan: $swaps cells upsized for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized for slew and capacitance"
+puts "ECO plan: $clock_buffers local clock buffers, $swaps cells upsized for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized and $drives buffers for slew and capacitance, $antenna_buffers buffers for antenna faults"

@@ -1,7 +1,7 @@
 # Stage 5_3_eco, second step: the ECO's edits (reports/5_3_eco_plan.txt, from flow/eco.tcl) made again on the
 # routed database, and only the nets that they touch routed again.
 #   - The fill cells leave the rows, and the global router starts recording the nets that the edits touch.
-#   - Each resize and each delay cell of the plan is made, in the plan's order.
+#   - Each resize, each local clock buffer, delay cell and buffer of the plan is made, in the plan's order.
 #   - Only new and resized cells move: every other cell is locked around legalization.
 #   - The wires of every net on a new, resized or moved cell are removed; the global router routes the nets that
 #     it recorded, the fill cells return, and the detailed router routes the nets without wires. Every other wire
@@ -21,6 +21,7 @@ while {[gets $f line] >= 0} {
         resize {lappend resizes [lrange $line 1 2]}
         insert {lappend inserts $line}
         drive {lappend inserts $line}
+        split {lappend inserts $line}
         "#" {}
         default {error "5_3_eco_plan.txt: unparsed line: $line"}
     }
@@ -47,6 +48,17 @@ foreach item $resizes {
 }
 set count 0
 foreach item $inserts {
+    if {[lindex $item 0] eq "split"} {
+        set names [lassign $item kind cell x y]
+        set pins [get_pins -quiet $names]
+        if {[llength $pins] != [llength $names]} {
+            error "5_3_eco_plan.txt: pins not found among: $names"
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name eco_split \
+            -net_name eco_split_net
+        incr count
+        continue
+    }
     lassign $item kind pin cell x y
     if {![llength [get_pins -quiet $pin]]} {
         error "5_3_eco_plan.txt: no pin $pin"

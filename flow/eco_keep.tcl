@@ -1,7 +1,7 @@
 # Stage 5_3_eco, last step: the ECO's result stands only if it is better. The rerouted database is read with its
 # own extraction (5_3_eco.spef); if its worst setup slack at the slow corner or its worst hold slack at the fast
-# corner is worse than the routed database's (reports/5_2_route_slack.txt, from flow/eco.tcl), the routed database
-# is kept as 5_3_eco.odb instead. The full reroute can lose more on new detours than the repair gained.
+# corner is negative and worse than the routed database's (reports/5_2_route_slack.txt, from flow/eco.tcl), the
+# routed database is kept as 5_3_eco.odb instead. The full reroute can lose more on new detours than the repair gained.
 source [file dirname [info script]]/common/open.tcl
 set ::clock_tree_built 1
 load_stage $dir/5_3_eco.odb {slow fast} func
@@ -16,7 +16,8 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set f [open $dir/reports/5_2_route_slack.txt]
 lassign [read $f] routed_setup routed_hold
 close $f
-set worse [expr {$setup < $routed_setup - 0.01 || ($hold < 0 && $hold < $routed_hold - 0.01)}]
+# A slack that stays at or above zero is met: the ECO is judged only where it leaves a miss worse than before.
+set worse [expr {($setup < 0 && $setup < $routed_setup - 0.01) || ($hold < 0 && $hold < $routed_hold - 0.01)}]
 set verdict [expr {$worse ? "kept the routed database (5_2_route)" : "kept the ECO"}]
 set out [open $dir/reports/5_3_eco_decision.txt w]
 puts $out [format "routed: setup %.3f ns, hold %.3f ns; after ECO: setup %.3f ns, hold %.3f ns; %s" \

@@ -1,0 +1,109 @@
+# Stage 5_3_eco, clock step: clock pins over the slew limit, and a local buffer for each group of them.
+#
+# Sign-off limits the slew at every clock pin to 150 ps at the typical corner. The clock-tree stage already gives
+# far pins a local buffer (flow/common/clock_balance.tcl, step 4) from placement estimates; this step catches the
+# pins that routing still leaves over the limit. It reads the routed database at the typical corner under the
+# functional constraints, with the routed parasitics, and writes reports/5_3_eco_clock.txt for flow/eco.tcl:
+#   split CELL X_UM Y_UM PIN ...   a CELL at (X, Y) um that drives the listed clock pins, taken off their net.
+# A group is every register, latch or clock-gate clock pin of one clock net that is over 140 ps (10 ps under the
+# limit, for the routing of the new nets), with the like pins of the same net within 60 um of one of them; the
+# buffer goes to the group's centroid, where the long wire then ends on its one input. A group within 100 um of
+# its driver is left as it is: its slew has another cause.
+# The ECO plans with the new nets unextracted, so the pins behind a new buffer arrive later than it estimates
+# (about 50 ps at typical, in the wire it no longer sees): the plan's hold step keeps a margin for that, and
+# flow/eco_keep.tcl judges the routed result.
+source [file dirname [info script]]/common/open.tcl
+set ::clock_tree_built 1
+load_stage $dir/5_2_route.odb {typ} func
+if {![read_stage_spef $dir 5_2_route]} {
+    error "5_2_route has no extracted parasitics: run flow/extract.tcl with STAGE=5_2_route first"
+}
+
+# 135 ps: the limit less 15 ps.
+set threshold 0.140
+set reach [dbu 60]
+set cell sg13g2_buf_8
+
+set out [open $dir/reports/5_3_eco_clock.txt w]
+puts $out "# Written by flow/eco_clock.tcl from 5_2_route at typ in mode func: clock pins over $threshold ns and their local buffers."
+set groups 0
+set pins_over 0
+set worst 0.0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            # Register, latch and clock-gate clock inputs: the pins that sign-off counts. Tree buffers, delay
+            # cells, antenna diodes, multiplexers and macros are left out.
+            if {![regexp {^sg13g2_(s?dfr|sdfbb|dl[hl]|s?lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+        continue
+    }
+    set over {}
+    set sta_names [dict create]
+    foreach iterm $loads {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            error "eco_clock: no timing pin for $name"
+        }
+        dict set sta_names $iterm [get_full_name $pin]
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} {
+            continue
+        }
+        if {$slew > $worst} {
+            set worst $slew
+        }
+        if {$slew > $threshold} {
+            lappend over $iterm
+        }
+    }
+    if {![llength $over]} {
+        continue
+    }
+    incr pins_over [llength $over]
+    set group {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        foreach other $over {
+            lassign [$other getAvgXY] ok ox oy
+            if {abs($x - $ox) + abs($y - $oy) <= $reach} {
+                lappend group $iterm
+                break
+            }
+        }
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+        lassign [$iterm getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set x [format %.2f [um [expr {$sx / [llength $group]}]]]
+    set y [format %.2f [um [expr {$sy / [llength $group]}]]]
+    # The buffer takes the long wire's end: a group beside its driver has another cause and is left as it is.
+    lassign [$driver getAvgXY] ok dx dy
+    if {abs([dbu $x] - $dx) + abs([dbu $y] - $dy) < [dbu 100]} {
+        puts "eco_clock: [$net getName]: [llength $group] pins over the threshold within 100 um of their driver; left as they are"
+        continue
+    }
+    set names [lmap iterm $group {dict get $sta_names $iterm}]
+    puts $out [concat [list split $cell $x $y] $names]
+    incr groups
+}
+close $out
+puts [format "eco_clock: worst clock input slew %.3f ns at typ; %d pins over %.3f ns; %d local buffers" \
+    $worst $pins_over $threshold $groups]
