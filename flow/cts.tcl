@@ -113,6 +113,14 @@ if {[remove_rebuffer_chains] > 0} {
 }
 detailed_placement
 optimize_mirroring
+# Clock pins over the slew limit get a local buffer (flow/common/clock_balance.tcl, step 4), before the last
+# balancing pass so that it sees them.
+estimate_parasitics -placement
+set local_buffers [localize_clock_pins 0.16]
+puts "clock pins: $local_buffers local buffers"
+if {$local_buffers > 0} {
+    detailed_placement
+}
 # One more balancing pass to the first target: repair and legalization move cells on the clock paths too. The
 # functional case analysis comes back first: with TEST_MODE free, SCAN_CLK reaches every register through the
 # controllers' multiplexers, and the pass read mixed arrivals and added nothing.

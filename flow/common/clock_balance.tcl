@@ -681,3 +681,78 @@ proc balance_clock {port tag window {offsets {}} {passes 3} {latest_cap ""}} {
     return [dict create sinks [llength $after] latest $latest_after earliest $earliest_after points $inserted \
         target $latest]
 }
+
+# 4. LOCAL BUFFERS AT FAR CLOCK PINS
+# Sign-off limits the slew at every clock pin to 150 ps at the typical corner. The pins over it sat at the far end
+# of long leaf nets: leaf buffers that the tree builder put over an SRAM and the legalizer moved to the SRAM's edge
+# (up to 740 um from their registers across the west SRAM rows), and gated groups spread across the core (die ECO
+# rerun of commit 38acdc2: 8 pins, 160 to 240 ps). Here every register, latch and clock-gate clock pin whose slew
+# at the slow corner is over `threshold` ns is grouped with the like pins of its net within 60 um of it, and the
+# group gets a sg13g2_buf_8 at its centroid, where the long wire then ends on one input. At slow the slew of these
+# pins is 1.25 to 1.3 times the typical one (read on the rerun's final die), so 0.16 ns at slow stands for about
+# 125 ps at typical. A group within 100 um of its driver is left alone: its slew has another cause.
+# Returns the number of buffers.
+proc localize_clock_pins {threshold} {
+    set reach [dbu 60]
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && \
+                    [regexp {^sg13g2_(s?dfr|sdfbb|dl[hl]|s?lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} {
+            continue
+        }
+        set over {}
+        set pins [dict create]
+        foreach iterm $loads {
+            set pin [sta_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            dict set pins $iterm $pin
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $threshold} {
+                lappend over $iterm
+            }
+        }
+        if {![llength $over]} {
+            continue
+        }
+        set group {}
+        set sx 0
+        set sy 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            foreach other $over {
+                lassign [$other getAvgXY] ok ox oy
+                if {abs($x - $ox) + abs($y - $oy) <= $reach} {
+                    lappend group $iterm
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                    break
+                }
+            }
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        lassign [$driver getAvgXY] ok dx dy
+        if {abs($cx - $dx) + abs($cy - $dy) < [dbu 100]} {
+            puts "localize_clock_pins: [$net getName]: [llength $over] pins over $threshold ns within 100 um of the driver, left"
+            continue
+        }
+        set name "clkloc_$count"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group {dict get $pins $iterm}] \
+            -location [list [um $cx] [um $cy]] -buffer_name $name -net_name "${name}_net"
+        puts [format "localize_clock_pins: %s: %d pins behind %s at (%.1f, %.1f) um" [$net getName] [llength $group] \
+            $name [um $cx] [um $cy]]
+        incr count
+    }
+    return $count
+}

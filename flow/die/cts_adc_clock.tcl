@@ -200,8 +200,18 @@ proc register_groups {iterms max_count max_span} {
     return $groups
 }
 
+# Where the registers lie so that 400 um give more than 8 groups, the span grows in steps of 100 um up to 700 um
+# (about 129 ps at typical, under the 150 ps limit): a trial netlist of the die (synthesized without yosys's
+# generic ABC pass) placed them so that 400 um gave 10 groups and the stage stopped.
+foreach max_span {400.0 500.0 600.0 700.0} {
+    set groups [register_groups $adc_clock_pins 8 $max_span]
+    if {[llength $groups] <= 8} {
+        break
+    }
+}
+puts [format "adc clock: %d groups of at most %.0f um" [llength $groups] $max_span]
 set leaves {}
-foreach group [register_groups $adc_clock_pins 8 400.0] {
+foreach group $groups {
     set points [points_of $group]
     lassign [points_centroid $points] x y
     lappend leaves [list $group $points $x $y {*}[clock_buffer_for $points $x $y]]
