@@ -8,6 +8,7 @@
 #     (reports/5_3_eco_clock.txt, written by flow/eco_clock.tcl);
 #   - setup (slow corner): on each violating path, each cell is tried one drive strength up and kept where the
 #     path's slack improves;
+#   - setup at macro outputs: a buffer at a macro output pin with a long stage on a violating path;
 #   - hold (fast and slow corners): delay cells go in front of each violating endpoint where the endpoint's setup slack
 #     stays positive;
 #   - capture: the buffers and inverters on each path with a setup miss in capture mode (reports/5_3_eco_capture.txt,
@@ -73,6 +74,18 @@ proc endpoint_slack {pin side} {
     return $slack
 }
 
+# A pin's place in dbu: its shapes' centre, or its cell's centre.
+proc pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
 lassign [slacks "routed"] setup hold
 set routed_setup $setup
 set routed_hold $hold
@@ -99,6 +112,14 @@ proc mode_misses {mode kind} {
 }
 set capture_setup [mode_misses capture setup]
 set shift_hold [mode_misses shift hold]
+set limit_test_modes {}
+foreach mode {shift capture} {
+    foreach item [mode_misses $mode limit] {
+        if {[lindex $item 0] ni $limit_test_modes} {
+            lappend limit_test_modes [lindex $item 0]
+        }
+    }
+}
 puts "test modes: [llength $capture_setup] setup misses in capture, [llength $shift_hold] hold misses in shift"
 # Clock pins over the slew limit at typical, with their local buffers, found by flow/eco_clock.tcl.
 set clock_file $dir/reports/5_3_eco_clock.txt
@@ -115,6 +136,7 @@ while {[gets $f line] >= 0} {
 close $f
 puts "clock pins over the slew limit: [llength $clock_splits] groups"
 proc limit_violators {} {
+    global limit_test_modes
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators
     }
@@ -124,6 +146,12 @@ proc limit_violators {} {
             if {$pin ni $pins} {
                 lappend pins $pin
             }
+        }
+    }
+    # Pins over a limit in shift or capture only (flow/eco_mode.tcl).
+    foreach pin $limit_test_modes {
+        if {$pin ni $pins} {
+            lappend pins $pin
         }
     }
     return $pins
@@ -247,6 +275,46 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
 }
 
+
+# SETUP AT MACRO OUTPUTS: a stage of 0.4 ns or more on a violating path that starts at a macro's output pin (the
+# bank's smp_chan drove 322 fF of die wire with a 2.0 ns slew and 4.1 ns of delay, setup -0.861 ns at sign-off in
+# the run of commit 56a4152) gets a sg13g2_buf_8 at the pin, which then drives the wire. A macro's output cannot
+# be upsized. Planned without a trial, as the buffers below: flow/eco_keep.tcl judges the routed result.
+set macro_drives 0
+set macro_pins {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 50 \
+        -endpoint_path_count 1 -sort_by_slack] {
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        # A macro's output is the path's first point (its Liberty model starts the path there): its stage is the
+        # whole arrival past the clock's. Elsewhere the stage is the step from the point before.
+        set stage [expr {$previous eq "" ? 1e9 : $arrival - $previous}]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && \
+            [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] && \
+            $stage >= 0.4 && [get_full_name $pin] ni $macro_pins} {
+            lappend macro_pins [get_full_name $pin]
+        }
+        set previous $arrival
+    }
+}
+foreach name $macro_pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+        continue
+    }
+    lassign [pin_xy $pin] px py
+    set x [format %.2f [um $px]]
+    set y [format %.2f [um $py]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] -buffer_name eco_macro \
+        -net_name eco_macro_net
+    lappend inserts [list drive $name sg13g2_buf_8 $x $y]
+    incr macro_drives
+}
+lassign [slacks "setup, $macro_drives buffers at macro outputs"] setup hold
 
 # HOLD: a delay cell in front of each endpoint under 30 ps of hold slack, kept where setup stays met there. The
 # 30 ps cover what the plan cannot see: new nets carry no extracted parasitics until the ECO is routed (the die's
@@ -432,16 +500,6 @@ lassign [slacks "electrical, $electrical_swaps cells upsized"] setup hold
 # driven by cells whose family has one drive (sg13g2_o21ai_1, sg13g2_xnor2_1) from 0.4 to 1.1 mm away, across
 # the SRAM rows or the bank. Ports, pads and clock gates are left out. The step is planned without a trial:
 # flow/eco_keep.tcl judges the routed result.
-proc pin_xy {pin} {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
 set drives 0
 set driven {}
 foreach name [limit_violators] {
@@ -506,7 +564,7 @@ foreach fault $antenna {
 }
 lassign [slacks "antenna, $antenna_buffers buffers beside drivers"] setup hold
 
-if {$clock_buffers + $swaps + $delays + $capture_swaps + $shift_delays + $electrical_swaps + $drives + $antenna_buffers == 0} {
+if {$clock_buffers + $swaps + $macro_drives + $delays + $capture_swaps + $shift_delays + $electrical_swaps + $drives + $antenna_buffers == 0} {
     puts "ECO: no change found: the routed database stands"
     set out [open $dir/reports/5_3_eco_decision.txt w]
     puts $out [format "routed: setup %.3f ns, hold %.3f ns; the ECO found no change; kept the routed database (5_2_route)" $routed_setup $routed_hold]
@@ -532,4 +590,4 @@ foreach item $inserts {
     puts $plan $item
 }
 close $plan
-puts "ECO plan: $clock_buffers local clock buffers, $swaps cells upsized for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized and $drives buffers for slew and capacitance, $antenna_buffers buffers for antenna faults"
+puts "ECO plan: $clock_buffers local clock buffers, $swaps cells upsized and $macro_drives buffers at macro outputs for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized and $drives buffers for slew and capacitance, $antenna_buffers buffers for antenna faults"

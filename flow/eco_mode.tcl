@@ -65,5 +65,18 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
     puts $out [format "setup %s %.4f %s" [get_full_name $endpoint] [get_property $path slack] $cells]
     incr setup_count
 }
+# Pins over a slew or capacitance limit in this mode: a net that the functional case analysis holds constant is
+# not checked under the functional constraints (the die's _35006_/Y at 329 fF in shift and capture, run of commit
+# 56a4152).
+with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+}
+set limit_count 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        puts $out [list limit $pin]
+        incr limit_count
+    }
+}
 close $out
-puts "eco_mode $mode: $hold_count hold endpoints and $setup_count setup endpoints with a miss"
+puts "eco_mode $mode: $hold_count hold endpoints, $setup_count setup endpoints with a miss, $limit_count pins over a limit"
