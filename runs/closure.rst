@@ -259,3 +259,83 @@ clock-tree stage).
 In the full run of commit 9c468cd the die's ECO stopped in that buffer step (taking a buffer out again left the
 timing graph without a worst slack, ``can't use empty string``), and the routed database stood, as
 reports/5_3_eco_decision.txt records. The step is taken out of flow/eco.tcl.
+
+Third pass: combiner, electrical, antenna, clock pin slew (run of commit 56a4152)
+=================================================================================
+
+Each class with its figure before (full run of commit 9c468cd, and the die ECO rerun of commit 38acdc2 on its
+routed die), its cause, the fix, and the figure after in the full run of commit 56a4152 (``make signoff`` from a
+clean checkout, runs/release.rst). "Die ECO rerun 2" is the ECO of commit 4d23f3f on that run's routed die, then
+the die's final stages and its sign-off (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 30 34
+
+   * - class
+     - before
+     - cause and fix
+     - after (run of 56a4152)
+   * - die setup, combiner
+     - -0.476 ns on 6 endpoints (u_combiner.t_ref to bw_per, 38 levels)
+     - Cause: ABC maps the whole die in one run and recovers area on every path up to the depth of the design's
+       longest one (its own estimate: 7.1 ns without wire loads, a 244-fanout state decode in the combiner), so
+       the 28-bit low half of the period and delay subtractions came out as a carry ripple. Fix: the 54-bit
+       subtractions take three 18-bit states (rtl/combiner.sv, S_DIFF_MID; pair_done to record 129 cycles, was
+       128).
+     - met: +0.064 ns at u_combiner.bw_per (sign-off, slow)
+   * - die setup, bank output
+     - -0.007 ns on 3 endpoints (u_bank/smp_chan to buf_addr)
+     - Cause: the bank's smp_chan pin drives 322 fF of die wire with a 2.0 ns slew (4.1 ns of delay); a macro
+       output cannot be upsized, and the ECO then buffered only drivers over a Liberty limit. Fix (commit
+       4d23f3f): a sg13g2_buf_8 at a macro output pin that starts a violating path.
+     - **-0.861 ns** on 9 endpoints (the fix came after this run; see die ECO rerun 2)
+   * - die slew, signal nets
+     - 11 pins, worst 3.208 ns (limit 2.507 ns at slow)
+     - Cause: cells of one-drive families (sg13g2_o21ai_1, sg13g2_xnor2_1) driving 0.4 to 1.1 mm across the SRAM
+       rows or the bank; the ECO could only upsize. Fix (commit 7fb6285): a sg13g2_buf_8 beside the driver of a
+       net still over a limit.
+     - met
+   * - die capacitance
+     - 1 pin at 303.4 fF (bin_rd_data[11])
+     - As above for that pin. A new one, _35006_/Y, is over only in shift and capture: the functional case
+       analysis holds its net constant, so the ECO did not see it. Fix (commit 4d23f3f): flow/eco_mode.tcl lists
+       the pins over a limit in its mode.
+     - **1 pin**, _35006_/Y 329 fF in shift and capture
+   * - die clock pin slew (typical)
+     - 239.5 ps on 8 pins (limit 150 ps)
+     - Cause: leaf buffers that the tree builder put over an SRAM and the legalizer moved to its edge, up to
+       740 um from their registers, and gated groups spread across the core. Fix: a local sg13g2_buf_8 for each
+       group of far clock pins at the clock-tree stage (flow/common/clock_balance.tcl step 4: 4 buffers in this
+       run) and in the ECO at typical on the routed parasitics (flow/eco_clock.tcl: 10 buffers).
+     - met
+   * - bank antenna
+     - u_seq.vld_d[7], 248 of 200 on Metal2, six diodes beside the pin
+     - Cause: a 290 um Metal2 run that reaches a scan input before any diffusion joins it. Fix: a sg13g2_buf_1
+       beside the net's driver in front of that pin, so that the long wire starts on the buffer's output.
+     - met (bank antenna check, 0 faults in the flow)
+   * - bank capacitance
+     - hold4460/X at 306.6 fF
+     - A hold buffer on a net that routing made long. Fix: the buffer beside the driver, as above.
+     - met
+   * - bank setup / hold
+     - +0.146 / +0.040 ns
+     - The ECO's hold margin is now 30 ps (new nets are planned without extracted parasitics).
+     - +0.348 / +0.075 ns; ``dft_bank`` **SIGNOFF PASS**
+   * - clock skew and insertion, flat
+     - CLK_CORE 0.788 ns, 3.527 ns; SCAN_CLK shift 1.051 ns, 3.629 ns
+     - Not worked on in this pass.
+     - see the README's table (``checks/clock_flat.py`` of this run)
+
+A trial that was not kept: synthesizing the die without yosys's generic ABC pass (``synth -noabc`` in the fine
+step) kept the techmapped carry trees, and gave the combiner's paths 1.1 to 1.3 ns more slack before placement for
+0.2% more cell area. Two trial die runs on that netlist then failed at global route: the CLK_CORE trunk into the
+controller's gate, in the channel between the west SRAMs and the bank, came out at 1.0 pF after 21 rounds of
+overflow repair (-17.5 ns of setup before repair), and eight repeaters over the bank found no legal place. The
+three-state subtraction alone met setup at sign-off.
+
+The ECO now keeps its result unless a slack that it leaves negative is worse than before (flow/eco_keep.tcl);
+before, a positive setup slack that dropped by more than 10 ps rejected it too. In a trial of commit 7fb6285's
+first ECO on the die ECO rerun's routed die, the result lost 19 ps of an already negative setup slack (the
+combiner's, -0.749 to -0.768 ns) and was rejected under either rule, with its hold at -0.017 ns behind the new
+local clock buffers: hence the 30 ps hold margin.

@@ -29,6 +29,11 @@ combiner's sign register and one unwrap state (two pairs whose coarse delays dif
 bit (single-sample pulses at the hold-off's end) and the pair controller's candidate select (the newer pending
 REF window in buffer 0).
 
+Survivors in the sign-off runs of ``make signoff`` at commit 56a4152 (runs/release.rst): the die 26 of 30 (all
+modules) and 19 of 20 (control logic), lines 98.6%, branches 97.4%; the bank 29 of 30 and 15 of 20 (one control
+mutant set aside by sign-off's rule and redrawn), lines and branches 100%. Both levels meet the bars (85% and
+70%).
+
 Survivors at the die, with what we found. No port-visible effect was found for any of them in a short run; they
 stay listed as weaknesses of the bench.
 
@@ -38,9 +43,19 @@ stay listed as weaknesses of the bench.
 - ``u_result_queue`` pop guard (``head_valid`` stuck at 1): the register file pops only after its command byte found
   the queue valid, and the head register is valid again within 4 cycles, against about 37 cycles before the next
   read's data.
-- The reset of ``u_capture.u_en_sync`` stuck inactive: in func mode the CLK_SMP reset synchronizer holds the domain
-  for two edges after RST_N rises, which flushes the enable synchronizer to 0 anyway.
-- ``u_combiner.bw_dt`` load in ``S_DIFF_LO``: the value kept from the state before is the same value.
+- The reset of the CLK_SMP enable synchronizer stuck inactive (sign-off names the mutant by the shared
+  ``rst_sync.sv`` line, reached through ``u_spi.u_ack_sync``): in func mode the CLK_SMP reset synchronizer holds
+  the domain for two edges after RST_N rises, which flushes the enable synchronizer to 0 anyway.
 - ``u_pair_ctl.ready_valid`` in ``eval``: it matters only with a third TGT buffer.
 
-The bank's survivor is ``h_win_en`` in ``bank_ld.sv`` never reset.
+The combiner's ``bw_dt`` survivor of earlier draws (the load in ``S_DIFF_LO``) is not drawn at this commit, where
+the subtraction takes three states.
+
+Survivors at the bank in that run. They were not analysed one by one and no test was added for them; they stay
+listed as weaknesses of the bank's bench:
+
+- ``u_ld.h_win_en`` never reset (bank_ld.sv line 69), as in earlier draws.
+- ``g_lane[3].u_lane.u_add_re.p[115]`` stuck at 1 in the prefix adder (prefix_add.sv line 30).
+- ``u_seq.pair_end`` stuck at 0, and its term ``pas_d[10] == 2'd3`` stuck at 0 (bank_seq.sv line 149).
+- ``~pair_busy`` stuck at 1 in ``u_seq.start`` (bank_seq.sv line 43).
+- ``g_lane[2].u_lane.acc_vld_q`` stuck at 1 (bank_lane.sv line 112).

@@ -1,34 +1,34 @@
 name,figure,value
 bateleur_dcr,bench_dft_cycles,2048
 bateleur_dcr,bench_lanes,4
-bateleur_dcr,bench_pair_cycles,2204
+bateleur_dcr,bench_pair_cycles,2205
 bateleur_dcr,bench_workload_from_ns,4.10351e+06
 bateleur_dcr,bench_workload_to_ns,4.30388e+06
-bateleur_dcr,cell_area_um2,620383
+bateleur_dcr,cell_area_um2,624117
 bateleur_dcr,core_area_um2,3.52417e+06
 bateleur_dcr,dft_lane_cycles,8192
 bateleur_dcr,die_area_um2,6.76e+06
-bateleur_dcr,excepted_endpoints,21252
+bateleur_dcr,excepted_endpoints,21242
 bateleur_dcr,exceptions,35
-bateleur_dcr,hold_slack_ns,0.0186
+bateleur_dcr,hold_slack_ns,0.04132
 bateleur_dcr,max_delays_ns,147.51
 bateleur_dcr,multicycles,3
 bateleur_dcr,period_ns,8.51
-bateleur_dcr,power_mw,30.8145
-bateleur_dcr,setup_slack_ns,-0.475533
-bateleur_dcr,synth_cells,22744
-bateleur_dcr,timed_endpoints,48201
-bateleur_dcr,wire_length_um,2.41632e+06
-dft_bank,cell_area_um2,368084
+bateleur_dcr,power_mw,30.8984
+bateleur_dcr,setup_slack_ns,-0.861455
+bateleur_dcr,synth_cells,22613
+bateleur_dcr,timed_endpoints,48196
+bateleur_dcr,wire_length_um,2.4561e+06
+dft_bank,cell_area_um2,368160
 dft_bank,core_area_um2,1.07889e+06
 dft_bank,die_area_um2,1.1041e+06
-dft_bank,excepted_endpoints,3740
+dft_bank,excepted_endpoints,3738
 dft_bank,exceptions,6
-dft_bank,hold_slack_ns,0.040475
+dft_bank,hold_slack_ns,0.075275
 dft_bank,max_delays_ns,6
 dft_bank,period_ns,8.51
-dft_bank,power_mw,21.0167
-dft_bank,setup_slack_ns,0.146371
+dft_bank,power_mw,21.0157
+dft_bank,setup_slack_ns,0.348369
 dft_bank,synth_cells,23980
-dft_bank,timed_endpoints,16483
-dft_bank,wire_length_um,1.29851e+06
+dft_bank,timed_endpoints,16482
+dft_bank,wire_length_um,1.29498e+06
