@@ -7,8 +7,8 @@ A risk is closed only by a recorded run that shows it met.
 The design-review findings are described in the design review, which also names the testbench runs and their cases.
 
 Each state names its run.
-"Full run" is ``make signoff`` of commit 9c468cd from a clean checkout (runs/full_run.rst, runs/release.rst).
-"Die ECO rerun" is the ECO of commit 38acdc2 on the full run's routed die, then the die's final stages and its whole
+"Full run" is ``make signoff`` of commit 56a4152 from a clean checkout (runs/full_run.rst, runs/release.rst).
+"Die ECO rerun 2" is the ECO of commit 4d23f3f on the full run's routed die, then the die's final stages and its whole
 sign-off run (runs/full_run.rst).
 States at commit a6362e8 are those of the benches, coverage and mutants on RTL; the 56 model tests pass.
 
@@ -27,16 +27,16 @@ Risks named in the requirements
      - Open. Full run: CLK_SMP insertion 2.18 to 2.77 ns and skew 0.587 ns at slow (``checks/clock_flat.py``); the 30 ADC input registers on a branch of their own; the ADC input ports meet setup and hold at sign-off in func and capture (no port item fails). The slow corner's func setup of the die still fails elsewhere (see the README).
    * - The controller's mux sits at the root of both fast trees in every mode.
      - Skew and insertion per domain and mode from the pad (at most 0.6 ns and 3.5 ns). Clock-gating checks in every mode. The two-pulse check of each controller on the final netlist.
-     - Open, fails. Full run: CLK_CORE skew 0.799 ns and insertion 3.532 ns at slow (one gated group, cfg_carriers); SCAN_CLK in shift 1.049 ns and 3.629 ns; fast corner within 0.6 ns in every domain. Clock-gating checks pass at sign-off in every mode. Two-pulse check on the final netlist: see runs/release.rst.
+     - Open, fails. Full run: CLK_CORE skew 1.536 ns and insertion 4.340 ns at slow (the snap_rd_data group behind one clock gate); SCAN_CLK in shift 1.716 ns and 4.480 ns, 0.606 ns at fast; the other domains within 0.6 ns at fast. Clock-gating checks pass at sign-off in every mode. Two-pulse check on the final netlist passes (runs/release.rst).
    * - The DFT accumulate loop is fixed at one cycle.
      - Setup in func at the slow corner on the bank's accumulator paths, at the bank level and flat. Bank bench ``case``, ``random`` and ``extremes`` for the values.
-     - Closed at the bank: setup +0.146 ns at slow in the bank's sign-off of the full run; values by bank bench ``case``, ``random`` and ``extremes``. Flat setup over both levels still fails elsewhere (-0.749 ns, the die's combiner, ``checks/clock_flat.py`` of the full run).
+     - Closed at the bank: setup +0.348 ns at slow in the bank's sign-off of the full run (SIGNOFF PASS); values by bank bench ``case``, ``random`` and ``extremes``. Flat setup over both levels still fails on the die's side (-1.062 ns in the full run, -0.453 ns in die ECO rerun 2, ``checks/clock_flat.py``).
    * - The trigger fires at most seven sample clocks after a sample reaches the pads, a constant that the firmware subtracts.
      - Die bench ``workload``: stamps against the model, which uses L = 5 (6 edges from the pads).
      - Closed by die bench ``workload`` at a6362e8.
    * - Ten SRAM strips feed eight multipliers in a core that is short one corner.
      - Placement and routing of both levels with the keep-out (congestion, overflow), and func setup on the SRAM-to-multiplier paths.
-     - Closed by the full run: both levels route with no overflow; DRC and LVS pass at both levels; the SRAM-to-register paths meet setup at sign-off (bank +0.146 ns worst; the die's SRAM outputs +0.776 ns in the flow).
+     - Closed by the full run: both levels route with no router violation; DRC and LVS pass at both levels; no SRAM-to-register path is among the setup misses at sign-off at either level.
 
 Design-review findings
 ======================
@@ -71,19 +71,19 @@ Design-review findings
      - Closed at a6362e8.
    * - L6
      - die bench ``regs``, MISO budgets in sign-off timing
-     - Closed by the die's sign-off in the full run: no MISO or SCAN_EN port item fails in any mode (MISO output setup +2.2 ns in the flow's report). Function closed at a6362e8.
+     - Closed by the die's sign-off in the full run: no MISO or SCAN_EN port item fails in any mode. Function closed at a6362e8.
    * - B1
      - utilization check on the final databases
-     - Closed: 53.06% on both 6_final databases of the full run (``checks/utilization.py``), 53.20% after the die ECO rerun.
+     - Closed: 53.32% on both 6_final databases of the full run (``checks/utilization.py``), and after die ECO rerun 2.
    * - B2
      - pad order check on the placed die
      - Closed: ``checks/pad_order.py`` PASS on the full run's 6_final database (49 of 49 signal pads), with doc/pads.rst.
    * - B3
      - flat clocks check (skew and insertion per domain and mode)
-     - Open, fails: CLK_CORE skew 0.799 ns and insertion 3.532 ns, SCAN_CLK in shift 1.049 and 3.629 ns at slow in the full run (``checks/clock_flat.py``); the fast corner is within the limits.
+     - Open, fails: CLK_CORE skew 1.536 ns and insertion 4.340 ns, SCAN_CLK in shift 1.716 and 4.480 ns at slow in the full run (``checks/clock_flat.py``); SCAN_CLK in shift 0.606 ns at fast.
    * - B4
      - floorplan checks and the macro check of ``signoff``
-     - Closed: ``checks/floorplan_targets.py`` 7 of 7 in the full run; the ``macros`` check of the die's sign-off passes 15 of 15 in the die ECO rerun (the bank's abstract from the same build).
+     - Closed: ``checks/floorplan_targets.py`` 7 of 7 and the ``macros`` check of the die's sign-off 15 of 15 in the full run (the bank's abstract from the same build).
    * - B5
      - die bench ``workload`` (lanes, dft_cycles)
      - Closed at a6362e8 (lanes 4, dft_cycles 2,048).
@@ -95,7 +95,7 @@ Design-review findings
      - Closed at a6362e8.
    * - I2
      - bank and die benches, bank placement
-     - Function closed at 322ee90 (bank and die benches); the bank's side closed by its sign-off in the full run (setup +0.146 ns). Open on the die's side: the path from the bank's smp_chan output to buf_addr reads -0.152 ns in the flow after the die ECO rerun (see the README for its sign-off figure).
+     - Function closed at 322ee90 (bank and die benches); the bank's side closed by its sign-off in the full run (SIGNOFF PASS, setup +0.348 ns). Open on the die's side: smp_chan to buf_addr, -0.861 ns at sign-off in the full run and -0.287 ns in die ECO rerun 2 (26 levels of die logic behind the pin).
 
 Risks found while writing the specification
 ===========================================
@@ -112,7 +112,7 @@ Risks found while writing the specification
      - Open, fails. Full run: the die is 2.60 mm; func CLK_CORE insertion 2.733 to 3.532 ns at slow, 0.032 ns over 3.5 ns on one gated group; SCAN_CLK in shift 3.629 ns (``checks/clock_flat.py``).
    * - The buffer band (845 um) and the bank (885 um) fill the 1,740 um core width with a 10 um gap.
      - the macro check of ``signoff`` on the placed die
-     - Closed by the ``macros`` check of the die's sign-off in the die ECO rerun (15 of 15) and ``checks/floorplan_targets.py`` (7 of 7) in the full run.
+     - Closed by the ``macros`` check of the die's sign-off (15 of 15) and ``checks/floorplan_targets.py`` (7 of 7) in the full run.
    * - Capture restarting while the bank still reads a buffer (CTRL.EN written 0 and 1 within one pair).
      - ``tests/unit/smp`` (EN = 0 while CLK_CORE holds a buffer), die bench ``reset`` (EN = 0 with a window pending)
      - Closed at a6362e8 (finding I1). The die bench does not clear EN while the bank reads a buffer.

@@ -327,6 +327,12 @@ the die's final stages and its sign-off (below).
      - Not worked on in this pass.
      - see the README's table (``checks/clock_flat.py`` of this run)
 
+Die ECO rerun 2 (the ECO of commit 4d23f3f on the full run's routed die, runs/full_run.rst): the buffer at
+u_bank/smp_chan took the die's setup from -0.861 ns on 9 endpoints to -0.287 ns on 4 (26 levels of die logic stay
+behind the pin), and reading the test modes' electrical misses cleared _35006_/Y. Two pins at the CLK_SMP
+controller's gate enable came out 28 to 37 ps over the slew limit at sign-off (u_occ_smp.u_occ_gate/GATE
+2.544 ns), which the flow's own extraction read under it.
+
 A trial that was not kept: synthesizing the die without yosys's generic ABC pass (``synth -noabc`` in the fine
 step) kept the techmapped carry trees, and gave the combiner's paths 1.1 to 1.3 ns more slack before placement for
 0.2% more cell area. Two trial die runs on that netlist then failed at global route: the CLK_CORE trunk into the

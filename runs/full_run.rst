@@ -1,53 +1,68 @@
-======================================
-Full run of 9c468cd and die ECO rerun
-======================================
+==========================================
+Full run of 56a4152 and die ECO rerun 2
+==========================================
 
 Full run
 ========
 
-``make signoff`` (flow/release.mk) from a clean checkout of commit 9c468cd with an empty build/, THREADS=8. Its
-record is runs/release.rst, written by flow/release_record.py. Three things about this run are not in that record:
+``make signoff`` (flow/release.mk) from a clean checkout of commit 56a4152 with an empty build/, THREADS=8, from
+19:28:39 to 21:40:25 UTC, wall time 7,906 s. Its record is runs/release.rst, written by flow/release_record.py.
+Two things about this run are not in that record:
 
-- The ``signoff/pending`` file of commit 4a2e358 was brought into the run's checkout (``git pull``) before its
-  sign-off steps: the bank's two setup rows were removed, since the bank's ``signoff run --release`` on the same
-  build had shown them met. No flow input changed. The record's "0 tracked files changed" was taken at the start.
-- The ``make`` process was stopped by a stray kill after step ``scan_flush_bateleur_dcr`` (a kill aimed at the die
-  ECO rerun's sign-off matched the recipe's command line). The remaining steps (``scan_flush_dft_bank``,
-  ``clock_flat``, ``two_pulse``, ``ir_total``) and flow/release_record.py were run by hand in the same checkout,
-  with the step function of flow/release.mk, appending to the same steps.tsv. The record's wall time, 8,370 s,
-  includes about 10 minutes between the kill and those steps.
-- The die's ECO stopped in its driver-buffer step (``can't use empty string as operand``: taking a trial buffer out
-  again left the timing graph without a worst slack), so the routed die stood (reports/5_3_eco_decision.txt). That
-  step is taken out at commit 38acdc2.
+- The ``signoff/pending`` files of commits 3acee45 and 5a93621 were brought into the run's checkout
+  (``git pull``) before its sign-off steps: the bank's antenna and capacitance rows and the die's clock-slew,
+  signal-slew and levels rows were removed, and the die's setup and capacitance rows rewritten, after
+  ``signoff run --only`` of antenna, electrical, slack and clocks on that run's final databases (each with an
+  ``--out`` of its own) had shown what failed. No flow input changed. The record's "0 tracked files changed" was
+  taken at the start.
+- ``make signoff`` exits non-zero: ``checks/clock_flat.py`` fails (below), as the record says.
 
-Its verdicts (runs/release.rst): ``dft_bank`` SIGNOFF OPEN (25 pass; open: one antenna net, one output at
-306.6 fF); ``bateleur_dcr`` SIGNOFF FAIL: the pending row for the bank's abstract had nothing left to fail (a clean
-build gives the die the bank's final abstract), and open rows for setup (-0.481 ns, the combiner), hold in func and
-capture (-0.177 ns at slow, SRAM data and scan-data inputs) and shift (-0.384 ns, 82 endpoints), clock slew,
-electrical and levels. Criterion 2 (two pulses, clock-gating checks) is met; criteria 1 and 3 are not.
+Its verdicts (runs/release.rst):
 
-The bank's ``signoff run --release`` on the same build (beside the full run, with the pending file of 9c468cd):
-SIGNOFF FAIL on antenna, electrical (hold4460/X at 306.6 fF), record (figures not yet recorded) and slack (the two
-setup rows under which nothing failed any more).
+- ``dft_bank``: **SIGNOFF PASS**, 27 checks pass (lock, frozen, rebuilt, levels, goals, faults and record not
+  applicable). Setup +0.348 ns, hold +0.075 ns, IR drop 0.09%, power 21.0 mW.
+- ``bateleur_dcr``: **SIGNOFF OPEN**, 27 checks pass; open: slack (setup -0.861 ns at slow in func and capture on
+  9 endpoints, all u_bank/smp_chan to buf_addr) and electrical (_35006_/Y at 329 fF in shift and capture). Hold
+  +0.041 ns. Clock pin slew 143.8 ps at worst (limit 150 ps). Power 30.9 mW.
+- Own checks: utilization 53.32%, keep-out, pad order, floorplan targets 7 of 7, scan flush (die 8 chains of
+  851 to 854, bank 3 of 617 to 619), two pulses (3 captures per controller at slow and fast), IR drop (VDD 0.35%,
+  VSS 0.31%) and the read-back of 25 hand-off views pass. ``checks/clock_flat.py`` fails: CLK_CORE 2.803 to
+  4.340 ns (skew 1.536 ns), SCAN_CLK in shift 2.764 to 4.480 ns (skew 1.716 ns) at slow; flat setup -1.062 ns
+  at slow.
+- Exit criteria: 2 is met; 1 and 3 are not.
 
-Die ECO rerun
-=============
+Die ECO rerun 2
+===============
 
-In a copy of the full run's build: the ECO of commit 38acdc2 (``flow/eco_mode.tcl``, ``flow/eco.tcl``,
-``flow/eco_apply.tcl``, 4 and 8 threads) on the full run's routed die, then ``make -o build/die/5_3_eco.odb
-die-final`` and ``make die-gds`` (8 threads), then ``signoff run signoff/bateleur_dcr.toml --record`` with the
-pending file of commit 5586926, and the own checks on that final data.
+In a copy of the full run's build, with the scripts of commit 4d23f3f: ``make -o build/die/5_2_route.odb ...
+die-final die-gds`` (the bank's targets held with ``-o``; THREADS=6), which reran the die's ECO on the full run's
+routed die, then ``signoff run signoff/bateleur_dcr.toml --record`` with the pending file of commit 4d23f3f and the
+bank's sign-off output of the full run, then ``checks/utilization.py``, ``checks/ir_total.py`` and
+``checks/clock_flat.py``. ``checks/two_pulse.py``, ``checks/scan_flush.py`` and the hand-off were not run on it.
 
-- ECO: 13 cells upsized for setup, 45 delay cells for hold, 3 upsizing steps on capture paths, 265 delay cells for
-  shift, 3 drivers upsized for slew and capacitance; 1,133 nets touched, 823 wires removed and routed again; the
-  flow's extraction: setup -0.749 to -0.745 ns, hold -0.190 to +0.003 ns.
-- Sign-off (``signoff run --record``): **SIGNOFF OPEN**, 25 checks pass; open: slack (setup -0.476 ns at slow in
-  func and capture on 6 endpoints, the combiner's subtractions), clocks (239.5 ps at typical on 8 clock pins, worst
-  scan_lockup_1/GATE_N), electrical (11 pins over 2.507 ns, worst wire8608/A 3.208 ns; bin_rd_data[11] at
-  303.4 fF), levels (the bank is OPEN). Hold passes in every mode and corner (worst +0.019 ns). Power 30.8 mW.
-- Own checks on that final data: utilization 53.20% PASS, keep-out PASS, pad order PASS, floorplan targets 7 of 7
-  PASS, ``checks/ir_total.py`` PASS (VDD 0.35%, VSS 0.31%), ``checks/clock_flat.py`` FAIL: insertion 3.629 ns and
-  skew 1.051 ns at slow (SCAN_CLK in shift), CLK_CORE 2.739 to 3.527 ns, skew 0.788 ns; flat setup -0.745 ns at
-  slow, flat hold -0.013 ns at fast in shift. ``checks/two_pulse.py`` PASS (2 controllers, 3 captures each, SDF
-  at slow and fast). ``checks/scan_flush.py`` on the die: FAIL once ("verilator build failed", run beside
-  ``checks/two_pulse.py``), then PASS when run alone: 8 chains of 851 to 854 flip-flops.
+- ECO: 10 local clock buffers, 22 cells upsized and 1 buffer at a macro output (u_bank/smp_chan) for setup, 31
+  delay cells for hold, 9 upsizing steps on capture paths, 27 delay cells for shift, 8 cells upsized and 12
+  buffers for slew and capacitance. The flow's extraction: setup -1.010 to -0.409 ns, hold -0.048 to +0.021 ns.
+- Sign-off: setup **-0.287 ns** on 4 endpoints (u_bank/smp_chan to buf_addr); the capacitance miss is gone; two
+  pins are over the slew limit at slow (u_occ_smp.u_occ_gate/GATE 2.544 ns and its driver _35004_/Y 2.535 ns,
+  limit 2.507 ns). Verdict: **SIGNOFF FAIL**, because its pending file of commit 4d23f3f had no slew row and a
+  capacitance row under which nothing failed any more. ``signoff/pending`` now carries the rows that this rerun
+  leaves true (setup and slew).
+- Own checks: utilization 53.32% PASS, IR drop PASS (VDD 0.35%, VSS 0.31%), ``checks/clock_flat.py`` FAIL
+  (CLK_CORE 2.799 to 4.327 ns, skew 1.528 ns; SCAN_CLK in shift to 4.468 ns, skew 1.715 ns; flat setup -0.453 ns).
+
+Release bars
+============
+
+``signoff run --release`` on the full run's build, beside the other runs, each with an ``--out`` of its own and
+the pending file of commit 5a93621:
+
+RELEASE_RESULTS
+
+Earlier runs
+============
+
+The full run of commit 9c468cd (wall time 8,370 s) and the die ECO rerun of commit 38acdc2 on its routed die gave:
+bank SIGNOFF OPEN (an antenna net and one output at 306.6 fF), die SIGNOFF FAIL in the full run and SIGNOFF OPEN
+in the rerun (setup -0.476 ns on the combiner, clock pin slew 239.5 ps on 8 pins, 11 slew pins and one 303.4 fF
+pin). runs/closure.rst gives each class before and after.
