@@ -57,7 +57,11 @@ Release bars
 ``signoff run --release`` on the full run's build, beside the other runs, each with an ``--out`` of its own and
 the pending file of commit 5a93621:
 
-RELEASE_RESULTS
+- ``dft_bank``: **SIGNOFF PASS**, 28 checks pass, ``record`` among them (15 of 15 figures within their scale of
+  runs/signoff.csv). The bank meets the release bars.
+- ``bateleur_dcr``: **SIGNOFF FAIL**, 28 checks pass; failed: slack (setup -0.861 ns, the open row above) and
+  electrical (_35006_/Y at 329 fF in shift and capture), since the release bars take no open item. Release 1.0 is
+  therefore not made.
 
 Earlier runs
 ============
