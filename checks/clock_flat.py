@@ -79,7 +79,10 @@ def session(args, mode, corner):
         if not fields:
             continue
         if fields[0] == "DOMAIN":
-            domains[fields[1]] = (int(fields[2]), float(fields[3]), fields[4], float(fields[5]), fields[6])
+            if len(fields) != 9:
+                fail(f"{mode} at {corner}: unparsed line '{line}' (log {log})")
+            domains[fields[1]] = (int(fields[2]), float(fields[3]), fields[4], float(fields[5]), fields[6],
+                                  int(fields[7]), fields[8])
         elif fields[0] == "MULTI":
             multi.append(" ".join(fields[1:]))
         elif fields[0] == "SLACK":
@@ -108,9 +111,14 @@ def main():
             domains, multi, (setup, hold), unclocked = session(args, mode, corner)
             for pin in multi[:5]:
                 problems.append(f"{mode} {corner}: {pin} is reached by several clocks")
-            if mode == "shift" and len(domains) != 1:
-                problems.append(f"shift {corner}: {len(domains)} clock domains ({', '.join(sorted(domains))}), one expected")
-            for clock, (count, low, low_pin, high, high_pin) in sorted(domains.items()):
+            # Shift: one clock for every register outside the clock controllers; the controllers' own flip-flops
+            # stay on their functional clocks (the plan's clock controller section).
+            chains = sorted(clock for clock, domain in domains.items() if domain[5] > 0)
+            if mode == "shift" and len(chains) != 1:
+                shown = ", ".join(f"{clock} ({domains[clock][5]}, e.g. {domains[clock][6]})" for clock in chains)
+                problems.append(f"shift {corner}: registers outside the clock controllers on {len(chains)} clocks "
+                                f"({shown}), one expected")
+            for clock, (count, low, low_pin, high, high_pin, _, _) in sorted(domains.items()):
                 skew = high - low
                 if corner == "slow":
                     worst["insertion"] = max(worst["insertion"], high)

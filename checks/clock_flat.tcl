@@ -66,6 +66,16 @@ foreach pin $sinks {
         set high_pin($name) [get_full_name $pin]
     }
     incr count($name)
+    # Registers outside the clock controllers (u_occ_core, u_occ_smp): the plan's controllers keep about five
+    # flip-flops each on their free-running functional clock in every mode, and only those.
+    if {![info exists outside($name)]} {
+        set outside($name) 0
+        set outside_pin($name) -
+    }
+    if {![regexp {^u_occ_(core|smp)\.} [get_full_name $pin]]} {
+        incr outside($name)
+        set outside_pin($name) [get_full_name $pin]
+    }
     if {$insertion < $low($name)} {
         set low($name) $insertion
         set low_pin($name) [get_full_name $pin]
@@ -76,7 +86,8 @@ foreach pin $sinks {
     }
 }
 foreach name [lsort [array names count]] {
-    puts [format "DOMAIN %s %d %.4f %s %.4f %s" $name $count($name) $low($name) $low_pin($name) $high($name) $high_pin($name)]
+    puts [format "DOMAIN %s %d %.4f %s %.4f %s %d %s" $name $count($name) $low($name) $low_pin($name) $high($name) \
+        $high_pin($name) $outside($name) $outside_pin($name)]
 }
 puts "UNCLOCKED $unclocked"
 

@@ -12,7 +12,7 @@ if {[file exists $root/flow/$level_dir_name/cts_pre.tcl]} {
     source $root/flow/$level_dir_name/cts_pre.tcl
 }
 
-# Clock gates with more than 200 registers are cloned, and every gate moves next to its registers
+# Clock gates with more than 200 registers are cloned, and every gate moves to the centre of its registers
 # (flow/common/clock_balance.tcl); they are legalized before the trees are built.
 clone_clock_gates 200
 place_clock_gates
@@ -60,6 +60,8 @@ set_propagated_clock [all_clocks]
 set clock_ports [dict get {dft_bank {clk} bateleur_dcr {CLK_CORE CLK_SMP SCLK SCAN_CLK}} $level]
 buffer_clock_roots $clock_ports
 split_clock_fanout $clock_ports
+# A strong buffer at each clock gate that drives a load more than 100 um away (flow/common/clock_balance.tcl).
+buffer_far_clock_gates 100
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

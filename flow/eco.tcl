@@ -25,6 +25,7 @@ source [file dirname [info script]]/common/open.tcl
 set ::clock_tree_built 1
 file delete -force $dir/reports/5_3_eco_plan.txt
 load_stage $dir/5_2_route.odb {slow fast} func
+source [file dirname [info script]]/eco_limits.tcl
 set_dont_use $dont_use_pnr
 set_level_routing $level
 if {![read_stage_spef $dir 5_2_route]} {

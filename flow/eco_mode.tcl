@@ -12,6 +12,7 @@ source [file dirname [info script]]/common/open.tcl
 set mode $::env(MODE)
 set ::clock_tree_built 1
 load_stage $dir/5_2_route.odb {slow fast} $mode
+source [file dirname [info script]]/eco_limits.tcl
 if {![read_stage_spef $dir 5_2_route]} {
     error "5_2_route has no extracted parasitics: run flow/extract.tcl with STAGE=5_2_route first"
 }

@@ -32,13 +32,16 @@ module smp_reader (
 );
 
   // BANK REQUEST DECODE (cycle t to t+1)
+  // Each channel's word is formed from its own base, so smp_chan selects only the buffer, not the adder input.
+  // Reason: the die's sign-off setup report, where smp_chan through the base select, the 9-bit add and the
+  // buffer select to buf_addr (26 gate levels) missed 8.51 ns by 0.29 ns; smp_chan leaves the bank at 3.4 ns.
   logic [1:0] bank_id;
-  logic [8:0] bank_base;
-  logic [8:0] bank_word;
+  logic [8:0] ref_word;
+  logic [8:0] tgt_word;
 
   assign bank_id = {smp_chan, smp_chan ? rd_tgt_buf : rd_ref_buf};
-  assign bank_base = smp_chan ? rd_tgt_base : rd_ref_base;
-  assign bank_word = bank_base + smp_addr;
+  assign ref_word = rd_ref_base + smp_addr;
+  assign tgt_word = rd_tgt_base + smp_addr;
 
   // HOST REQUEST
   // The bank wins a same-cycle read of the same buffer; the host read is retried.
@@ -80,7 +83,8 @@ module smp_reader (
       for (int i = 0; i < 4; i++) begin
         if (smp_req && (bank_id == 2'(i))) begin
           buf_ren[i] <= 1'b1;
-          buf_addr[9*i +: 9] <= bank_word;
+          // Buffers 0 and 1 hold the reference channel, 2 and 3 the target channel.
+          buf_addr[9*i +: 9] <= (i >= 2) ? tgt_word : ref_word;
         end else if (host_go && (host_id == 2'(i))) begin
           buf_ren[i] <= 1'b1;
           buf_addr[9*i +: 9] <= host_word;

@@ -422,6 +422,42 @@ proc split_clock_fanout {ports {limit 8}} {
     puts "split_clock_fanout: $split buffers split"
 }
 
+# A clock gate (sg13g2_lgcp_1 or sg13g2_slgcp_1, the kit's only gates) is a weak driver. Where its registers lie in
+# groups on both sides of an SRAM, it stays with one group and the tree builder starts the gate's tree at the
+# groups' centre, so the gate drove the whole trunk itself: the die's snap_rd_data gate was 306 um from its tree's
+# first buffer and drove 0.23 pF of routed wire, and those clock pins were the die's latest at 4.34 ns at slow
+# (run of commit 56a4152). A gate with a load farther than reach_um gets a strong buffer right at its output,
+# which takes all its loads.
+proc buffer_far_clock_gates {reach_um {cell sg13g2_buf_16}} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[clock_cell_kind $inst] ne "gate"} {
+            continue
+        }
+        set out [clock_cell_output $inst]
+        if {$out eq ""} {
+            continue
+        }
+        lassign [$out getAvgXY] ok dx dy
+        set loads [lmap it [[$out getNet] getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
+        set far 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+        }
+        if {$far <= [dbu $reach_um]} {
+            continue
+        }
+        set name "clkgate_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
+        insert_buffer -buffer_cell $cell -load_pins [lmap it $loads {sta_pin [get_name_of_iterm $it]}] \
+            -location [list [um $dx] [um $dy]] -buffer_name $name -net_name "${name}_net"
+        puts [format "buffer_far_clock_gates: %s drove a load %.0f um away" [$inst getName] [um $far]]
+        incr count
+    }
+    puts "buffer_far_clock_gates: $count gates buffered"
+    return $count
+}
+
 # 3. BALANCE BY INSERTION
 # A sink's clock arrival at the slow corner, on the active edge (a falling-edge register counts from the falling
 # edge). Sinks with no arrival in the loaded mode are left out. Extra offsets (the bank's own insertion behind its

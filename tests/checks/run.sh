@@ -144,6 +144,21 @@ if section clock_flat; then
     expect FAIL "func CLK_CORE: skew 1.902 ns" checks/clock_flat.py --die "$OUT/flat_skewed/die" --bank "$OUT/flat_skewed/bank" $flat_args
     rm -f "$OUT/flat_skewed/bank/parasitics/fast_1p32V_m40C.spef"
     expect FAIL "cannot read .*fast_1p32V_m40C.spef" checks/clock_flat.py --die "$OUT/flat_skewed/die" --bank "$OUT/flat_skewed/bank" $flat_args
+    # Shift-mode clocks: a clock controller's register on CLK_CORE passes, any other register on it fails.
+    for variant in occ stray; do
+        for level in die bank; do
+            mkdir -p "$OUT/flat_$variant/$level/layout" "$OUT/flat_$variant/$level/parasitics"
+            for corner in slow_1p08V_125C fast_1p32V_m40C; do
+                cp $CASES/clock_flat/$level.spef "$OUT/flat_$variant/$level/parasitics/$corner.spef"
+            done
+        done
+        cp $CASES/clock_flat_occ/die_$variant.v "$OUT/flat_$variant/die/layout/final.v"
+        cp $CASES/clock_flat/bank_good.v "$OUT/flat_$variant/bank/layout/final.v"
+    done
+    occ_args="--sdc-dir $CASES/clock_flat_occ --top flat_die --bank-master flat_bank"
+    expect PASS "worst insertion" checks/clock_flat.py --die "$OUT/flat_occ/die" --bank "$OUT/flat_occ/bank" $occ_args
+    expect FAIL "registers outside the clock controllers on 2 clocks (CLK_CORE (1, e.g. stray_q/CLK)" \
+        checks/clock_flat.py --die "$OUT/flat_stray/die" --bank "$OUT/flat_stray/bank" $occ_args
 fi
 
 # SCAN FLUSH
