@@ -301,7 +301,7 @@ The die answers with ``smp_data[15:0]`` and ``smp_valid`` in the bank's input re
    * - t
      - request in the bank's output register
    * - t+1
-     - die address register: ``(base + j) mod 512``, base = s mod 512 of the pair's window of that channel, buffer selected from the pair
+     - die address operand registers: base = s mod 512 of the pair's window of that channel and j, buffer selected from the pair; the address ``(base + j) mod 512`` is their sum, formed after the registers
    * - t+2
      - SRAM port B samples the address
    * - t+3

@@ -32,16 +32,9 @@ module smp_reader (
 );
 
   // BANK REQUEST DECODE (cycle t to t+1)
-  // Each channel's word is formed from its own base, so smp_chan selects only the buffer, not the adder input.
-  // Reason: the die's sign-off setup report, where smp_chan through the base select, the 9-bit add and the
-  // buffer select to buf_addr (26 gate levels) missed 8.51 ns by 0.29 ns; smp_chan leaves the bank at 3.4 ns.
   logic [1:0] bank_id;
-  logic [8:0] ref_word;
-  logic [8:0] tgt_word;
 
   assign bank_id = {smp_chan, smp_chan ? rd_tgt_buf : rd_ref_buf};
-  assign ref_word = rd_ref_base + smp_addr;
-  assign tgt_word = rd_tgt_base + smp_addr;
 
   // HOST REQUEST
   // The bank wins a same-cycle read of the same buffer; the host read is retried.
@@ -49,13 +42,11 @@ module smp_reader (
   logic       host_chan;
   logic [8:0] host_j;
   logic [1:0] host_id;
-  logic [8:0] host_word;
   logic       host_conflict;
   logic       host_go;
   logic       host_refuse;
 
   assign host_id = {host_chan, host_chan ? kept_tgt_buf : kept_ref_buf};
-  assign host_word = (host_chan ? kept_tgt_base : kept_ref_base) + host_j;
   assign host_conflict = smp_req && (bank_id == host_id);
   assign host_go = host_pend && kept_valid && !host_conflict;
   assign host_refuse = host_pend && !kept_valid;
@@ -74,24 +65,43 @@ module smp_reader (
     end
   end
 
-  // ADDRESS REGISTERS (t+1)
+  // ADDRESS OPERANDS (t+1)
+  // Each buffer's base and word offset are registered at t+1, and the buffer address is their sum after the
+  // register: the address reaches the SRAM, which samples it at t+2, as a register did before. Reason: the die's
+  // sign-off setup report, where the bank's smp_chan and smp_addr (out of the bank 3.4 ns after its clock pin)
+  // through the base select, the 9-bit add and the wire to the SRAM side missed 8.51 ns by 0.29 ns.
+  // Buffers 0 and 1 hold the reference channel, 2 and 3 the target channel.
+  logic [8:0] op_base [4];
+  logic [8:0] op_offset [4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_ren <= 4'd0;
-      buf_addr <= 36'd0;
+      for (int i = 0; i < 4; i++) begin
+        op_base[i] <= 9'd0;
+        op_offset[i] <= 9'd0;
+      end
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (smp_req && (bank_id == 2'(i))) begin
           buf_ren[i] <= 1'b1;
-          // Buffers 0 and 1 hold the reference channel, 2 and 3 the target channel.
-          buf_addr[9*i +: 9] <= (i >= 2) ? tgt_word : ref_word;
+          op_base[i] <= (i >= 2) ? rd_tgt_base : rd_ref_base;
+          op_offset[i] <= smp_addr;
         end else if (host_go && (host_id == 2'(i))) begin
           buf_ren[i] <= 1'b1;
-          buf_addr[9*i +: 9] <= host_word;
+          op_base[i] <= (i >= 2) ? kept_tgt_base : kept_ref_base;
+          op_offset[i] <= host_j;
         end else begin
           buf_ren[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  // BUFFER ADDRESS (t+1 to t+2)
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      buf_addr[9*i +: 9] = op_base[i] + op_offset[i];
     end
   end
 
