@@ -51,11 +51,26 @@ stay listed as weaknesses of the bench.
 The combiner's ``bw_dt`` survivor of earlier draws (the load in ``S_DIFF_LO``) is not drawn at this commit, where
 the subtraction takes three states.
 
-Survivors at the bank in that run. They were not analysed one by one and no test was added for them; they stay
-listed as weaknesses of the bank's bench:
+Survivors at the bank in that run, and what the bank's bench does about each since then. With the two new checks,
+``signoff run signoff/dft_bank.toml --only lock,design,bench,coverage,mutants`` on the same draw gives 30 of 30
+(all modules) and 16 of 20 (control logic), lines and branches 100%. Each new check was seen to fail on the
+mutant applied by hand to a copy of rtl/, and to pass on the unchanged RTL.
 
-- ``u_ld.h_win_en`` never reset (bank_ld.sv line 69), as in earlier draws.
-- ``g_lane[3].u_lane.u_add_re.p[115]`` stuck at 1 in the prefix adder (prefix_add.sv line 30).
-- ``u_seq.pair_end`` stuck at 0, and its term ``pas_d[10] == 2'd3`` stuck at 0 (bank_seq.sv line 149).
-- ``~pair_busy`` stuck at 1 in ``u_seq.start`` (bank_seq.sv line 43).
-- ``g_lane[2].u_lane.acc_vld_q`` stuck at 1 (bank_lane.sv line 112).
+- ``u_ld.h_win_en`` never reset (bank_ld.sv line 69): caught by the ``reset`` run. A WIN write and a broadcast CAR
+  write are cut by RST_N one edge before the macro samples them; the words read back must keep their old values.
+  That check takes the SRAM to keep its words through a reset, as the bench's other reset checks do; the plan
+  calls SRAM contents undefined after RST_N, so this is a property of the kit's macro, not of the specification.
+- ``g_lane[3].u_lane.u_add_re.p[115]`` stuck at 1 in the prefix adder (prefix_add.sv line 30): caught by the
+  ``extremes`` run's carry-chain pair. Sums of 2^n - 1 then +1, -1 and +2^n for n = 1 to 26 carry from bit 0
+  through every length of propagate run; random data reaches a 16-bit run about once in 2^16 additions. Chains
+  that start above bit 0 are reached by random data only.
+- ``u_seq.pair_end`` stuck at 0, and its term ``pas_d[10] == 2'd3`` stuck at 0 (bank_seq.sv line 149): no port
+  effect was found. pair_end only clears lane_run, which only opens the lane clock gates; no lane register that
+  reaches a port loads while the bank is idle. The effect is clock power. Still a survivor.
+- ``~pair_busy`` stuck at 1 in ``u_seq.start`` (bank_seq.sv line 43): it shows only after a pair_start while
+  pair_busy is 1, which doc/interface.rst does not allow ("the die never drives one"). A copy of the bench that
+  sends one fails on the mutant and passes on the RTL, but that input is outside the specification and is not in
+  the bench. Still a survivor.
+- ``g_lane[2].u_lane.acc_vld_q`` stuck at 1 (bank_lane.sv line 112): no port effect was found. The extra
+  accumulator updates fall at pair start, at the hold edge or during host CAR accesses, and each is overwritten by
+  the next pass's first product, which loads. Still a survivor.

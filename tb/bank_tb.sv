@@ -611,8 +611,66 @@ module bank_tb;
     end
   endtask
 
+  // CARRY CHAINS
+  // In random sums a propagate run over 16 given bits comes about once in 2^16 additions, so a
+  // fault in the upper prefix levels of an accumulator's adder passes the random pairs. Here
+  // each lane gets the same products in pass 0: 1, then for n = 1 to CHAIN_BITS the products
+  // +1, -1 and +2^n. Before each +1 the sum is 2^n - 1, so the carry out of bit 0 runs through
+  // bits 1 to n - 1 and stops at bit n; each -1 borrows through bits 0 to n - 1 and carries out
+  // of bit 40. The TGT channel takes the negated samples. WIN is 0x4000, so xw = x, and
+  // sin = -cos, so that re and im make the same sums through their two kinds of adder input.
+  localparam int CHAIN_BITS = 26;
+  localparam int CHAIN_LEN = 1 + 3 * CHAIN_BITS;
+
+  task automatic chain_content(input logic [8:0] k0);
+    int x [CHAIN_LEN];
+    int c [CHAIN_LEN];
+    int pos;
+    int k;
+    int a;
+    logic used [512];
+    x[0] = 1;
+    c[0] = 1;
+    pos = 1;
+    for (int n = 1; n <= CHAIN_BITS; n++) begin
+      x[pos] = 1;
+      c[pos] = 1;
+      x[pos + 1] = -1;
+      c[pos + 1] = 1;
+      // 2^n = 2^12 * 2^(n - 12): x stays inside 14 bits, the carrier word inside 16
+      x[pos + 2] = 1 << (n > 12 ? 12 : n);
+      c[pos + 2] = 1 << (n > 12 ? n - 12 : 0);
+      pos = pos + 3;
+    end
+    for (int j = 0; j < 512; j++) begin
+      win_img[j] = 16'h4000;
+      smp_img[0][j] = (j < CHAIN_LEN) ? {2'b00, 14'(x[j])} : 16'd0;
+      smp_img[1][j] = (j < CHAIN_LEN) ? {2'b00, 14'(-x[j])} : 16'd0;
+      for (int l = 0; l < 4; l++) begin
+        car_img[l][j] = 32'd0;
+      end
+    end
+
+    // Lane l reads CARl at (k0 + l) * j mod 512 in pass 0, so those addresses must differ.
+    for (int l = 0; l < 4; l++) begin
+      k = (int'(k0) + l) % 512;
+      for (int j = 0; j < 512; j++) begin
+        used[j] = 1'b0;
+      end
+      for (int j = 0; j < CHAIN_LEN; j++) begin
+        a = (k * j) % 512;
+        if (used[a]) begin
+          fail($sformatf("carry chains: k0 %0d gives lane %0d one CAR address for two samples", k0, l));
+        end
+        used[a] = 1'b1;
+        car_img[l][a] = {16'(c[j]), 16'(-c[j])};
+      end
+    end
+  endtask
+
   // extremes: full-scale samples, weights and carrier words, so that the 41-bit
-  // sums reach +-2^39 and the bins +-2^22.
+  // sums reach +-2^39 and the bins +-2^22; then carry chains of every length
+  // from bit 0 through each lane's two accumulators.
   task automatic test_extremes();
     for (int j = 0; j < 512; j++) begin
       win_img[j] = 16'hFFFF;
@@ -627,6 +685,11 @@ module bank_tb;
     load_car_each();
     run_pair(9'd0, "extremes k0 0");
     run_pair(9'd256, "extremes k0 256");
+
+    chain_content(9'd1);
+    load_win();
+    load_car_each();
+    run_pair(9'd1, "extremes, carry chains");
   endtask
 
   // host: read-back of every word, broadcast write read back from each CAR and
@@ -810,10 +873,29 @@ module bank_tb;
     wait_pair_done("host, read in the pair_start cycle");
   endtask
 
+  // A write whose SRAM port registers have loaded when rst_n falls, one edge before the
+  // macro samples them. The port registers clear at once in reset, so the macro's edge
+  // finds its enable low and the word keeps its value.
+  task automatic cut_write(input logic [2:0] sel, input logic [8:0] addr, input logic [31:0] wdata);
+    ld_req = 1'b1;
+    ld_we = 1'b1;
+    ld_sel = sel;
+    ld_addr = addr;
+    ld_wdata = wdata;
+    next_cycle();
+    ld_req = 1'b0;
+    ld_we = 1'b0;
+    ld_sel = 3'd0;
+    ld_addr = 9'd0;
+    ld_wdata = 32'd0;
+    apply_reset(4);
+  endtask
+
   // reset: rst_n low in mid-pair and during a host access; outputs idle in
-  // reset, no answer to the cut access; a write in the first cycle after reset
-  // ends is accepted; the SRAMs keep their content; a pair_start in the first
-  // cycle after a reset runs a whole pair.
+  // reset, no answer to the cut access, and a write cut by reset changes no
+  // word; a write in the first cycle after reset ends is accepted; the SRAMs
+  // keep their content; a pair_start in the first cycle after a reset runs a
+  // whole pair.
   task automatic test_reset();
     logic err;
     logic [31:0] rdata;
@@ -839,16 +921,13 @@ module bank_tb;
     ld_check(3'd4, 9'd101);
     run_pair(9'd40, "reset, pair after a pair cut by reset");
 
-    // reset during a host access: no answer; the word is unknown until rewritten
-    ld_req = 1'b1;
-    ld_we = 1'b1;
-    ld_sel = 3'd0;
-    ld_addr = 9'd102;
-    ld_wdata = 32'h0000_1234;
-    next_cycle();
-    ld_req = 1'b0;
-    ld_we = 1'b0;
-    apply_reset(4);
+    // reset during a host access: no answer, and the write does not reach the SRAM
+    cut_write(3'd0, 9'd102, 32'h0000_1234);
+    ld_check(3'd0, 9'd102);
+    cut_write(3'd5, 9'd103, 32'h5678_9ABC);
+    for (int sel = 1; sel <= 4; sel++) begin
+      ld_check(3'(sel), 9'd103);
+    end
     ld_write(3'd0, 9'd102, 32'h0000_0102);
     ld_check(3'd0, 9'd102);
 
