@@ -8,7 +8,8 @@
 #     (reports/5_3_eco_clock.txt, written by flow/eco_clock.tcl);
 #   - setup (slow corner): on each violating path, each cell is tried one drive strength up and kept where the
 #     path's slack improves;
-#   - setup at macro outputs: a buffer at a macro output pin with a long stage on a violating path;
+#   - setup at macro outputs and weak drivers: a buffer at a macro output pin, or at a standard cell's output, with
+#     a long stage on a violating path;
 #   - hold (fast and slow corners): delay cells go in front of each violating endpoint where the endpoint's setup slack
 #     stays positive;
 #   - capture: the buffers and inverters on each path with a setup miss in capture mode (reports/5_3_eco_capture.txt,
@@ -277,10 +278,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 
 
-# SETUP AT MACRO OUTPUTS: a stage of 0.4 ns or more on a violating path that starts at a macro's output pin (the
-# bank's smp_chan drove 322 fF of die wire with a 2.0 ns slew and 4.1 ns of delay, setup -0.861 ns at sign-off in
-# the run of commit 56a4152) gets a sg13g2_buf_8 at the pin, which then drives the wire. A macro's output cannot
-# be upsized. Planned without a trial, as the buffers below: flow/eco_keep.tcl judges the routed result.
+# SETUP AT MACRO OUTPUTS AND WEAK DRIVERS: a stage of 0.4 ns or more on a violating path that starts at a macro's
+# output pin (the bank's smp_chan drove 322 fF of die wire with a 2.0 ns slew and 4.1 ns of delay, setup -0.861 ns
+# at sign-off in the run of commit 56a4152) gets a sg13g2_buf_8 at the pin, which then drives the wire. A macro's
+# output cannot be upsized. Planned without a trial, as the buffers below: flow/eco_keep.tcl judges the routed
+# result.
 set macro_drives 0
 set macro_pins {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 50 \
@@ -292,9 +294,22 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
         # A macro's output is the path's first point (its Liberty model starts the path there): its stage is the
         # whole arrival past the clock's. Elsewhere the stage is the step from the point before.
         set stage [expr {$previous eq "" ? 1e9 : $arrival - $previous}]
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && \
-            [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] && \
-            $stage >= 0.4 && [get_full_name $pin] ni $macro_pins} {
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port] || \
+            [get_full_name $pin] in $macro_pins} {
+            set previous $arrival
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            if {$stage >= 0.4} {
+                lappend macro_pins [get_full_name $pin]
+            }
+        } elseif {$stage >= 0.6 && ![regexp {^(clk|eco_split)} [get_full_name $cell]] && \
+                  ![regexp {dlygate|lgcp|IOPad} $master]} {
+            # A standard cell's stage of 0.6 ns or more is a weak driver on a long wire, left after the upsizing
+            # step above (sg13g2_xnor2_1, the family's only drive, took 1.21 ns into 0.12 pF on the combiner's
+            # t_tgt path at the die's global route of commit a047aac): it gets the same buffer.
             lappend macro_pins [get_full_name $pin]
         }
         set previous $arrival
@@ -315,7 +330,7 @@ foreach name $macro_pins {
     lappend inserts [list drive $name sg13g2_buf_8 $x $y]
     incr macro_drives
 }
-lassign [slacks "setup, $macro_drives buffers at macro outputs"] setup hold
+lassign [slacks "setup, $macro_drives buffers at macro outputs and weak drivers"] setup hold
 
 # HOLD: a delay cell in front of each endpoint under 30 ps of hold slack, kept where setup stays met there. The
 # 30 ps cover what the plan cannot see: new nets carry no extracted parasitics until the ECO is routed (the die's

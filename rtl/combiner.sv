@@ -96,6 +96,10 @@ module combiner (
   logic [53:0] dt;
   logic        cy_ref;
   logic        cy_tgt;
+  logic [13:0] mid_inc_ref;
+  logic [13:0] mid_inc_tgt;
+  logic        mid_ones_ref;
+  logic        mid_ones_tgt;
   logic        bw_per;
   logic        bw_dt;
   logic        cy_abs;
@@ -495,15 +499,25 @@ module combiner (
   // DATAPATH
   always_ff @(posedge gclk) begin
     case (state)
+      // The upper 27 bits are s[47:21] plus the low half's carry. Bits 40:27 are incremented ahead in S_TIME_LO
+      // and selected by the carry; bits 53:41 take the carry out of them. Reason: the die's global-route setup
+      // report, where the 27-bit increment in one state (40 gate levels, ctx_s_tgt[21] to t_tgt[51]) missed
+      // 8.51 ns by 0.46 ns.
       S_TIME_LO: begin
         t_ref[26:0] <= sum_ref_lo[26:0];
         cy_ref <= sum_ref_lo[27];
         t_tgt[26:0] <= sum_tgt_lo[26:0];
         cy_tgt <= sum_tgt_lo[27];
+        mid_inc_ref <= ctx_s_ref[34:21] + 14'd1;
+        mid_ones_ref <= &ctx_s_ref[34:21];
+        mid_inc_tgt <= ctx_s_tgt[34:21] + 14'd1;
+        mid_ones_tgt <= &ctx_s_tgt[34:21];
       end
       S_TIME_HI: begin
-        t_ref[53:27] <= ctx_s_ref[47:21] + {26'd0, cy_ref};
-        t_tgt[53:27] <= ctx_s_tgt[47:21] + {26'd0, cy_tgt};
+        t_ref[40:27] <= cy_ref ? mid_inc_ref : ctx_s_ref[34:21];
+        t_ref[53:41] <= ctx_s_ref[47:35] + {12'd0, cy_ref & mid_ones_ref};
+        t_tgt[40:27] <= cy_tgt ? mid_inc_tgt : ctx_s_tgt[34:21];
+        t_tgt[53:41] <= ctx_s_tgt[47:35] + {12'd0, cy_tgt & mid_ones_tgt};
       end
       S_DIFF_LO: begin
         t_per[17:0] <= dif_per_lo[17:0];
