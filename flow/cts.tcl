@@ -60,7 +60,7 @@ set_propagated_clock [all_clocks]
 set clock_ports [dict get {dft_bank {clk} bateleur_dcr {CLK_CORE CLK_SMP SCLK SCAN_CLK}} $level]
 buffer_clock_roots $clock_ports
 split_clock_fanout $clock_ports
-# A strong buffer at each clock gate that drives a load more than 100 um away (flow/common/clock_balance.tcl).
+# A buffer at each clock gate that drives a load more than 100 um away (flow/common/clock_balance.tcl).
 buffer_far_clock_gates 100
 set_placement_padding -global -left 1 -right 1
 detailed_placement

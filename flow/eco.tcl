@@ -305,11 +305,12 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
             if {$stage >= 0.4} {
                 lappend macro_pins [get_full_name $pin]
             }
-        } elseif {$stage >= 0.6 && ![regexp {^(clk|eco_split)} [get_full_name $cell]] && \
+        } elseif {$stage >= 0.6 && ![regexp {^(clk|eco_)} [get_full_name $cell]] && \
                   ![regexp {dlygate|lgcp|IOPad} $master]} {
             # A standard cell's stage of 0.6 ns or more is a weak driver on a long wire, left after the upsizing
             # step above (sg13g2_xnor2_1, the family's only drive, took 1.21 ns into 0.12 pF on the combiner's
-            # t_tgt path at the die's global route of commit a047aac): it gets the same buffer.
+            # t_tgt path at the die's global route of commit a047aac): it gets the same buffer. Cells that this
+            # plan adds (eco_*) are left out: flow/eco_apply.tcl makes them again under other names.
             lappend macro_pins [get_full_name $pin]
         }
         set previous $arrival
@@ -332,18 +333,36 @@ foreach name $macro_pins {
 }
 lassign [slacks "setup, $macro_drives buffers at macro outputs and weak drivers"] setup hold
 
-# HOLD: a delay cell in front of each endpoint under 30 ps of hold slack, kept where setup stays met there. The
-# 30 ps cover what the plan cannot see: new nets carry no extracted parasitics until the ECO is routed (the die's
-# ECO rerun of 38acdc2 planned +0.002 ns and routed -0.017 ns behind its local clock buffers).
-set hold_margin 0.03
+# HOLD: a delay cell in front of each endpoint under 0.1 ns of hold slack, kept where setup stays met there. The
+# margin covers what the plan cannot see: new nets carry no extracted parasitics until the ECO is routed (the die's
+# ECO rerun of 38acdc2 planned +0.002 ns and routed -0.017 ns behind its local clock buffers; the die's trial ECO of
+# commit 30a5d33 planned 0.03 ns and routed -0.069 ns at snap_rd_data[2]).
+set hold_margin 0.1
+# Registers whose clock pin goes behind one of this plan's local clock buffers (flow/eco_clock.tcl) get 0.2 ns: the
+# plan does not see the buffer's delay on its new nets. In the die's trial ECO of commit 30a5d33, cfg_tmin[4] was
+# planned above 0.03 ns and routed at -0.08 ns at fast, its clock 0.22 ns later through eco_split9611.
+set split_hold_margin 0.2
+set split_insts [dict create]
+foreach item $clock_splits {
+    foreach pin_name [lrange $item 3 end] {
+        dict set split_insts [file dirname $pin_name] 1
+    }
+}
+proc hold_margin_of {name} {
+    global hold_margin split_hold_margin split_insts
+    return [expr {[dict exists $split_insts [file dirname $name]] ? $split_hold_margin : $hold_margin}]
+}
 set delays 0
 # Both corners: at the slow corner the ADC inputs' hold binds (data may change 1.0 ns after the clock edge at the
 # pads, while the input registers' clock arrives over 2 ns after it), at the fast corner the register paths do.
 set hold_ends {}
 foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 2000 \
-            -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $split_hold_margin \
+            -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
         set endpoint [get_property $path endpoint]
+        if {[get_property $path slack] >= [hold_margin_of [get_full_name $endpoint]]} {
+            continue
+        }
         if {![get_property $endpoint is_port] && [get_full_name $endpoint] ni $hold_ends} {
             lappend hold_ends [get_full_name $endpoint]
         }
@@ -352,7 +371,7 @@ foreach corner {fast slow} {
 # Up to four delay cells in front of each endpoint, each kept only where setup stays met there.
 foreach name $hold_ends {
     set endpoint [get_pins $name]
-    for {set n 0} {$n < 4 && [endpoint_slack $endpoint min] < $hold_margin} {incr n} {
+    for {set n 0} {$n < 4 && [endpoint_slack $endpoint min] < [hold_margin_of $name]} {incr n} {
         set kept 0
         foreach cell {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
             set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $name] \
@@ -533,7 +552,9 @@ foreach name [limit_violators] {
     }
     set driver_name [get_full_name $driver]
     set master [get_property [get_cells -of_objects $driver] ref_name]
+    # Cells that this plan adds (eco_*) are left out: flow/eco_apply.tcl makes them again under other names.
     if {$driver_name in $driven || [string match *lgcp* $master] || [string match *IOPad* $master] || \
+        [string match eco_* $driver_name] || \
         [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
         continue
     }

@@ -426,9 +426,10 @@ proc split_clock_fanout {ports {limit 8}} {
 # groups on both sides of an SRAM, it stays with one group and the tree builder starts the gate's tree at the
 # groups' centre, so the gate drove the whole trunk itself: the die's snap_rd_data gate was 306 um from its tree's
 # first buffer and drove 0.23 pF of routed wire, and those clock pins were the die's latest at 4.34 ns at slow
-# (run of commit 56a4152). A gate with a load farther than reach_um gets a strong buffer right at its output,
-# which takes all its loads.
-proc buffer_far_clock_gates {reach_um {cell sg13g2_buf_16}} {
+# (run of commit 56a4152). A gate with a load farther than reach_um gets a buffer right at its output, which takes
+# all its loads. The buffer is a sg13g2_buf_8 (9 fF input): behind a sg13g2_buf_16 (18 fF) the gate still took
+# 0.41 ns at the fast corner in the die's trial of commit 30a5d33.
+proc buffer_far_clock_gates {reach_um {cell sg13g2_buf_8}} {
     set count 0
     foreach inst [[block] getInsts] {
         if {[clock_cell_kind $inst] ne "gate"} {
