@@ -336,8 +336,9 @@ lassign [slacks "setup, $macro_drives buffers at macro outputs and weak drivers"
 # HOLD: a delay cell in front of each endpoint under 0.1 ns of hold slack, kept where setup stays met there. The
 # margin covers what the plan cannot see: new nets carry no extracted parasitics until the ECO is routed (the die's
 # ECO rerun of 38acdc2 planned +0.002 ns and routed -0.017 ns behind its local clock buffers; the die's trial ECO of
-# commit 30a5d33 planned 0.03 ns and routed -0.069 ns at snap_rd_data[2]).
-set hold_margin 0.1
+# commit 30a5d33 planned 0.03 ns and routed -0.069 ns at snap_rd_data[2]). The bank keeps 30 ps, with which it
+# signed off (run of commit 56a4152): at 0.1 ns its ECO planned 107 delay cells in its fuller rows.
+set hold_margin [expr {$level eq "dft_bank" ? 0.03 : 0.1}]
 # Registers whose clock pin goes behind one of this plan's local clock buffers (flow/eco_clock.tcl) get 0.2 ns: the
 # plan does not see the buffer's delay on its new nets. In the die's trial ECO of commit 30a5d33, cfg_tmin[4] was
 # planned above 0.03 ns and routed at -0.08 ns at fast, its clock 0.22 ns later through eco_split9611.

@@ -96,8 +96,8 @@ proc near_changed {inst} {
     set box [$inst getBBox]
     set bx [expr {[$box xMin] / $bin}]
     set by [expr {[$box yMin] / $bin}]
-    for {set dx -1} {$dx <= 1} {incr dx} {
-        for {set dy -1} {$dy <= 1} {incr dy} {
+    for {set dx -2} {$dx <= 2} {incr dx} {
+        for {set dy -2} {$dy <= 2} {incr dy} {
             set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
             if {![dict exists $changed_bins $key]} {
                 continue
@@ -133,7 +133,24 @@ puts "ECO legalization: [llength $changed_boxes] new or resized cells, $free nei
 # everywhere, and with it on their neighbours too, 27 cells found no place in the bank.
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -instances [get_cells [lmap inst $changed_insts {$inst getName}]] -left 1 -right 1
-detailed_placement -max_displacement {100 40}
+# Where a cell finds no place (DPL-0036: one of the bank's 107 hold cells at a 0.1 ns margin, trial of commit
+# 2fae392), the cells within 40 um of a change are freed too, the new cells lose their padding, and legalization
+# runs once more with twice the displacement.
+if {[catch {detailed_placement -max_displacement {100 40}} message]} {
+    puts "ECO legalization failed ($message): again with the cells within 40 um of a change free, without padding"
+    set reach [dbu 40]
+    set still {}
+    foreach inst $locked {
+        if {[near_changed $inst]} {
+            $inst setPlacementStatus PLACED
+        } else {
+            lappend still $inst
+        }
+    }
+    puts "ECO legalization: [expr {[llength $locked] - [llength $still]}] more neighbours free to move"
+    set_placement_padding -instances [get_cells [lmap inst $changed_insts {$inst getName}]] -left 0 -right 0
+    detailed_placement -max_displacement {200 80}
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

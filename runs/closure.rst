@@ -345,3 +345,67 @@ before, a positive setup slack that dropped by more than 10 ps rejected it too. 
 first ECO on the die ECO rerun's routed die, the result lost 19 ps of an already negative setup slack (the
 combiner's, -0.749 to -0.768 ns) and was rejected under either rule, with its hold at -0.017 ns behind the new
 local clock buffers: hence the 30 ps hold margin.
+
+Fourth pass: logic depth behind registers, clock gates, ECO margins (run of commit 2fae392)
+==========================================================================================
+
+Each change with the report that asked for it. "Trial" figures come from scratch builds of the die with the bank
+of the run of 56a4152 (``make die-final`` with the bank's targets held); they are not results of this
+repository's commits and are given only as the reason for a change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause, read from the reports
+     - fix
+   * - die setup, bank outputs
+     - u_bank/smp_chan leaves the bank 3.4 ns after its clock pin (its Liberty view: 2.5 ns at 1 fF, and 150 fF of
+       the bank's own wire on the pin). Behind it the die had the base select, the 9-bit add and the wire to the
+       buffer spine in one cycle (26 levels; -0.287 ns at sign-off in die ECO rerun 2).
+     - rtl/smp_reader.sv: each buffer's base and offset are registered at t+1 and the SRAM address is their sum,
+       formed before the SRAM samples it at t+2. The bank's outputs reach registers through the buffer select
+       only. Latency unchanged. Trial: the bank-output class at +0.626 ns at global route.
+   * - die setup, combiner
+     - The 27-bit increment of t[53:27] in one state became a ripple of 40 levels (trial of a047aac: -0.46 ns at
+       global route, sg13g2_xnor2_1 driving 0.12 pF at its end).
+     - rtl/combiner.sv: bits 40:27 are incremented ahead in S_TIME_LO and selected by the carry; S_TIME_HI
+       increments bits 53:41 only. Latency unchanged.
+   * - die setup, register file
+     - The read address fanned out through about ten buffer levels into the 35-way read mux (trial of 30a5d33:
+       -1.211 ns at global route, 30 levels).
+     - rtl/regfile.sv: the address is decoded into a one-hot select registered one cycle after it; every source
+       is still taken at the same edge.
+   * - setup, weak drivers
+     - Single-drive cells (sg13g2_xnor2_1, sg13g2_nand4_1) on violating paths drove long wires; upsizing cannot
+       help them.
+     - flow/eco.tcl: an output with a stage of 0.6 ns or more on a violating path gets a sg13g2_buf_8 beside it,
+       as macro outputs do. Cells that the plan adds are never planned on again (flow/eco_apply.tcl names them
+       otherwise; a trial failed on eco_macro9620/X).
+   * - hold after the ECO
+     - Trial of 30a5d33: cfg_tmin[4] planned above +0.03 ns and routed at -0.08 ns at fast, its clock 0.22 ns
+       later through a local clock buffer that the plan sees without its wire; snap_rd_data[2] planned at +0.03
+       ns and routed at -0.069 ns.
+     - flow/eco.tcl: hold is planned to +0.1 ns, and to +0.2 ns at registers behind the plan's local clock
+       buffers. Trial (the die of a047aac, routed -0.776 / -0.181 ns): +0.032 / -0.069 ns after the ECO with the
+       earlier 0.03 ns margin; the larger margins were not tried before this run.
+   * - slew at the CLK_SMP gate enable
+     - Sign-off read u_occ_smp.u_occ_gate/GATE at 2.544 ns, 1.5% over the flow's own extraction.
+     - flow/eco_limits.tcl: the ECO repairs slew above 2.38 ns, 95% of the kit's limit.
+   * - latest clock pins
+     - The snap_rd_data gate (sg13g2_slgcp_1) sat with 11 of its 16 registers, 306 um from its tree's first
+       buffer, and drove 0.23 pF of routed wire; those pins were the die's latest at 4.34 ns at slow.
+     - flow/common/clock_balance.tcl: a sg13g2_buf_8 at the output of every clock gate with a load more than
+       100 um away, before the trees are balanced.
+   * - checks/clock_flat.py in shift
+     - The check asked for one clock domain in shift; the plan keeps the clock controllers' own flip-flops on
+       their functional clocks in every mode.
+     - Every register outside u_occ_core and u_occ_smp must share one clock in shift; a good and a bad case in
+       tests/cases/checks/clock_flat_occ.
+
+Each of the three RTL changes moved the worst path elsewhere: yosys's ABC pass recovers area on every path up to the
+delay of the design's longest one in its own model (30.5 ns with its 30k wire load), so any logic that is not the
+longest is mapped for area. A delay target (``map -D``) below what ABC can reach does not change its result (trial:
+the same gate count, area and delay at -D 5500 as without it). Mapping without area recovery was not tried: the flat
+utilization is held to 52.5 to 53.5% of the core (53.32% in the run of 56a4152), which leaves under 0.2% of the core
+for more cell area.
