@@ -330,147 +330,46 @@ module regfile (
 
   assign bin_rd_addr = read_addr[3:0];
 
-  // READ SELECT AND MUX
-  // The read address is decoded into a one-hot select, registered one cycle after read_addr; the answer takes the
-  // selected source at read_wait = 1, one cycle later, as before. Reason: the die's global-route setup report, where
-  // read_addr through the address decode and the 35-way read mux to host_rdata (30 gate levels, most of them the
-  // address fanout) missed 8.51 ns by 1.21 ns. Every source is still taken at the same CLK_CORE edge.
-  typedef enum int {
-    RsId,
-    RsCtrl,
-    RsStatus,
-    RsErr,
-    RsIrqEn,
-    RsIrqLevel,
-    RsEnv,
-    RsRefOffset,
-    RsTgtOffset,
-    RsRefThr,
-    RsTgtThr,
-    RsHoldoff,
-    RsBin,
-    RsCarriers,
-    RsAvg,
-    RsTmin,
-    RsTmax,
-    RsSnapPattern,
-    RsSnapMask,
-    RsSnapCtrl,
-    RsSnapRead,
-    RsLdCtrl,
-    RsQHi,
-    RsQLo,
-    RsDropRef,
-    RsDropTgt,
-    RsUnmatched,
-    RsNoperiod,
-    RsOvr,
-    RsTLast,
-    RsStampRef,
-    RsStampTgt,
-    RsCentRef,
-    RsCentTgt,
-    RsBins,
-    RsCount
-  } read_src_t;
-
-  logic [RsCount-1:0] read_sel;
-  logic [RsCount-1:0] read_sel_q;
-  logic [31:0]        read_src [RsCount];
-
+  // READ MUX
   always_comb begin
-    read_sel = '0;
     case (read_addr)
-      AddrId:          read_sel[RsId] = 1'b1;
-      AddrCtrl:        read_sel[RsCtrl] = 1'b1;
-      AddrStatus:      read_sel[RsStatus] = 1'b1;
-      AddrErr:         read_sel[RsErr] = 1'b1;
-      AddrIrqEn:       read_sel[RsIrqEn] = 1'b1;
-      AddrIrqLevel:    read_sel[RsIrqLevel] = 1'b1;
-      AddrEnv:         read_sel[RsEnv] = 1'b1;
-      AddrRefOffset:   read_sel[RsRefOffset] = 1'b1;
-      AddrTgtOffset:   read_sel[RsTgtOffset] = 1'b1;
-      AddrRefThr:      read_sel[RsRefThr] = 1'b1;
-      AddrTgtThr:      read_sel[RsTgtThr] = 1'b1;
-      AddrHoldoff:     read_sel[RsHoldoff] = 1'b1;
-      AddrBin:         read_sel[RsBin] = 1'b1;
-      AddrCarriers:    read_sel[RsCarriers] = 1'b1;
-      AddrAvg:         read_sel[RsAvg] = 1'b1;
-      AddrTmin:        read_sel[RsTmin] = 1'b1;
-      AddrTmax:        read_sel[RsTmax] = 1'b1;
-      AddrSnapPattern: read_sel[RsSnapPattern] = 1'b1;
-      AddrSnapMask:    read_sel[RsSnapMask] = 1'b1;
-      AddrSnapCtrl:    read_sel[RsSnapCtrl] = 1'b1;
-      AddrSnapRead:    read_sel[RsSnapRead] = 1'b1;
-      AddrLdCtrl:      read_sel[RsLdCtrl] = 1'b1;
-      AddrQHi:         read_sel[RsQHi] = 1'b1;
-      AddrQLo:         read_sel[RsQLo] = 1'b1;
-      AddrDropRef:     read_sel[RsDropRef] = 1'b1;
-      AddrDropTgt:     read_sel[RsDropTgt] = 1'b1;
-      AddrUnmatched:   read_sel[RsUnmatched] = 1'b1;
-      AddrNoperiod:    read_sel[RsNoperiod] = 1'b1;
-      AddrOvr:         read_sel[RsOvr] = 1'b1;
-      AddrTLast:       read_sel[RsTLast] = 1'b1;
-      AddrStampRef:    read_sel[RsStampRef] = 1'b1;
-      AddrStampTgt:    read_sel[RsStampTgt] = 1'b1;
-      AddrCentRef:     read_sel[RsCentRef] = 1'b1;
-      AddrCentTgt:     read_sel[RsCentTgt] = 1'b1;
-      default:         read_sel[RsBins] = (read_addr[6:4] == 3'b011);
+      AddrId:          read_value = IdValue;
+      AddrCtrl:        read_value = {31'd0, cfg_en};
+      AddrStatus:      read_value = {20'd0, t_valid, snap_done, pair_busy, q_level};
+      AddrErr:         read_value = {26'd0, err};
+      AddrIrqEn:       read_value = {29'd0, cfg_irq_en};
+      AddrIrqLevel:    read_value = {23'd0, cfg_irq_level};
+      AddrEnv:         read_value = {29'd0, cfg_env_shift};
+      AddrRefOffset:   read_value = {18'd0, cfg_ref_offset};
+      AddrTgtOffset:   read_value = {18'd0, cfg_tgt_offset};
+      AddrRefThr:      read_value = {17'd0, cfg_ref_thr};
+      AddrTgtThr:      read_value = {17'd0, cfg_tgt_thr};
+      AddrHoldoff:     read_value = {16'd0, cfg_holdoff};
+      AddrBin:         read_value = {13'd0, cfg_kc_sel, 7'd0, cfg_k0};
+      AddrCarriers:    read_value = {8'd0, cfg_carriers};
+      AddrAvg:         read_value = {29'd0, cfg_avg};
+      AddrTmin:        read_value = {8'd0, cfg_tmin};
+      AddrTmax:        read_value = {8'd0, cfg_tmax};
+      AddrSnapPattern: read_value = {17'd0, cfg_snap_pattern};
+      AddrSnapMask:    read_value = {17'd0, cfg_snap_mask};
+      AddrSnapCtrl:    read_value = {29'd0, cfg_snap_chan, snap_done, snap_waiting};
+      // interface specification, section Where requests meet; bench run snap_hold
+      AddrSnapRead:    read_value = snap_done ? {16'd0, snap_rd_data} : 32'd0;
+      AddrLdCtrl:      read_value = {19'd0, ld_addr, 1'b0, ld_sel};
+      AddrQHi:         read_value = q_valid ? q_head[63:32] : 32'd0;
+      AddrQLo:         read_value = q_valid ? q_head[31:0] : 32'd0;
+      AddrDropRef:     read_value = {16'd0, drop_ref};
+      AddrDropTgt:     read_value = {16'd0, drop_tgt};
+      AddrUnmatched:   read_value = {unmatched_tgt, unmatched_ref};
+      AddrNoperiod:    read_value = {16'd0, noperiod_count};
+      AddrOvr:         read_value = {ovr_tgt, ovr_ref};
+      AddrTLast:       read_value = t_last;
+      AddrStampRef:    read_value = stamp_ref;
+      AddrStampTgt:    read_value = stamp_tgt;
+      AddrCentRef:     read_value = {17'd0, cent_ref};
+      AddrCentTgt:     read_value = {17'd0, cent_tgt};
+      default:         read_value = (read_addr[6:4] == 3'b011) ? bin_rd_data : 32'd0;
     endcase
-  end
-
-  always_comb begin
-    read_src[RsId] = IdValue;
-    read_src[RsCtrl] = {31'd0, cfg_en};
-    read_src[RsStatus] = {20'd0, t_valid, snap_done, pair_busy, q_level};
-    read_src[RsErr] = {26'd0, err};
-    read_src[RsIrqEn] = {29'd0, cfg_irq_en};
-    read_src[RsIrqLevel] = {23'd0, cfg_irq_level};
-    read_src[RsEnv] = {29'd0, cfg_env_shift};
-    read_src[RsRefOffset] = {18'd0, cfg_ref_offset};
-    read_src[RsTgtOffset] = {18'd0, cfg_tgt_offset};
-    read_src[RsRefThr] = {17'd0, cfg_ref_thr};
-    read_src[RsTgtThr] = {17'd0, cfg_tgt_thr};
-    read_src[RsHoldoff] = {16'd0, cfg_holdoff};
-    read_src[RsBin] = {13'd0, cfg_kc_sel, 7'd0, cfg_k0};
-    read_src[RsCarriers] = {8'd0, cfg_carriers};
-    read_src[RsAvg] = {29'd0, cfg_avg};
-    read_src[RsTmin] = {8'd0, cfg_tmin};
-    read_src[RsTmax] = {8'd0, cfg_tmax};
-    read_src[RsSnapPattern] = {17'd0, cfg_snap_pattern};
-    read_src[RsSnapMask] = {17'd0, cfg_snap_mask};
-    read_src[RsSnapCtrl] = {29'd0, cfg_snap_chan, snap_done, snap_waiting};
-    // interface specification, section Where requests meet; bench run snap_hold
-    read_src[RsSnapRead] = snap_done ? {16'd0, snap_rd_data} : 32'd0;
-    read_src[RsLdCtrl] = {19'd0, ld_addr, 1'b0, ld_sel};
-    read_src[RsQHi] = q_valid ? q_head[63:32] : 32'd0;
-    read_src[RsQLo] = q_valid ? q_head[31:0] : 32'd0;
-    read_src[RsDropRef] = {16'd0, drop_ref};
-    read_src[RsDropTgt] = {16'd0, drop_tgt};
-    read_src[RsUnmatched] = {unmatched_tgt, unmatched_ref};
-    read_src[RsNoperiod] = {16'd0, noperiod_count};
-    read_src[RsOvr] = {ovr_tgt, ovr_ref};
-    read_src[RsTLast] = t_last;
-    read_src[RsStampRef] = stamp_ref;
-    read_src[RsStampTgt] = stamp_tgt;
-    read_src[RsCentRef] = {17'd0, cent_ref};
-    read_src[RsCentTgt] = {17'd0, cent_tgt};
-    read_src[RsBins] = bin_rd_data;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_sel_q <= '0;
-    end else begin
-      read_sel_q <= read_sel;
-    end
-  end
-
-  always_comb begin
-    read_value = 32'd0;
-    for (int k = 0; k < RsCount; k++) begin
-      read_value = read_value | (read_sel_q[k] ? read_src[k] : 32'd0);
-    end
   end
 
   // READ ANSWER
