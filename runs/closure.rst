@@ -346,8 +346,8 @@ first ECO on the die ECO rerun's routed die, the result lost 19 ps of an already
 combiner's, -0.749 to -0.768 ns) and was rejected under either rule, with its hold at -0.017 ns behind the new
 local clock buffers: hence the 30 ps hold margin.
 
-Fourth pass: logic depth behind registers, clock gates, ECO margins (run of commit 2fae392)
-==========================================================================================
+Fourth pass: logic depth behind registers, clock gates, ECO margins (full run of commit e30d618)
+================================================================================================
 
 Each change with the report that asked for it. "Trial" figures come from scratch builds of the die with the bank
 of the run of 56a4152 (``make die-final`` with the bank's targets held); they are not results of this
@@ -374,8 +374,9 @@ repository's commits and are given only as the reason for a change.
    * - die setup, register file
      - The read address fanned out through about ten buffer levels into the 35-way read mux (trial of 30a5d33:
        -1.211 ns at global route, 30 levels).
-     - rtl/regfile.sv: the address is decoded into a one-hot select registered one cycle after it; every source
-       is still taken at the same edge.
+     - rtl/regfile.sv (commit 2fae392): the address decoded into a one-hot select registered one cycle after it.
+       Taken back in commit 3272b9d: the full run of e30d618 stopped at the die's global route with the buffer
+       spine congested (runs/full_run.rst). The path is left to the ECO's buffers at weak drivers.
    * - setup, weak drivers
      - Single-drive cells (sg13g2_xnor2_1, sg13g2_nand4_1) on violating paths drove long wires; upsizing cannot
        help them.
@@ -409,3 +410,8 @@ longest is mapped for area. A delay target (``map -D``) below what ABC can reach
 the same gate count, area and delay at -D 5500 as without it). Mapping without area recovery was not tried: the flat
 utilization is held to 52.5 to 53.5% of the core (53.32% in the run of 56a4152), which leaves under 0.2% of the core
 for more cell area.
+
+Outcome of the fourth pass: the full run of e30d618 signed the bank off with the same figures as the run of
+56a4152, and stopped at the die's global route (runs/full_run.rst). The die's figures in the README are therefore
+still those of the run of 56a4152 and of die ECO rerun 2, on the RTL before this pass, except where the README
+names another build.

@@ -1,6 +1,6 @@
-==========================================
-Full run of 56a4152 and die ECO rerun 2
-==========================================
+==========================================================
+Full runs of 56a4152 and e30d618, and die ECO rerun 2
+==========================================================
 
 Full run
 ========
@@ -70,3 +70,57 @@ The full run of commit 9c468cd (wall time 8,370 s) and the die ECO rerun of comm
 bank SIGNOFF OPEN (an antenna net and one output at 306.6 fF), die SIGNOFF FAIL in the full run and SIGNOFF OPEN
 in the rerun (setup -0.476 ns on the combiner, clock pin slew 239.5 ps on 8 pins, 11 slew pins and one 303.4 fF
 pin). runs/closure.rst gives each class before and after.
+
+Full run of e30d618
+===================
+
+``make signoff`` from a clean checkout of commit e30d618 with an empty build/, THREADS=8, started 01:36:56 UTC on
+2026-12-25. Its steps (build/release/steps.tsv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - exit
+     - seconds
+     - result
+   * - bank-final
+     - 0
+     - 1398
+     - done
+   * - bank-views
+     - 0
+     - 20
+     - done
+   * - bank-gds
+     - 0
+     - 78
+     - PASS gds
+   * - die-final
+     - 2
+     - 2083
+     - stopped in 5_1_groute: ``[ERROR DPL-0036] Detailed placement failed`` (wire9916, wire9924)
+   * - every later step
+     - \-
+     - 0
+     - not run: a build step failed
+
+flow/release_record.py then failed on 22 missing inputs; that record was not committed (runs/release.rst stays
+the record of the run of 56a4152).
+
+- Bank: the ECO took the routed bank from -0.625 / -0.020 ns to +0.283 / +0.047 ns (flow extraction).
+  ``signoff run signoff/dft_bank.toml`` on this build, run by hand with an ``--out`` of its own after the build
+  steps: **SIGNOFF PASS**, 28 checks pass, ``record`` among them; setup +0.34837 ns, hold +0.075275 ns, power
+  21.016 mW, 23,980 cells: the same figures as the run of 56a4152. ``signoff run signoff/dft_bank.toml
+  --release``: **SIGNOFF PASS**, 28 checks.
+- Die: global routing needed 25 rounds of overflow repair (6 in the build of 30a5d33 and in the run of
+  56a4152) and ended with 4.14 m of wire against 3.13 m in the build of 30a5d33. Before repair the worst setup
+  slack was -22.31 ns and the worst hold slack -5.59 ns: the CLK_CORE trunk into the controller
+  (clktrunk_clkroot_u_pads_u_pad_CLK_CORE_0_2, 0.864 pF), the controller's occ_pulse[0] (1.012 pF) and the gate
+  logic behind it (1.189 pF) had been detoured. A global route of the same clock-tree database with the overflow
+  left in place (``-allow_congestion``, a diagnostic run) gave 7,558 congestion markers, most of them over the
+  buffer spine (x 400 to 1,200 um, y 1,000 to 1,600 um). Placement wire length was 1.896 m against 1.794 m in the
+  build of 30a5d33 (+5.7%). The one-hot read select of the register file (commit 2fae392) is the only change before
+  routing between the two builds (the clock-gate buffer's cell also changed, and neither build had a gate to buffer); commit 3272b9d takes it back. That this change caused the congestion is
+  not shown; the die build of 30a5d33, which routed, is the evidence.
+
