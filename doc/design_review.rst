@@ -133,4 +133,4 @@ A row is open when it needs a run that has not been made, or when its run fails.
      - The bank's ``ld_rdata`` came through a 5:1 mux after the SRAM pin registers, which lie up to 900 um from the bank's west edge. At placement it missed the 40% output budget by 0.95 ns.
      - high
      - The answer is registered at the port. ``ld_ack``, ``ld_err`` and ``ld_rdata`` come 4 cycles after ``ld_req``.
-     - Function closed at 322ee90 (bank runs ``host`` and ``reset``, latency 4 on every access; the die runs pass). The bank's side closed by its sign-off in the full run (SIGNOFF PASS, setup +0.348 ns). Open on the die's side: the smp_chan to buf_addr path, -0.861 ns at sign-off in the full run and -0.287 ns in die ECO rerun 2. The die now registers the buffer address operands and adds them after the register (commit a047aac, reason: that report); not yet measured at sign-off, since the die's full run of e30d618 stopped at global route.
+     - Function closed at 322ee90 (bank runs ``host`` and ``reset``, latency 4 on every access; the die runs pass). The bank's side closed by its sign-off in the full run (SIGNOFF PASS, setup +0.348 ns). Open on the die's side: the smp_chan to buf_addr path, -0.861 ns at sign-off in the full run and -0.287 ns in die ECO rerun 2. The die now registers the buffer address operands and adds them after the register (commit a047aac, reason: that report); met at the sign-off of the die build of 3272b9d (bank outputs +0.611 ns in the flow's final timing; die setup +0.089 ns, on another path).

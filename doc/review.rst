@@ -95,7 +95,7 @@ Design-review findings
      - Closed at a6362e8.
    * - I2
      - bank and die benches, bank placement
-     - Function closed at 322ee90 (bank and die benches); the bank's side closed by its sign-off in the full run (SIGNOFF PASS, setup +0.348 ns). Open on the die's side: smp_chan to buf_addr, -0.861 ns at sign-off in the full run and -0.287 ns in die ECO rerun 2 (26 levels of die logic behind the pin). The die now registers the buffer address operands and adds them after the register (commit a047aac, reason: that report); not yet measured at sign-off, since the die's full run of e30d618 stopped at global route.
+     - Function closed at 322ee90 (bank and die benches); the bank's side closed by its sign-off in the full run (SIGNOFF PASS, setup +0.348 ns). Open on the die's side: smp_chan to buf_addr, -0.861 ns at sign-off in the full run and -0.287 ns in die ECO rerun 2 (26 levels of die logic behind the pin). The die now registers the buffer address operands and adds them after the register (commit a047aac, reason: that report); met at the sign-off of the die build of 3272b9d (bank outputs +0.611 ns in the flow's final timing; die setup +0.089 ns, on another path).
 
 Risks found while writing the specification
 ===========================================

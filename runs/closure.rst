@@ -411,7 +411,10 @@ the same gate count, area and delay at -D 5500 as without it). Mapping without a
 utilization is held to 52.5 to 53.5% of the core (53.32% in the run of 56a4152), which leaves under 0.2% of the core
 for more cell area.
 
-Outcome of the fourth pass: the full run of e30d618 signed the bank off with the same figures as the run of
-56a4152, and stopped at the die's global route (runs/full_run.rst). The die's figures in the README are therefore
-still those of the run of 56a4152 and of die ECO rerun 2, on the RTL before this pass, except where the README
-names another build.
+Outcome of the fourth pass: the full run of e30d618 signed the bank off with the same figures as the run of 56a4152,
+and stopped at the die's global route (runs/full_run.rst). With the register file's read select taken back, the die
+build of 3272b9d routed as before and its sign-off is SIGNOFF OPEN: setup +0.089 ns and hold +0.006 ns are met, the
+bank-output and combiner paths by this pass's RTL changes, and signal slew and capacitance are met; open are a reset
+synchronizer's first stage that also feeds a scan lockup latch and 4 clock pins at 153.5 ps. The ECO's 0.1 ns hold
+margin added 404 delay cells and took the utilization to 53.64%, over its window; the clock tree's insertion and
+skew improved (CLK_CORE 3.547 ns and 0.776 ns, from 4.340 and 1.536) and still miss 3.5 ns and 0.6 ns.

@@ -113,14 +113,41 @@ the record of the run of 56a4152).
   steps: **SIGNOFF PASS**, 28 checks pass, ``record`` among them; setup +0.34837 ns, hold +0.075275 ns, power
   21.016 mW, 23,980 cells: the same figures as the run of 56a4152. ``signoff run signoff/dft_bank.toml
   --release``: **SIGNOFF PASS**, 28 checks.
-- Die: global routing needed 25 rounds of overflow repair (6 in the build of 30a5d33 and in the run of
-  56a4152) and ended with 4.14 m of wire against 3.13 m in the build of 30a5d33. Before repair the worst setup
-  slack was -22.31 ns and the worst hold slack -5.59 ns: the CLK_CORE trunk into the controller
+- Die: global routing needed 25 rounds of overflow repair (6 in the build of 30a5d33 and in the run of 56a4152)
+  and ended with 4.14 m of wire against 3.13 m in the build of 30a5d33. Before repair the worst setup slack was
+  -22.31 ns and the worst hold slack -5.59 ns: the CLK_CORE trunk into the controller
   (clktrunk_clkroot_u_pads_u_pad_CLK_CORE_0_2, 0.864 pF), the controller's occ_pulse[0] (1.012 pF) and the gate
   logic behind it (1.189 pF) had been detoured. A global route of the same clock-tree database with the overflow
   left in place (``-allow_congestion``, a diagnostic run) gave 7,558 congestion markers, most of them over the
   buffer spine (x 400 to 1,200 um, y 1,000 to 1,600 um). Placement wire length was 1.896 m against 1.794 m in the
-  build of 30a5d33 (+5.7%). The one-hot read select of the register file (commit 2fae392) is the only change before
-  routing between the two builds (the clock-gate buffer's cell also changed, and neither build had a gate to buffer); commit 3272b9d takes it back. That this change caused the congestion is
-  not shown; the die build of 30a5d33, which routed, is the evidence.
+  build of 30a5d33 (+5.7%). The one-hot read select of the register file (commit 2fae392) is the only change
+  before routing between the two builds (the clock-gate buffer's cell also changed, and neither build had a gate
+  to buffer); commit 3272b9d takes it back. That this change caused the congestion is not shown; the die build of
+  30a5d33, which routed, is the evidence, and the die build of 3272b9d, which routed as that build did (below).
+
+Die build of 3272b9d
+====================
+
+In the build of the run of e30d618, with its checkout moved to commit 3272b9d (the read select taken back):
+``make -o build/bank/views/dft_bank.lef -o build/bank/6_final.odb -o build/bank/reports/clock_insertion.txt -o
+build/bank/reports/scan_chains.txt die-final die-gds`` (THREADS=8), which rebuilt the die from synthesis and kept
+the bank. Then, in that checkout at commit ff4bb15 (pending rows of this build), ``signoff run
+signoff/bateleur_dcr.toml --record --out build/signoff/bateleur_dcr``, with the bank's sign-off output of the run
+of e30d618 in build/signoff/dft_bank. A first sign-off of the same build without the bank's output there ended in
+an LVS error ("nothing shows that this macro is clean") and was stopped; its other results were the same.
+
+- Global route: 6 rounds of overflow repair and 3.13 m of wire, as in the die build of 30a5d33; -1.211 ns after
+  repair (the register file's read path).
+- ECO: routed -1.124 / -0.003 ns; 4 local clock buffers, 17 cells upsized, 12 buffers at weak drivers and macro
+  outputs, 404 delay cells for hold, 6 upsizing steps for capture, 8 delay cells for shift, 5 cells upsized and 9
+  buffers for slew and capacitance; after the ECO -0.046 / +0.076 ns in the flow's extraction.
+- Sign-off: **SIGNOFF OPEN**, 27 checks pass; open: crossings and clocks. Setup +0.089 ns at slow in func and
+  capture (bin_rd_addr[3] to host_rdata[2]); hold
+  +0.006 ns at fast in shift, +0.107 ns in func. Electrical met. Open: crossings (u_rst_sync_smp.stage1_q also
+  feeds scan_lockup_1) and clock pin slew (153.51 ps on 4 pins at typical).
+- Own checks: utilization 53.64% FAIL (window 52.5 to 53.5%); floorplan targets 6 of 7 (utilization missed); keep-
+  out, pad order, scan flush (die 8 chains of 861 to 862, bank 3 of 617 to 619) and two pulses PASS;
+  checks/clock_flat.py FAIL (CLK_CORE 2.770 to 3.547 ns, skew 0.776 ns; SCAN_CLK in shift 2.551 to 3.591 ns, skew
+  1.040 ns; flat setup -0.046 ns, flat hold -0.029 ns at fast in shift); IR drop PASS (VDD 0.35%, VSS 0.31%); the
+  hand-off was not built.
 
