@@ -5,9 +5,9 @@
 # pins that routing still leaves over the limit. It reads the routed database at the typical corner under the
 # functional constraints, with the routed parasitics, and writes reports/5_3_eco_clock.txt for flow/eco.tcl:
 #   split CELL X_UM Y_UM PIN ...   a CELL at (X, Y) um that drives the listed clock pins, taken off their net.
-# A group is every register, latch or clock-gate clock pin of one clock net that is over 140 ps (10 ps under the
-# limit, for the routing of the new nets), with the like pins of the same net within 60 um of one of them; the
-# buffer goes to the group's centroid, where the long wire then ends on its one input. A group within 100 um of
+# A group is every register, latch or clock-gate clock pin of one clock net that is over the threshold (below: 140
+# ps at the bank, 125 ps at the die, under the limit for the routing of the new nets), with the like pins of the
+# same net within 60 um of one of them; the buffer goes to the group's centroid, where the long wire then ends on its one input. A group within 100 um of
 # its driver is left as it is: its slew has another cause.
 # The ECO plans with the new nets unextracted, so the pins behind a new buffer arrive later than it estimates
 # (about 50 ps at typical, in the wire it no longer sees): the plan's hold step keeps a margin for that, and
@@ -19,8 +19,11 @@ if {![read_stage_spef $dir 5_2_route]} {
     error "5_2_route has no extracted parasitics: run flow/extract.tcl with STAGE=5_2_route first"
 }
 
-# 135 ps: the limit less 15 ps.
-set threshold 0.140
+# The bank: 140 ps, the limit less 10 ps; its sign-off read every clock pin under 150 ps with it (run of commit
+# e30d618). The die: 125 ps. Its sign-off of the die build of commit 3272b9d read 153.5 ps on 4 pins
+# (u_combiner.prev_t[10] and its neighbours) that this step had read under 140 ps, after the ECO's other edits
+# and its new routes: 25 ps under the limit covers that gap.
+set threshold [expr {$level eq "dft_bank" ? 0.140 : 0.125}]
 set reach [dbu 60]
 set cell sg13g2_buf_8
 

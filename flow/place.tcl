@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common/open.tcl
 source $root/flow/common/scan.tcl
+source $root/flow/common/ties.tcl
 load_stage $dir/3_pdn.odb {slow fast} func
 set_dont_use $dont_use_pnr
 
@@ -26,6 +27,14 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source $root/flow/[file tail [level_dir $level]]/scan.tcl
 stitch_chains $chains $scan_enable_net $gate_net $root_proc
 tie_unchained
+# TIE CELLS
+# The die's tied pins share tie cells (flow/common/ties.tcl): one cell a pin put the die build of commit 3272b9d at
+# 53.64% flat utilization, over the window of 52.5 to 53.5%. Squares of 20 um and 8 loads a cell keep each tie net
+# short and within the fanout limit. The bank keeps one cell a pin, as in the build that it signed off with (run
+# of commit e30d618).
+if {$level eq "bateleur_dcr"} {
+    share_ties 20 8
+}
 # The stitch joins each chain's start to its scan input's net. Where that port had no load when the port buffers
 # were placed (scan_in[2] of the bank), it has none: it gets its buffer now, so that every switching port has one.
 if {$level eq "dft_bank"} {

@@ -128,18 +128,32 @@ proc stitch_chains {chains scan_enable_net {gate_net ""} {root_proc ""}} {
         } elseif {$gate eq "none"} {
             set gate ""
         }
-        # A synchronizer's first stage must not end a chain, since its output would go straight to a pad or the
-        # bank: swap it with the nearest earlier register that is not one.
+        # A synchronizer's first stage must not drive anything but its second stage and the next register's scan
+        # input: not a chain's end (a pad or the bank) and not a lockup latch where the chain changes clock tree.
+        # Each register at such a boundary that is a first stage swaps places with the nearest earlier register of
+        # the same tree that is not one, so that the boundaries, and with them the lockup latches, stay where they are.
+        set roots {}
+        foreach flop $flops {
+            lappend roots [expr {$root_proc eq "" ? "" : [$root_proc $flop]}]
+        }
         set last [expr {[llength $flops] - 1}]
-        if {[is_sync_first [lindex $flops $last]]} {
-            for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        for {set k 0} {$k <= $last} {incr k} {
+            if {$k < $last && [lindex $roots $k] eq [lindex $roots [expr {$k + 1}]]} continue
+            if {![is_sync_first [lindex $flops $k]]} continue
+            set swapped 0
+            for {set i [expr {$k - 1}]} {$i >= 0 && [lindex $roots $i] eq [lindex $roots $k]} {incr i -1} {
                 if {![is_sync_first [lindex $flops $i]]} {
                     set swap [lindex $flops $i]
-                    lset flops $i [lindex $flops $last]
-                    lset flops $last $swap
+                    lset flops $i [lindex $flops $k]
+                    lset flops $k $swap
+                    set swapped 1
                     break
                 }
             }
+            if {!$swapped} {
+                error "chain $index: [[lindex $flops $k] getName] ends its tree's run and no earlier register of that run can take its place"
+            }
+            puts "Chain $index: [[lindex $flops $k] getName] moved off the boundary after position $k"
         }
         set previous $in_net
         set previous_flop ""
