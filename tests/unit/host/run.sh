@@ -1,10 +1,12 @@
 #!/bin/sh
-# Lint and unit tests of the clocking, reset, pad and host units.
+# Lint and unit tests of the clocking, reset, pad and host units, and the bad inputs that the new and changed
+# checks of tb_spi and tb_snapshot must fail on.
 # Usage: tests/unit/host/run.sh   (from the repository root or anywhere)
+# Output goes to build/unit_host, or to UNIT_HOST_OUT if it is set.
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/unit_host
+OUT=${UNIT_HOST_OUT:-$ROOT/build/unit_host}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 CELLS="$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 PADS=$KIT/sg13g2_io/verilog/sg13g2_io.v
@@ -72,6 +74,147 @@ run_icarus tb_occ tests/unit/host/tb_occ.sv rtl/occ.sv rtl/sync2.sv rtl/clk_mux.
 run_icarus tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/regfile.sv rtl/irq_ctl.sv \
   rtl/sync2.sv rtl/clk_mux.sv rtl/clk_inv.sv $CELLS
 run_icarus tb_snapshot tests/unit/host/tb_snapshot.sv rtl/snapshot.sv rtl/rst_sync.sv rtl/sync2.sv
+
+# BAD INPUTS
+# +bad=TAG inverts the expected value of the one check with that tag, so exactly that check must fail.
+# +cut=NAME ties a register-file input of tb_spi to 0, as it was while the bench left it unconnected.
+# A case passes when the run prints the check's exact FAIL line and the bench's FAIL verdict, in Verilator and
+# in Icarus. The binaries built above are reused, so a failed build fails its cases too.
+bad_total=0
+bad_ok=0
+expect_fail() {
+  name=$1
+  plusarg=$2
+  line=$3
+  verdict=$4
+  bad_total=$((bad_total + 1))
+  tag=$(echo "${plusarg#+}" | tr '=' '_')
+  "$OUT/obj_$name/V$name" "$plusarg" > "$OUT/bad_${name}_${tag}.log" 2>&1 || true
+  vvp -n "$OUT/$name.vvp" "$plusarg" > "$OUT/bad_${name}_${tag}_icarus.log" 2>&1 || true
+  missed=""
+  for log in "$OUT/bad_${name}_${tag}.log" "$OUT/bad_${name}_${tag}_icarus.log"; do
+    if ! grep -qxF "$line" "$log" || ! grep -q "^$verdict" "$log"; then
+      missed="$missed $log"
+    fi
+  done
+  if [ -z "$missed" ]; then
+    bad_ok=$((bad_ok + 1))
+    echo "ok   $name $plusarg fails (Verilator, Icarus): $line"
+  else
+    echo "FAIL $name $plusarg: no '$line' with '$verdict' in$missed"
+    status=1
+  fi
+}
+
+# tb_spi: checks changed for the interface specification, and the checks that read the three inputs.
+ONE_SPI="FAIL tb_spi: 1 of "
+expect_fail tb_spi +bad=snap_pattern_idle \
+  "FAIL SNAP_PATTERN written while idle: 00004234, expected ffffbdcb" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_mask_idle \
+  "FAIL SNAP_MASK written while idle: 00007ff0, expected ffff800f" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_arm_pulse \
+  "FAIL SNAP_CTRL ARM write: one arm pulse: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_arm_no_clear \
+  "FAIL SNAP_CTRL ARM write: no clear pulse: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_ctrl_armed \
+  "FAIL SNAP_CTRL.ARM reads 1 while armed, CHAN 1: 00000005, expected fffffffa" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_chan_held \
+  "FAIL SNAP_CTRL.CHAN write ignored while armed: 00000005, expected fffffffa" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_pattern_held \
+  "FAIL SNAP_PATTERN write ignored while armed: 00004234, expected ffffbdcb" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_mask_held \
+  "FAIL SNAP_MASK write ignored while armed: 00007ff0, expected ffff800f" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_ctrl_matched \
+  "FAIL SNAP_CTRL after the match, before the keep: ARM and DONE 0: 00000004, expected fffffffb" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_ctrl_done \
+  "FAIL SNAP_CTRL.DONE reads 1 with a pair kept: 00000006, expected fffffff9" "$ONE_SPI"
+expect_fail tb_spi +bad=status_snap_done \
+  "FAIL STATUS[10] snapshot done: 00000400, expected fffffbff" "$ONE_SPI"
+expect_fail tb_spi +bad=irq_snap_done \
+  "FAIL IRQ on snapshot done: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_read_word \
+  "FAIL SNAP_READ word, DONE = 1: 000096a5, expected ffff695a" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_read_no_err \
+  "FAIL SNAP_READ with DONE = 1: ERR clear: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_clear_pulse \
+  "FAIL SNAP_CTRL DONE write: one clear pulse: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_clear_no_arm \
+  "FAIL SNAP_CTRL DONE write: no arm pulse: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=irq_snap_cleared \
+  "FAIL IRQ low after DONE is cleared: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_write_refused \
+  "FAIL SNAP_READ write while DONE = 0: ERR.LD_REFUSED set: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_write_refused_clear \
+  "FAIL ERR.LD_REFUSED cleared by W1C: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_read_refused \
+  "FAIL SNAP_READ read while DONE = 0 reads 0: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_read_refused_err \
+  "FAIL SNAP_READ read while DONE = 0: ERR.LD_REFUSED set: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=snap_read_refused_clear \
+  "FAIL ERR.LD_REFUSED cleared by W1C after the SNAP_READ read: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=empty_read_err \
+  "FAIL ERR.EMPTY_READ set: 00000004, expected fffffffb" "$ONE_SPI"
+expect_fail tb_spi +bad=irq_err_clear \
+  "FAIL IRQ low after the W1C: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_ref_count \
+  "FAIL DROP_REF reads the count at 65,535: 0000ffff, expected ffff0000" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_tgt_count \
+  "FAIL DROP_TGT reads the count: 00001234, expected ffffedcb" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_err_before \
+  "FAIL ERR clear before the drop events: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_ref_err \
+  "FAIL ERR.DROP on a REF drop with DROP_REF at 65,535: 00000008, expected fffffff7" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_ref_irq \
+  "FAIL IRQ on ERR.DROP from a REF drop: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_ref_clear \
+  "FAIL ERR.DROP cleared by W1C after the REF drop: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_ref_irq_clear \
+  "FAIL IRQ low after the REF drop is cleared: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_tgt_irq \
+  "FAIL IRQ within 2 CLK_CORE cycles of ERR.DROP from a TGT drop: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_tgt_err \
+  "FAIL ERR.DROP on a TGT drop: 00000008, expected fffffff7" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_clear_stimulus \
+  "FAIL one TGT drop event in the cycle of the ERR write: 00000001, expected fffffffe" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_set_wins \
+  "FAIL ERR.DROP set in the cycle of its W1C stays set: 00000008, expected fffffff7" "$ONE_SPI"
+expect_fail tb_spi +bad=drop_tgt_clear \
+  "FAIL ERR.DROP cleared by W1C with no event: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=no_such_check \
+  "FAIL +bad=no_such_check names no check" "$ONE_SPI"
+expect_fail tb_spi +cut=snap_waiting \
+  "FAIL SNAP_CTRL.ARM reads 1 while armed, CHAN 1: 00000004, expected 00000005" "FAIL tb_spi: "
+expect_fail tb_spi +cut=drop_ref_event \
+  "FAIL ERR.DROP on a REF drop with DROP_REF at 65,535: 00000000, expected 00000008" "FAIL tb_spi: "
+expect_fail tb_spi +cut=drop_tgt_event \
+  "FAIL ERR.DROP on a TGT drop: 00000000, expected 00000008" "FAIL tb_spi: "
+expect_fail tb_spi +cut=drop_tgt_event \
+  "FAIL ERR.DROP set in the cycle of its W1C stays set: 00000000, expected 00000008" "FAIL tb_spi: "
+
+# tb_snapshot: the checks of the ARM bit (waiting) and of an ARM written while DONE = 1.
+ONE_SNAP="FAIL tb_snapshot: 1 of "
+expect_fail tb_snapshot +bad=waiting_after_arm "FAIL ARM reads 1 after ARM: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=waiting_after_match \
+  "FAIL ARM reads 0 after the match, before the keep: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=waiting_done "FAIL ARM reads 0 with DONE = 1: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=waiting_rearm "FAIL ARM written while DONE = 1 reads 1: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=done_rearm "FAIL DONE stays 1 after ARM: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=rearm_no_keep \
+  "FAIL ARM while DONE = 1: no keep before DONE clears: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=rearm_armed \
+  "FAIL still armed after the clear: the ARM written while DONE = 1 stays: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=rearm_waiting "FAIL ARM reads 1 after the clear: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=rearm_keep "FAIL first match after DONE clears keeps a pair: 2, expected -3" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=rearm_done "FAIL DONE after the second kept: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=clear_done "FAIL DONE cleared again: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=clear_armed "FAIL armed cleared: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=clear_release "FAIL two releases: 2, expected -3" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_waiting "FAIL clear while armed: ARM reads 0: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_no_keep "FAIL clear before the match: no keep: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_no_release \
+  "FAIL clear before the match: no release: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=no_such_check "FAIL +bad=no_such_check names no check" "$ONE_SNAP"
+echo "bad inputs: $bad_ok of $bad_total fail as expected"
 
 # DIE TOP
 # The whole rtl/ with the kit's SRAM models; the top test also checks the capture pulses at both tree roots.

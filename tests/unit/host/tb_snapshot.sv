@@ -1,4 +1,7 @@
 // Unit test of snapshot and rst_sync.
+// Expected values follow the interface specification (doc/interface.rst), section "Where requests meet",
+// and the register map's SNAP_CTRL row; waiting is the ARM bit that SNAP_CTRL reads.
+// +bad=TAG inverts the expected value of the check with that tag, so that the check must fail (run.sh).
 `timescale 1ns / 10ps
 module tb_snapshot;
 
@@ -16,6 +19,7 @@ module tb_snapshot;
   logic clear = 1'b0;
   logic kept = 1'b0;
   logic armed;
+  logic waiting;
   logic done;
   logic keep;
   logic release_pair;
@@ -26,6 +30,8 @@ module tb_snapshot;
   int releases = 0;
   int errors = 0;
   int checks = 0;
+  string bad_tag = "";
+  int bad_hits = 0;
 
   always #(CorePeriod / 2.0) clk = ~clk;
   always #(SmpPeriod / 2.0) clk_smp = ~clk_smp;
@@ -53,6 +59,7 @@ module tb_snapshot;
     .mask         (15'h7FFF),
     .chan         (1'b1),
     .armed        (armed),
+    .waiting      (waiting),
     .done         (done),
     .keep         (keep),
     .kept         (kept),
@@ -76,8 +83,14 @@ module tb_snapshot;
     if (release_pair) releases++;
   end
 
-  task automatic expect_eq(input string what, input int got, input int want);
+  // tag: names the check for +bad; a check with an empty tag cannot be inverted.
+  task automatic expect_eq(input string what, input int got, input int want, input string tag = "");
     checks++;
+    if (tag != "" && tag == bad_tag) begin
+      want = ~want;
+      bad_hits++;
+      $display("note: +bad=%s inverts the expected value of '%s'", tag, what);
+    end
     if (got != want) begin
       $display("FAIL %s: %0d, expected %0d", what, got, want);
       errors++;
@@ -106,8 +119,13 @@ module tb_snapshot;
   endtask
 
   int release_cycles;
+  int keeps_before;
+  int releases_before;
 
   initial begin
+    if (!$value$plusargs("bad=%s", bad_tag)) begin
+      bad_tag = "";
+    end
     // RESET RELEASE
     #1;
     rst_pin_n = 1'b0;
@@ -137,13 +155,17 @@ module tb_snapshot;
     expect_eq("no keep without ARM", keeps, 0);
 
     // ARM, MATCH, KEEP
+    // SNAP_CTRL: ARM reads 1 from the ARM write until the match reaches CLK_CORE.
     pulse(0);
     expect_eq("armed after ARM", armed, 1);
+    expect_eq("ARM reads 1 after ARM", waiting, 1, "waiting_after_arm");
     #(20 * CorePeriod);
     expect_eq("no keep while the TGT word differs (REF matches)", keeps, 0);
     match_burst();
     #(20 * CorePeriod);
     expect_eq("one keep after the match", keeps, 1);
+    // Row "snapshot armed while CTRL.EN = 0": ARM and DONE read 0 from the match until the pair is kept.
+    expect_eq("ARM reads 0 after the match, before the keep", waiting, 0, "waiting_after_match");
     match_burst();
     #(20 * CorePeriod);
     expect_eq("still one keep after a second match", keeps, 1);
@@ -151,29 +173,58 @@ module tb_snapshot;
     pulse(2);
     #(2 * CorePeriod);
     expect_eq("DONE after kept", done, 1);
+    expect_eq("ARM reads 0 with DONE = 1", waiting, 0, "waiting_done");
 
-    // ARM WHILE DONE IS IGNORED
+    // ARM WHILE DONE = 1
+    // Row "snapshot armed again while DONE = 1": ARM is taken, but no pair is kept until DONE is cleared.
     pulse(0);
+    expect_eq("ARM written while DONE = 1 reads 1", waiting, 1, "waiting_rearm");
+    expect_eq("DONE stays 1 after ARM", done, 1, "done_rearm");
     match_burst();
     #(20 * CorePeriod);
-    expect_eq("ARM ignored while DONE", keeps, 1);
+    expect_eq("ARM while DONE = 1: no keep before DONE clears", keeps, 1, "rearm_no_keep");
 
-    // CLEAR
+    // CLEAR WITH ARM TAKEN WHILE DONE = 1
+    // The ARM stays: the first match after DONE clears keeps the next pair.
     pulse(1);
     #(2 * CorePeriod);
     expect_eq("DONE cleared", done, 0);
-    expect_eq("armed cleared", armed, 0);
+    expect_eq("still armed after the clear: the ARM written while DONE = 1 stays", armed, 1, "rearm_armed");
+    expect_eq("ARM reads 1 after the clear", waiting, 1, "rearm_waiting");
     expect_eq("one release", releases, 1);
+    #(10 * CorePeriod);
+    match_burst();
+    #(20 * CorePeriod);
+    expect_eq("first match after DONE clears keeps a pair", keeps, 2, "rearm_keep");
+    pulse(2);
+    #(2 * CorePeriod);
+    expect_eq("DONE after the second kept", done, 1, "rearm_done");
+
+    // CLEAR WITH NO ARM PENDING
+    pulse(1);
+    #(2 * CorePeriod);
+    expect_eq("DONE cleared again", done, 0, "clear_done");
+    expect_eq("armed cleared", armed, 0, "clear_armed");
+    expect_eq("two releases", releases, 2, "clear_release");
 
     // CLEAR WHILE ARMED: no keep afterwards, no release
+    // Row "DONE written with 1 while ARM = 1": the arm is cancelled.
     pulse(0);
     #(10 * CorePeriod);
     pulse(1);
+    #(2 * CorePeriod);
+    expect_eq("clear while armed: ARM reads 0", waiting, 0, "cancel_waiting");
+    keeps_before = keeps;
+    releases_before = releases;
     match_burst();
     #(20 * CorePeriod);
-    expect_eq("clear before the match: no keep", keeps, 1);
-    expect_eq("clear before the match: no release", releases, 1);
+    expect_eq("clear before the match: no keep", keeps - keeps_before, 0, "cancel_no_keep");
+    expect_eq("clear before the match: no release", releases - releases_before, 0, "cancel_no_release");
 
+    if (bad_tag != "" && bad_hits == 0) begin
+      $display("FAIL +bad=%s names no check", bad_tag);
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS tb_snapshot: %0d checks", checks);
     end else begin

@@ -1,4 +1,9 @@
 // Unit test of spi_slave, regfile and irq_ctl through SPI mode 0 frames.
+// Expected values follow the interface specification (doc/interface.rst); each check names its section
+// in a comment where it is not the plain register map.
+// +bad=TAG inverts the expected value of the check with that tag, so that the check must fail (run.sh).
+// +cut=snap_waiting, +cut=drop_ref_event or +cut=drop_tgt_event ties that register-file input to 0,
+// as it was when the bench left it unconnected; the checks that read it must fail (run.sh).
 `timescale 1ns / 10ps
 module tb_spi;
 
@@ -16,11 +21,16 @@ module tb_spi;
   localparam logic [6:0] AddrAvg = 7'h10;
   localparam logic [6:0] AddrTmin = 7'h11;
   localparam logic [6:0] AddrTmax = 7'h12;
+  localparam logic [6:0] AddrSnapPattern = 7'h14;
+  localparam logic [6:0] AddrSnapMask = 7'h15;
+  localparam logic [6:0] AddrSnapCtrl = 7'h16;
   localparam logic [6:0] AddrSnapRead = 7'h17;
   localparam logic [6:0] AddrLdCtrl = 7'h18;
   localparam logic [6:0] AddrLdData = 7'h19;
   localparam logic [6:0] AddrQHi = 7'h1A;
   localparam logic [6:0] AddrQLo = 7'h1B;
+  localparam logic [6:0] AddrDropRef = 7'h20;
+  localparam logic [6:0] AddrDropTgt = 7'h21;
 
   logic clk = 1'b0;
   // RST_N and CS_N start high and low and change after time 0, so that every
@@ -62,10 +72,15 @@ module tb_spi;
   logic [8:0]  cfg_irq_level;
   logic        snap_arm;
   logic        snap_clear;
+  // Snapshot state as the snapshot unit gives it: not idle, ARM read bit, DONE.
+  logic        snap_armed = 1'b0;
+  logic        snap_waiting = 1'b0;
+  logic        snap_done = 1'b0;
   logic        snap_rd_req;
   logic        snap_rd_chan;
   logic [8:0]  snap_rd_j;
   logic        snap_rd_ack = 1'b0;
+  logic        snap_rd_err = 1'b0;
   logic [15:0] snap_rd_data = 16'd0;
   logic        ld_req;
   logic        ld_we;
@@ -81,8 +96,23 @@ module tb_spi;
   logic        q_pop;
   logic [3:0]  bin_rd_addr;
   logic [31:0] bin_rd_data = 32'd0;
+  // Drop counts and drop events (CLK_CORE pulses) as capture gives them after the crossing.
+  logic [15:0] drop_ref = 16'd0;
+  logic [15:0] drop_tgt = 16'd0;
+  logic        drop_ref_event = 1'b0;
+  logic        drop_tgt_event = 1'b0;
+  logic        drop_tgt_on_clear = 1'b0;
+  logic        drop_tgt_in;
   logic        err_any;
   logic        irq;
+
+  // FAULTS AND BAD EXPECTED VALUES
+  string bad_tag = "";
+  int    bad_hits = 0;
+  string cut_name = "";
+  bit    cut_snap_waiting = 1'b0;
+  bit    cut_drop_ref_event = 1'b0;
+  bit    cut_drop_tgt_event = 1'b0;
 
   // MODEL STATE
   int   queue_count = 0;
@@ -94,6 +124,10 @@ module tb_spi;
   logic [8:0]  ld_last_addr;
   bit   ld_refuse = 1'b0;
   int   snap_reqs = 0;
+  int   snap_arms = 0;
+  int   snap_clears = 0;
+  int   clear_drops = 0;
+  bit   drop_on_clear = 1'b0;
   int   errors = 0;
   int   checks = 0;
   int   read_latency_max = 0;
@@ -159,13 +193,14 @@ module tb_spi;
     .cfg_irq_level    (cfg_irq_level),
     .snap_arm         (snap_arm),
     .snap_clear       (snap_clear),
-    .snap_armed       (1'b0),
-    .snap_done        (1'b0),
+    .snap_armed       (snap_armed),
+    .snap_waiting     (snap_waiting & ~cut_snap_waiting),
+    .snap_done        (snap_done),
     .snap_rd_req      (snap_rd_req),
     .snap_rd_chan     (snap_rd_chan),
     .snap_rd_j        (snap_rd_j),
     .snap_rd_ack      (snap_rd_ack),
-    .snap_rd_err      (1'b0),
+    .snap_rd_err      (snap_rd_err),
     .snap_rd_data     (snap_rd_data),
     .ld_req           (ld_req),
     .ld_we            (ld_we),
@@ -182,8 +217,10 @@ module tb_spi;
     .q_full           (1'b0),
     .pair_busy        (1'b0),
     .t_valid          (1'b0),
-    .drop_ref         (16'd0),
-    .drop_tgt         (16'd0),
+    .drop_ref         (drop_ref),
+    .drop_tgt         (drop_tgt),
+    .drop_ref_event   (drop_ref_event & ~cut_drop_ref_event),
+    .drop_tgt_event   (drop_tgt_in & ~cut_drop_tgt_event),
     .ovr_ref          (16'd0),
     .ovr_tgt          (16'd0),
     .unmatched_ref    (16'd0),
@@ -207,7 +244,7 @@ module tb_spi;
     .irq_en    (cfg_irq_en),
     .irq_level (cfg_irq_level),
     .q_level   (q_level),
-    .snap_done (1'b0),
+    .snap_done (snap_done),
     .err_any   (err_any),
     .irq       (irq)
   );
@@ -251,7 +288,8 @@ module tb_spi;
     bin_rd_data <= {16'hB1B0, 12'd0, bin_rd_addr};
   end
 
-  // SMP_READER MODEL: answer 6 cycles after a SNAP_READ write
+  // SMP_READER MODEL: answer 6 cycles after a SNAP_READ write.
+  // With no kept pair (DONE = 0) the answer is a refusal with data 0, as smp_reader gives it.
   logic [5:0] snap_pipe = 6'd0;
   logic [9:0] snap_sel;
 
@@ -262,10 +300,36 @@ module tb_spi;
       snap_sel <= {snap_rd_chan, snap_rd_j};
     end
     snap_rd_ack <= snap_pipe[4];
+    snap_rd_err <= snap_pipe[4] & ~snap_done;
     if (snap_pipe[4]) begin
-      snap_rd_data <= {6'b100101, snap_sel};
+      snap_rd_data <= snap_done ? {6'b100101, snap_sel} : 16'd0;
     end
   end
+
+  // SNAPSHOT CONTROL PULSES
+  always @(posedge clk) begin
+    if (snap_arm) begin
+      snap_arms++;
+    end
+    if (snap_clear) begin
+      snap_clears++;
+    end
+  end
+
+  // TGT DROP EVENT IN THE CYCLE OF AN ERR W1C
+  // With drop_on_clear set, the event is high in the one CLK_CORE cycle in which the register file takes
+  // an ERR write. host_req and its fields change on the rising edge, so they are read on the falling edge.
+  always @(negedge clk) begin
+    drop_tgt_on_clear <= drop_on_clear & host_req & host_commit & host_rw & (host_addr == AddrErr);
+  end
+
+  always @(posedge clk) begin
+    if (drop_tgt_on_clear) begin
+      clear_drops++;
+    end
+  end
+
+  assign drop_tgt_in = drop_tgt_event | drop_tgt_on_clear;
 
   // READ LATENCY (CLK_CORE cycles from read start to answer)
   always @(posedge clk) begin
@@ -342,8 +406,28 @@ module tb_spi;
     frame({1'b0, addr}, 32'd0, data, 48, cs_delay, gap);
   endtask
 
-  task automatic expect_eq(input string what, input logic [31:0] got, input logic [31:0] want);
+  // One-cycle drop event of REF (0) or TGT (1), from one falling CLK_CORE edge to the next.
+  task automatic drop_pulse(input int chan);
+    @(negedge clk);
+    if (chan == 0) begin
+      drop_ref_event = 1'b1;
+    end else begin
+      drop_tgt_event = 1'b1;
+    end
+    @(negedge clk);
+    drop_ref_event = 1'b0;
+    drop_tgt_event = 1'b0;
+  endtask
+
+  // tag: names the check for +bad; a check with an empty tag cannot be inverted.
+  task automatic expect_eq(input string what, input logic [31:0] got, input logic [31:0] want,
+                           input string tag = "");
     checks++;
+    if (tag != "" && tag == bad_tag) begin
+      want = ~want;
+      bad_hits++;
+      $display("note: +bad=%s inverts the expected value of '%s'", tag, what);
+    end
     if (got !== want) begin
       $display("FAIL %s: %08h, expected %08h", what, got, want);
       errors++;
@@ -355,8 +439,19 @@ module tb_spi;
   logic [31:0] value;
   int pops_before;
   int writes_before;
+  int arms_before;
+  int clears_before;
 
   initial begin
+    if (!$value$plusargs("bad=%s", bad_tag)) begin
+      bad_tag = "";
+    end
+    if ($value$plusargs("cut=%s", cut_name)) begin
+      cut_snap_waiting = (cut_name == "snap_waiting");
+      cut_drop_ref_event = (cut_name == "drop_ref_event");
+      cut_drop_tgt_event = (cut_name == "drop_tgt_event");
+      $display("note: +cut=%s ties that register-file input to 0", cut_name);
+    end
     #1;
     rst_n = 1'b0;
     cs_n = 1'b1;
@@ -412,10 +507,85 @@ module tb_spi;
     expect_eq("ERR cleared by W1C", value, 32'd0);
     ld_refuse = 1'b0;
 
-    // SNAPSHOT READ
+    // SNAPSHOT CONTROL
+    // The bench sets snap_armed, snap_waiting and snap_done as the snapshot unit would after each write.
+    // Register map, SNAP_PATTERN, SNAP_MASK and SNAP_CTRL; the rule on writes while a snapshot is not idle.
+    write_reg(AddrSnapPattern, 32'hFFFF_4234);
+    read_reg(AddrSnapPattern, value);
+    expect_eq("SNAP_PATTERN written while idle", value, 32'h0000_4234, "snap_pattern_idle");
+    write_reg(AddrSnapMask, 32'hFFFF_7FF0);
+    read_reg(AddrSnapMask, value);
+    expect_eq("SNAP_MASK written while idle", value, 32'h0000_7FF0, "snap_mask_idle");
+    arms_before = snap_arms;
+    clears_before = snap_clears;
+    write_reg(AddrSnapCtrl, 32'h0000_0005);
+    expect_eq("SNAP_CTRL ARM write: one arm pulse", snap_arms - arms_before, 1, "snap_arm_pulse");
+    expect_eq("SNAP_CTRL ARM write: no clear pulse", snap_clears - clears_before, 0, "snap_arm_no_clear");
+    snap_armed = 1'b1;
+    snap_waiting = 1'b1;
+    read_reg(AddrSnapCtrl, value);
+    expect_eq("SNAP_CTRL.ARM reads 1 while armed, CHAN 1", value, 32'h0000_0005, "snap_ctrl_armed");
+    write_reg(AddrSnapCtrl, 32'h0000_0000);
+    write_reg(AddrSnapPattern, 32'h0000_1111);
+    write_reg(AddrSnapMask, 32'h0000_2222);
+    read_reg(AddrSnapCtrl, value);
+    expect_eq("SNAP_CTRL.CHAN write ignored while armed", value, 32'h0000_0005, "snap_chan_held");
+    read_reg(AddrSnapPattern, value);
+    expect_eq("SNAP_PATTERN write ignored while armed", value, 32'h0000_4234, "snap_pattern_held");
+    read_reg(AddrSnapMask, value);
+    expect_eq("SNAP_MASK write ignored while armed", value, 32'h0000_7FF0, "snap_mask_held");
+    // Where requests meet, row "snapshot armed while CTRL.EN = 0": ARM and DONE read 0 from the match
+    // until the pair is kept.
+    snap_waiting = 1'b0;
+    read_reg(AddrSnapCtrl, value);
+    expect_eq("SNAP_CTRL after the match, before the keep: ARM and DONE 0", value, 32'h0000_0004,
+              "snap_ctrl_matched");
+    snap_done = 1'b1;
+    read_reg(AddrSnapCtrl, value);
+    expect_eq("SNAP_CTRL.DONE reads 1 with a pair kept", value, 32'h0000_0006, "snap_ctrl_done");
+    read_reg(AddrStatus, value);
+    expect_eq("STATUS[10] snapshot done", value, 32'h0000_0400, "status_snap_done");
+    // IRQ, IRQ_EN[1]: snapshot done.
+    write_reg(AddrIrqEn, 32'h2);
+    #(5 * CorePeriod);
+    expect_eq("IRQ on snapshot done", irq, 1, "irq_snap_done");
+
+    // SNAPSHOT READ WITH DONE = 1
     write_reg(AddrSnapRead, {22'd0, 1'b1, 9'h0A5});
     read_reg(AddrSnapRead, value);
-    expect_eq("SNAP_READ word", value, {16'd0, 6'b100101, 1'b1, 9'h0A5});
+    expect_eq("SNAP_READ word, DONE = 1", value, {16'd0, 6'b100101, 1'b1, 9'h0A5}, "snap_read_word");
+    read_reg(AddrErr, value);
+    expect_eq("SNAP_READ with DONE = 1: ERR clear", value, 32'd0, "snap_read_no_err");
+
+    // DONE CLEARED
+    arms_before = snap_arms;
+    clears_before = snap_clears;
+    write_reg(AddrSnapCtrl, 32'h0000_0006);
+    expect_eq("SNAP_CTRL DONE write: one clear pulse", snap_clears - clears_before, 1, "snap_clear_pulse");
+    expect_eq("SNAP_CTRL DONE write: no arm pulse", snap_arms - arms_before, 0, "snap_clear_no_arm");
+    snap_done = 1'b0;
+    snap_armed = 1'b0;
+    #(5 * CorePeriod);
+    expect_eq("IRQ low after DONE is cleared", irq, 0, "irq_snap_cleared");
+    write_reg(AddrIrqEn, 32'h0);
+
+    // SNAPSHOT READ WITH DONE = 0
+    // Where requests meet, rows "SNAP_READ written while DONE = 0" and "SNAP_READ read while DONE = 0":
+    // refused, ERR.LD_REFUSED sets, and the read returns 0.
+    write_reg(AddrSnapRead, {22'd0, 1'b1, 9'h0A5});
+    read_reg(AddrErr, value);
+    expect_eq("SNAP_READ write while DONE = 0: ERR.LD_REFUSED set", value, 32'd1, "snap_write_refused");
+    write_reg(AddrErr, 32'd1);
+    read_reg(AddrErr, value);
+    expect_eq("ERR.LD_REFUSED cleared by W1C", value, 32'd0, "snap_write_refused_clear");
+    read_reg(AddrSnapRead, value);
+    expect_eq("SNAP_READ read while DONE = 0 reads 0", value, 32'd0, "snap_read_refused");
+    read_reg(AddrErr, value);
+    expect_eq("SNAP_READ read while DONE = 0: ERR.LD_REFUSED set", value, 32'd1, "snap_read_refused_err");
+    write_reg(AddrErr, 32'd1);
+    read_reg(AddrErr, value);
+    expect_eq("ERR.LD_REFUSED cleared by W1C after the SNAP_READ read", value, 32'd0,
+              "snap_read_refused_clear");
 
     // CUT FRAMES
     frame({1'b1, AddrIrqLevel}, 32'h0000_00FF, value, 36);
@@ -475,7 +645,7 @@ module tb_spi;
     expect_eq("Q_LO of an empty queue reads 0", value, 32'd0);
     expect_eq("Q_LO of an empty queue: no pop", pops - pops_before, 0);
     read_reg(AddrErr, value);
-    expect_eq("ERR.EMPTY_READ set", value, 32'h4);
+    expect_eq("ERR.EMPTY_READ set", value, 32'h4, "empty_read_err");
 
     // IRQ
     write_reg(AddrIrqEn, 32'h4);
@@ -483,7 +653,7 @@ module tb_spi;
     expect_eq("IRQ on an ERR bit", irq, 1);
     write_reg(AddrErr, 32'h4);
     #(5 * CorePeriod);
-    expect_eq("IRQ low after the W1C", irq, 0);
+    expect_eq("IRQ low after the W1C", irq, 0, "irq_err_clear");
     write_reg(AddrIrqLevel, 32'd2);
     write_reg(AddrIrqEn, 32'h1);
     queue_count = 1;
@@ -493,6 +663,52 @@ module tb_spi;
     #(5 * CorePeriod);
     expect_eq("IRQ at IRQ_LEVEL", irq, 1);
     queue_count = 0;
+
+    // DROP EVENTS
+    // Register map: ERR.DROP sets on any dropped burst, also when the counter is at 65,535;
+    // Where requests meet, row "counter at 65,535". The counts pass through the register file.
+    drop_ref = 16'hFFFF;
+    drop_tgt = 16'h1234;
+    write_reg(AddrIrqEn, 32'h4);
+    read_reg(AddrDropRef, value);
+    expect_eq("DROP_REF reads the count at 65,535", value, 32'h0000_FFFF, "drop_ref_count");
+    read_reg(AddrDropTgt, value);
+    expect_eq("DROP_TGT reads the count", value, 32'h0000_1234, "drop_tgt_count");
+    read_reg(AddrErr, value);
+    expect_eq("ERR clear before the drop events", value, 32'd0, "drop_err_before");
+    drop_pulse(0);
+    read_reg(AddrErr, value);
+    expect_eq("ERR.DROP on a REF drop with DROP_REF at 65,535", value, 32'h8, "drop_ref_err");
+    #(5 * CorePeriod);
+    expect_eq("IRQ on ERR.DROP from a REF drop", irq, 1, "drop_ref_irq");
+    write_reg(AddrErr, 32'h8);
+    read_reg(AddrErr, value);
+    expect_eq("ERR.DROP cleared by W1C after the REF drop", value, 32'd0, "drop_ref_clear");
+    #(5 * CorePeriod);
+    expect_eq("IRQ low after the REF drop is cleared", irq, 0, "drop_ref_irq_clear");
+    // IRQ section: IRQ follows a cause within 2 CLK_CORE cycles. The event is taken at the rising edge
+    // after drop_pulse raises it; IRQ is looked at just after the second rising edge after that one.
+    drop_pulse(1);
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    expect_eq("IRQ within 2 CLK_CORE cycles of ERR.DROP from a TGT drop", irq, 1, "drop_tgt_irq");
+    read_reg(AddrErr, value);
+    expect_eq("ERR.DROP on a TGT drop", value, 32'h8, "drop_tgt_err");
+    // Where requests meet, row "SPI write to a register that CLK_CORE updates in the same cycle":
+    // an ERR bit that sets in the cycle it is cleared stays set.
+    drop_on_clear = 1'b1;
+    write_reg(AddrErr, 32'h8);
+    drop_on_clear = 1'b0;
+    expect_eq("one TGT drop event in the cycle of the ERR write", clear_drops, 1, "drop_clear_stimulus");
+    read_reg(AddrErr, value);
+    expect_eq("ERR.DROP set in the cycle of its W1C stays set", value, 32'h8, "drop_set_wins");
+    write_reg(AddrErr, 32'h8);
+    read_reg(AddrErr, value);
+    expect_eq("ERR.DROP cleared by W1C with no event", value, 32'd0, "drop_tgt_clear");
+    write_reg(AddrIrqEn, 32'h0);
+    drop_ref = 16'd0;
+    drop_tgt = 16'd0;
 
     // RANDOM PHASE AGAINST CLK_CORE
     // Each pair of frames starts at a random offset, with a random CS_N delay and gap.
@@ -551,6 +767,10 @@ module tb_spi;
     expect_eq("func again: read on SCLK", value, 32'h0000_0077);
 
     $display("read answer latency, max %0d CLK_CORE cycles after the read start", read_latency_max);
+    if (bad_tag != "" && bad_hits == 0) begin
+      $display("FAIL +bad=%s names no check", bad_tag);
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS tb_spi: %0d checks", checks);
     end else begin
