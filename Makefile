@@ -14,7 +14,7 @@ BANK_ABSTRACT_STAGE ?= 6_final
 BANK_DENSITY ?= 0.70
 DIE_DENSITY ?= 0.62
 
-.PHONY: pictures all synth bank-synth die-synth bank-floorplan bank-pdn bank-place bank-report bank-views \
+.PHONY: pictures all ci-unit ci-formal synth bank-synth die-synth bank-floorplan bank-pdn bank-place bank-report bank-views \
 	die-floorplan die-pdn die-gp die-place die-report ci-flow early early-bank early-die clean-flow FORCE
 
 all: bank-views die-final
@@ -283,11 +283,19 @@ FORCE:
 # The README's test command. Each signoff run has its own output folder, since a run empties its folder.
 # The own checks' tests read the placed databases, so they run after the flow.
 .PHONY: ci ci-model ci-bench ci-checks ci-floorplan
-ci: ci-model ci-bench ci-flow early ci-floorplan ci-checks
+ci: ci-model ci-bench ci-unit ci-formal ci-flow early ci-floorplan ci-checks
 	@echo "ci: every step passed"
 
 ci-model:
 	python3 -m unittest discover -s tests/model
+
+# Unit benches of the host interface (tb_occ, tb_spi, tb_snapshot, tb_top) with their bad-input cases.
+ci-unit:
+	sh tests/unit/host/run.sh
+
+# Formal proofs behind timing exceptions inside one clock, with their bad cases.
+ci-formal:
+	sh tests/formal/run.sh
 
 ci-bench:
 	signoff run signoff/dft_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dft_bank

@@ -58,6 +58,17 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_ports SCAN_EN]
 # SCAN_EN is held for many cycles on each side of its edge; it has no hold relation to any clock.
 set_false_path -hold -from [get_ports SCAN_EN]
 
+# HOST READ
+# regfile loads the read address (bin_rd_addr[3:0] and u_regfile.read_addr[6:4]) at the edge that takes a read
+# request, and host_rdata takes the answer two edges later at the earliest; at the edge between, host_rdata keeps
+# its value. tests/formal/regfile_read proves this by k-induction on the RTL, with host requests at least 6
+# cycles apart and the bank's answer 4 edges after ld_req; its bad case, with requests 1 cycle apart, fails.
+# In capture mode the scan load sets any state, so the proof does not cover the two pulses: a pattern whose first
+# pulse loads the read address must mask host_rdata at the second, as for any multicycle path at speed.
+set_multicycle_path -setup 2 -from [get_cells {bin_rd_addr* u_regfile.read_addr*}] -to [get_cells {host_rdata*}]
+# The hold check of that path stays at the launch edge.
+set_multicycle_path -hold 1 -from [get_cells {bin_rd_addr* u_regfile.read_addr*}] -to [get_cells {host_rdata*}]
+
 # RESET
 # RST_N is asynchronous: with TEST_MODE high it reaches every register's reset directly, with no clock relation.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports RST_N]

@@ -29,11 +29,12 @@ stitch_chains $chains $scan_enable_net $gate_net $root_proc
 tie_unchained
 # TIE CELLS
 # The die's tied pins share tie cells (flow/common/ties.tcl): one cell a pin put the die build of commit 3272b9d at
-# 53.64% flat utilization, over the window of 52.5 to 53.5%. Squares of 20 um and 8 loads a cell keep each tie net
-# short and within the fanout limit. The bank keeps one cell a pin, as in the build that it signed off with (run
+# 53.64% flat utilization, over the window of 52.5 to 53.5%. Squares of 30 um and 8 loads a cell keep each tie net
+# within about 60 um and the fanout limit; squares of 20 um kept 1,594 of 2,721 cells in a trial placement of
+# commit d3da98b. The bank keeps one cell a pin, as in the build that it signed off with (run
 # of commit e30d618).
 if {$level eq "bateleur_dcr"} {
-    share_ties 20 8
+    share_ties 30 8
 }
 # The stitch joins each chain's start to its scan input's net. Where that port had no load when the port buffers
 # were placed (scan_in[2] of the bank), it has none: it gets its buffer now, so that every switching port has one.

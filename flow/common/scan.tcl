@@ -141,6 +141,7 @@ proc stitch_chains {chains scan_enable_net {gate_net ""} {root_proc ""}} {
             if {$k < $last && [lindex $roots $k] eq [lindex $roots [expr {$k + 1}]]} continue
             if {![is_sync_first [lindex $flops $k]]} continue
             set swapped 0
+            set first [[lindex $flops $k] getName]
             for {set i [expr {$k - 1}]} {$i >= 0 && [lindex $roots $i] eq [lindex $roots $k]} {incr i -1} {
                 if {![is_sync_first [lindex $flops $i]]} {
                     set swap [lindex $flops $i]
@@ -151,9 +152,9 @@ proc stitch_chains {chains scan_enable_net {gate_net ""} {root_proc ""}} {
                 }
             }
             if {!$swapped} {
-                error "chain $index: [[lindex $flops $k] getName] ends its tree's run and no earlier register of that run can take its place"
+                error "chain $index: $first ends its tree's run and no earlier register of that run can take its place"
             }
-            puts "Chain $index: [[lindex $flops $k] getName] moved off the boundary after position $k"
+            puts "Chain $index: $first moved from position $k, at a boundary, to position $i; [[lindex $flops $k] getName] takes its place"
         }
         set previous $in_net
         set previous_flop ""
