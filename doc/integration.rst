@@ -324,6 +324,8 @@ The two controllers run on asynchronous clocks, so their pulses have no fixed ph
 The pattern generator therefore tests no path between the CLK_CORE and CLK_SMP domains at speed.
 SCAN_CLK stays low in capture, so the SPI domain, the MISO register among it, gets no capture pulse and keeps its shifted value.
 
+The host read path from ``read_addr`` to ``host_rdata`` is a multicycle path of two CLK_CORE periods (specification, section Multicycle path within CLK_CORE): a pattern whose launch pulse loads the read address must mask ``host_rdata`` at the capture pulse.
+
 The value that the capture pulses leave in each chain's last register is at SCAN_OUT before the first shift edge, and the tester strobes it there.
 The capture constraints time no path from the capture pulses to SCAN_OUT, so this strobe must come long after the pulses.
 The second pulse leaves a controller at most 5 CLK_SMP cycles (50 ns) after SCAN_EN falls there (specification, section Minimum lengths), 12 ns after it falls at the pad at most, and the second CLK_SMP pulse came at most 54.9 ns after the fall at the pad in the measurement above.

@@ -749,6 +749,21 @@ Paths into a qualified register are bounded at one receiving clock period with `
      - buffer contents
      - a buffer is owned by one side at a time, handed over by ``closed_tgl`` and ``free_tgl``
 
+Multicycle path within CLK_CORE
+===============================
+
+The register file's host read has two CLK_CORE periods from its address to its answer.
+``regfile`` loads ``read_addr`` at the edge that takes a read request, counts ``read_wait`` from 0, and loads ``host_rdata`` from the read multiplexer when ``read_wait`` is 1, two edges later at the earliest.
+At the edge between, ``host_rdata`` keeps its value.
+The func and capture constraints give the paths from ``read_addr`` (``bin_rd_addr[3:0]`` and ``u_regfile.read_addr[6:4]`` in the netlist) to ``host_rdata`` a setup multiplier of 2 and keep their hold check at the launch edge.
+
+The proof is ``tests/formal/regfile_read``: k-induction (depth 24) on the RTL of ``regfile``, with every input free except that host requests come at least 6 CLK_CORE cycles apart and ``ld_ack`` comes exactly four edges after the edge that set ``ld_req``, as ``bank_ld`` answers.
+The SPI delivers at most one request per 8 SCLK periods of at least 40 ns (37 cycles of CLK_CORE).
+With requests 1 cycle apart, a bank answer can meet the cycle after a read request and the property fails: that bad case runs with the proof, in CI.
+In capture mode the scan load sets any state, so the proof does not cover the two capture pulses; a pattern whose launch pulse loads the read address masks ``host_rdata`` at the capture pulse.
+
+The exception was added because the routed die missed setup on this path by 1.51 ns (trial build of commit 54a881c, ``bin_rd_addr[3]`` to ``host_rdata[2]``, 30 levels): the address fans out to every case of the multiplexer and to the bin store.
+
 Clock structure and latency
 ===========================
 
