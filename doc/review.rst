@@ -7,9 +7,8 @@ A risk is closed only by a recorded run that shows it met.
 The design-review findings are described in the design review, which also names the testbench runs and their cases.
 
 Each state names its run.
-"Full run" is ``make signoff`` of commit 56a4152 from a clean checkout (runs/full_run.rst, runs/release.rst).
-"Die ECO rerun 2" is the ECO of commit 4d23f3f on the full run's routed die, then the die's final stages and its whole
-sign-off run (runs/full_run.rst).
+"Full run" is ``make signoff`` of commit 54b9dcb from a clean checkout (runs/full_run.rst, runs/release.rst), in
+which both levels are signed off (SIGNOFF PASS). The earlier full run of 56a4152 is named by its commit.
 States at commit a6362e8 are those of the benches, coverage and mutants on RTL; the 56 model tests pass.
 
 Risks named in the requirements
@@ -24,19 +23,19 @@ Risks named in the requirements
      - state
    * - The forwarded clock's tree takes much of its cycle against the 6 ns ADC valid window.
      - Func and capture timing of the ADC inputs at the slow and fast corners with extracted parasitics (setup against the 5.0 ns maximum, hold against the 1.0 ns minimum with the data-input delay), and CLK_SMP insertion and skew per mode.
-     - Open. Full run: CLK_SMP insertion 2.18 to 2.77 ns and skew 0.587 ns at slow (``checks/clock_flat.py``); the 30 ADC input registers on a branch of their own; the ADC input ports meet setup and hold at sign-off in func and capture (no port item fails). The slow corner's func setup of the die still fails elsewhere (see the README).
+     - Closed by the full run: the die's sign-off passes every ADC input port item in func and capture at slow, typical and fast; CLK_SMP insertion 2.365 to 2.761 ns and skew 0.396 ns at slow in func and capture, 0.172 ns at fast (``checks/clock_flat.py``); the 30 ADC input registers on a branch of their own. In shift the CLK_SMP registers run on SCAN_CLK, whose skew fails (next row).
    * - The controller's mux sits at the root of both fast trees in every mode.
      - Skew and insertion per domain and mode from the pad (at most 0.6 ns and 3.5 ns). Clock-gating checks in every mode. The two-pulse check of each controller on the final netlist.
-     - Open, fails. Full run: CLK_CORE skew 1.536 ns and insertion 4.340 ns at slow (the snap_rd_data group behind one clock gate); SCAN_CLK in shift 1.716 ns and 4.480 ns, 0.606 ns at fast; the other domains within 0.6 ns at fast. Clock-gating checks pass at sign-off in every mode. Two-pulse check on the final netlist passes (runs/release.rst).
+     - Open, fails. Full run: CLK_CORE skew 1.147 ns and insertion 3.944 ns at slow (cfg_tmax[9] and its neighbours behind the register file's clock gate); SCAN_CLK in shift 1.408 ns and 4.043 ns at slow, 0.696 ns at fast (``checks/clock_flat.py``). Clock-gating checks pass at sign-off in every mode and corner, and the two-pulse check of both controllers on the final netlist passes (runs/release.rst).
    * - The DFT accumulate loop is fixed at one cycle.
      - Setup in func at the slow corner on the bank's accumulator paths, at the bank level and flat. Bank bench ``case``, ``random`` and ``extremes`` for the values.
-     - Closed at the bank: setup +0.348 ns at slow in the bank's sign-off of the full run (SIGNOFF PASS); values by bank bench ``case``, ``random`` and ``extremes``. Flat setup over both levels still fails on the die's side (-1.062 ns in the full run, -0.453 ns in die ECO rerun 2, ``checks/clock_flat.py``).
+     - Closed by the full run: setup +0.348 ns at slow in the bank's sign-off (SIGNOFF PASS), and flat func setup over both levels +0.032 ns at slow (``checks/clock_flat.py``); values by bank bench ``case``, ``random`` and ``extremes``. Flat setup in shift and capture fails elsewhere (-0.196 ns, RST_N into the bank's reset pins).
    * - The trigger fires at most seven sample clocks after a sample reaches the pads, a constant that the firmware subtracts.
      - Die bench ``workload``: stamps against the model, which uses L = 5 (6 edges from the pads).
      - Closed by die bench ``workload`` at a6362e8.
    * - Ten SRAM strips feed eight multipliers in a core that is short one corner.
      - Placement and routing of both levels with the keep-out (congestion, overflow), and func setup on the SRAM-to-multiplier paths.
-     - Closed by the full run: both levels route with no router violation; DRC and LVS pass at both levels; no SRAM-to-register path is among the setup misses at sign-off at either level.
+     - Closed by the full run: both levels route with no router violation and no global-route overflow; DRC and LVS pass at both levels; both sign-off runs pass setup (bank +0.348 ns, die +0.319 ns).
 
 Design-review findings
 ======================
@@ -71,16 +70,16 @@ Design-review findings
      - Closed at a6362e8.
    * - L6
      - die bench ``regs``, MISO budgets in sign-off timing
-     - Closed by the die's sign-off in the full run: no MISO or SCAN_EN port item fails in any mode. Function closed at a6362e8.
+     - Closed by the die's sign-off in the full run (SIGNOFF PASS): every MISO and SCAN_EN port item passes in every mode. Function closed at a6362e8.
    * - B1
      - utilization check on the final databases
-     - Closed: 53.32% on both 6_final databases of the full run (``checks/utilization.py``), and after die ECO rerun 2.
+     - Closed: 53.31% on both 6_final databases of the full run (``checks/utilization.py``).
    * - B2
      - pad order check on the placed die
      - Closed: ``checks/pad_order.py`` PASS on the full run's 6_final database (49 of 49 signal pads), with doc/pads.rst.
    * - B3
      - flat clocks check (skew and insertion per domain and mode)
-     - Open, fails: CLK_CORE skew 1.536 ns and insertion 4.340 ns, SCAN_CLK in shift 1.716 and 4.480 ns at slow in the full run (``checks/clock_flat.py``); SCAN_CLK in shift 0.606 ns at fast.
+     - Open, fails: CLK_CORE skew 1.147 ns and insertion 3.944 ns, SCAN_CLK in shift 1.408 and 4.043 ns at slow in the full run (``checks/clock_flat.py``); SCAN_CLK in shift 0.696 ns at fast.
    * - B4
      - floorplan checks and the macro check of ``signoff``
      - Closed: ``checks/floorplan_targets.py`` 7 of 7 and the ``macros`` check of the die's sign-off 15 of 15 in the full run (the bank's abstract from the same build).
@@ -95,7 +94,7 @@ Design-review findings
      - Closed at a6362e8.
    * - I2
      - bank and die benches, bank placement
-     - Function closed at 322ee90 (bank and die benches); the bank's side closed by its sign-off in the full run (SIGNOFF PASS, setup +0.348 ns). Open on the die's side: smp_chan to buf_addr, -0.861 ns at sign-off in the full run and -0.287 ns in die ECO rerun 2 (26 levels of die logic behind the pin). The die now registers the buffer address operands and adds them after the register (commit a047aac, reason: that report); met at the sign-off of the die build of 3272b9d (bank outputs +0.611 ns in the flow's final timing; die setup +0.089 ns, on another path).
+     - Closed by the full run: function at 322ee90 (bank and die benches); the bank's sign-off passes (setup +0.348 ns), and the die's passes (SIGNOFF PASS, setup +0.319 ns). The die registers the buffer address operands and adds them after the register (commit a047aac, reason: the -0.861 ns of the run of 56a4152 on smp_chan to buf_addr); the paths from the bank's outputs have +0.547 ns in the flow's final timing.
 
 Risks found while writing the specification
 ===========================================
@@ -109,7 +108,7 @@ Risks found while writing the specification
      - state
    * - The pad order needs 24 slots a side, so the die is 2.56 mm and the clock trunks are about 1.0 mm. The func insertion estimate is 3.38 ns of 3.5 ns.
      - flat clocks check (skew and insertion) on the routed die
-     - Open, fails. Full run: the die is 2.60 mm; func CLK_CORE insertion 2.733 to 3.532 ns at slow, 0.032 ns over 3.5 ns on one gated group; SCAN_CLK in shift 3.629 ns (``checks/clock_flat.py``).
+     - Open, fails. Full run: the die is 2.60 mm; func CLK_CORE insertion 2.797 to 3.944 ns at slow; SCAN_CLK in shift 4.043 ns (``checks/clock_flat.py``).
    * - The buffer band (845 um) and the bank (885 um) fill the 1,740 um core width with a 10 um gap.
      - the macro check of ``signoff`` on the placed die
      - Closed by the ``macros`` check of the die's sign-off (15 of 15) and ``checks/floorplan_targets.py`` (7 of 7) in the full run.

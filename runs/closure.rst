@@ -418,3 +418,59 @@ bank-output and combiner paths by this pass's RTL changes, and signal slew and c
 synchronizer's first stage that also feeds a scan lockup latch and 4 clock pins at 153.5 ps. The ECO's 0.1 ns hold
 margin added 404 delay cells and took the utilization to 53.64%, over its window; the clock tree's insertion and
 skew improved (CLK_CORE 3.547 ns and 0.776 ns, from 4.340 and 1.536) and still miss 3.5 ns and 0.6 ns.
+
+Fifth pass
+==========
+
+Classes open after the die build of 3272b9d, with the count and worst figure before, the cause, the fix, and the
+run after. "Trial" is the die of commit 54a881c built in the build of the run of e30d618 (the bank's inputs
+unchanged, THREADS=6); "full run" is the run of commit 54b9dcb (runs/full_run.rst), whose die gave the same
+figures as a second trial of 54b9dcb at THREADS=6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - class, before
+     - cause, read from the reports
+     - fix
+     - after
+   * - crossings: 1 item (die build of 3272b9d)
+     - u_rst_sync_smp.stage1_q, a synchronizer's first stage, was the last register of its tree's run in chain 1
+       and drove scan_lockup_1. The stitch kept first stages off a chain's end only.
+     - flow/common/scan.tcl: a first stage at any boundary (a chain's end or the register before a lockup latch)
+       swaps places with the nearest earlier register of the same tree that is not one. In chain 1, stage1_q moved
+       from position 15 to 14 and stage2_q drives the latch.
+     - crossings pass, 16 of 16 items (trial of 54b9dcb and full run)
+   * - clock pin slew: 4 pins at 153.51 ps (typ)
+     - The ECO's local clock buffers acted on pins over 140 ps in the flow's extraction of the routed die; after
+       the ECO's own edits and routes, sign-off read these pins 13.5 ps higher.
+     - flow/eco_clock.tcl: the die's threshold is 125 ps (the bank keeps 140 ps, with which it signed off).
+       7 local clock buffers in the trial of 54b9dcb.
+     - clocks pass, 24 of 24 items (trial of 54b9dcb and full run)
+   * - utilization: 53.64%
+     - One tie cell a tied pin: 2,901 sg13g2_tiehi cells (21,054 um2, 0.62 points) in the die, most on the
+       RESET_B of registers without a reset; and 404 hold delay cells from the ECO.
+     - flow/common/ties.tcl, called by flow/place.tcl for the die: tied pins share a tie cell within 30 um
+       squares, 8 loads a cell (1,753 of 2,721 tie cells removed in the trial of 54b9dcb; 20 um squares removed
+       1,127 in the trial of 54a881c).
+     - 53.31% (trial of 54b9dcb and full run)
+   * - die setup, register file read: -1.508 ns routed (trial of 54a881c)
+     - bin_rd_addr[3] to host_rdata[2], 30 levels: the read address fans out to every case of the read
+       multiplexer and to the bin store's 16-way select. The ECO's upsizing and buffers took it only to -1.494 ns.
+       regfile loads host_rdata from that multiplexer two edges after the address at the earliest (read_wait 0,
+       then 1), so the path has two periods by design.
+     - constraints/bateleur_dcr.func.sdc and .capture.sdc: a multicycle path of 2 from read_addr to host_rdata,
+       hold at the launch edge; proved by k-induction on regfile (tests/formal/regfile_read, with a bad case that
+       fails; run in CI). Specification, section Multicycle path within CLK_CORE.
+     - die routed -0.046 / -0.020 ns, after the ECO +0.032 / +0.050 ns in the flow; sign-off setup +0.319 ns,
+       hold +0.016 ns (trial of 54b9dcb)
+   * - clock insertion and skew, flat: CLK_CORE 3.547 / 0.776 ns, SCAN_CLK in shift 3.591 / 1.040 ns
+     - The latest registers (cfg_tmax[9] and its neighbours) sit behind the regfile's clock gate _35683_, whose
+       registers spread over the die: its subtree's buffers drive 0.29 to 0.31 pF, and the ECO's local buffer in
+       front of the gate's clock pin (slew over 125 ps) adds 0.18 ns. The tree's spread was 0.369 ns at the clock
+       tree stage (flow estimate, slow) and grows after routing, which the CTS balancing does not see.
+     - none in this pass. A post-route balancing step (delay on early branches, from the routed parasitics) is
+       not written.
+     - worse: CLK_CORE 2.797 to 3.944 ns (skew 1.147 ns), SCAN_CLK in shift 2.635 to 4.043 ns (skew 1.408 ns);
+       flat setup -0.196 ns at slow in shift and capture, flat hold -0.022 ns at fast in shift (trial of 54b9dcb)

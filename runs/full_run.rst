@@ -1,9 +1,56 @@
-==========================================================
-Full runs of 56a4152 and e30d618, and die ECO rerun 2
-==========================================================
+=======================================================================
+Full runs of 54b9dcb, 56a4152 and e30d618, trials and die ECO rerun 2
+=======================================================================
 
-Full run
-========
+Full run of 54b9dcb
+===================
+
+``make signoff`` (flow/release.mk) from a clean checkout of commit 54b9dcb with an empty build/, THREADS=8, from
+06:11:22 to 08:01:02 UTC on 2026-12-25, wall time 6,580 s. No file was changed in the run's checkout during the
+run. Its record is runs/release.rst, written by flow/release_record.py. ``make signoff`` exits 1, because
+``checks/clock_flat.py`` fails.
+
+- ``dft_bank``: **SIGNOFF PASS**, 27 checks (lock, frozen, rebuilt, levels, goals, faults and record not
+  applicable). Setup +0.348 ns, hold +0.075 ns, 21.0 mW, 23,980 cells: the same figures as the runs of 56a4152 and
+  e30d618 (the bank's final DEF has the same md5 as in the run of e30d618).
+- ``bateleur_dcr``: **SIGNOFF PASS**, 29 checks (lock, frozen, rebuilt, faults and record not applicable). Setup
+  +0.319 ns at slow in func and capture (u_cordic.b_cx to u_cordic.a_x[26]), +1.475 ns in shift; hold +0.073 ns
+  in func and capture and +0.016 ns in shift, at fast (u_spi.held_wdata[7] to host_wdata[7]); clock pin slew
+  134.79 ps at typical; signal slew, capacitance and fanout met; DRC (1,658 s), LVS and antennas clean; IR drop
+  0.26% (VDD) and 0.22% (VSS); 30.8 mW; 22,989 cells at synthesis; 2.51 m of wire.
+- The die's flow: global route after repair -0.314 ns (the CORDIC path); routed -0.046 / -0.020 ns; the ECO
+  (7 local clock buffers, 4 cells upsized, 398 delay cells for hold, 46 for shift, 6 cells upsized and 10
+  buffers for slew and capacitance) gave +0.032 / +0.050 ns in the flow's extraction and was kept.
+- Own checks: utilization 53.31%; keep-out, pad order, floorplan targets (7 of 7), scan flush (die 8 chains of
+  861 to 862, bank 3 of 617 to 619), two pulses (3 captures per controller at slow and fast, 8.510 ns and 10.000
+  ns apart), IR drop (VDD 0.35%, VSS 0.31%) and the read-back of 25 hand-off views pass. ``checks/clock_flat.py``
+  fails: CLK_CORE 2.797 to 3.944 ns (skew 1.147 ns) in func and capture, SCAN_CLK 2.635 to 4.043 ns (skew 1.408
+  ns) in shift, at slow; flat setup -0.196 ns at slow in shift and capture (RST_N through the bank's reset buffers
+  to u_bank/acc_vld and 2 more, 8.44 ns against 8.24 ns required), flat hold -0.022 ns at fast in shift
+  (host_wdata[7], [13], [14]).
+- Exit criteria: 1 and 2 are met; 3 is not.
+- ``signoff run --release``, run by hand on this run's build after it: RELEASE_LINE
+
+Trials before this run
+----------------------
+
+Both in the build of the full run of e30d618, whose bank inputs are those of this commit, with ``make -o
+build/bank/views/dft_bank.lef -o build/bank/6_final.odb -o build/bank/reports/clock_insertion.txt -o
+build/bank/reports/scan_chains.txt die-final die-gds`` and THREADS=6:
+
+- Commit 54a881c (scan stitch, shared tie cells in 20 um squares, clock-pin threshold 125 ps): global route
+  after repair -1.599 ns and routed -1.508 ns, both at bin_rd_addr[3] to host_rdata[2] (30 levels); the ECO's
+  upsizing reached -1.494 ns. In the planning, the scan stitch moved u_rst_sync_smp.stage1_q off the register
+  before scan_lockup_1, and 1,127 of 2,721 tie cells were removed. OpenSTA on its routed database with the
+  multicycle path of 54b9dcb added read -0.10 ns worst (from -1.51 ns). Stopped after its ECO plan; it was not
+  signed off.
+- Commit 54b9dcb: the same die figures as the full run, step for step (global route -0.314 ns, routed -0.046 /
+  -0.020 ns, ECO +0.032 / +0.050 ns, utilization 53.31%). ``signoff run --only
+  parasitics,slack,clocks,electrical,crossings,exceptions,constrained,sdc`` passed all 8 groups (setup +0.319 ns,
+  hold +0.016 ns), and ``checks/clock_flat.py`` on its sign-off parasitics gave the figures above.
+
+Full run of 56a4152
+===================
 
 ``make signoff`` (flow/release.mk) from a clean checkout of commit 56a4152 with an empty build/, THREADS=8, from
 19:28:39 to 21:40:25 UTC, wall time 7,906 s. Its record is runs/release.rst, written by flow/release_record.py.

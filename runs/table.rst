@@ -67,3 +67,75 @@ Runs
      - not routed
      - not run
      - flat 53.02% (0.833 mm2 cells, 0.811 mm2 SRAM)
+   * - full run of 56a4152
+     - dft_bank
+     - signed off (SIGNOFF PASS)
+     - +0.348 (sign-off)
+     - 0.0
+     - +0.075 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 0.368 mm2 cells
+   * - full run of 56a4152
+     - bateleur_dcr
+     - signed off (SIGNOFF OPEN)
+     - -0.861 (sign-off; u_bank/smp_chan to buf_addr)
+     - not recorded
+     - +0.041
+     - 0
+     - 0 (sign-off DRC)
+     - flat 53.32%
+   * - full run of e30d618
+     - dft_bank
+     - signed off (SIGNOFF PASS)
+     - +0.348 (sign-off)
+     - 0.0
+     - +0.075 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 0.368 mm2 cells
+   * - full run of e30d618
+     - bateleur_dcr
+     - stopped at global route (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - 25 rounds of overflow repair
+     - not run
+     - not recorded
+   * - die build of 3272b9d
+     - bateleur_dcr
+     - signed off (SIGNOFF OPEN)
+     - +0.089 (sign-off)
+     - 0.0
+     - +0.006 (fast, shift)
+     - 0
+     - 0 (sign-off DRC)
+     - flat 53.64%
+   * - trial of 54a881c
+     - bateleur_dcr
+     - routed, ECO planned
+     - -1.508 (routed, flow extraction)
+     - -3.287 (flow)
+     - -0.046 (routed, flow)
+     - 0
+     - not run
+     - not recorded
+   * - full run of 54b9dcb
+     - dft_bank
+     - signed off (SIGNOFF PASS)
+     - +0.348 (sign-off)
+     - 0.0
+     - +0.075 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 0.368 mm2 cells
+   * - full run of 54b9dcb
+     - bateleur_dcr
+     - signed off (SIGNOFF PASS)
+     - +0.319 (sign-off)
+     - 0.0
+     - +0.016 (fast, shift)
+     - 0 (3.14 m global route)
+     - 0 (sign-off DRC)
+     - flat 53.31% (0.624 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
