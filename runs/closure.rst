@@ -466,11 +466,15 @@ figures as a second trial of 54b9dcb at THREADS=6.
      - die routed -0.046 / -0.020 ns, after the ECO +0.032 / +0.050 ns in the flow; sign-off setup +0.319 ns,
        hold +0.016 ns (trial of 54b9dcb)
    * - clock insertion and skew, flat: CLK_CORE 3.547 / 0.776 ns, SCAN_CLK in shift 3.591 / 1.040 ns
-     - The latest registers (cfg_tmax[9] and its neighbours) sit behind the regfile's clock gate _35683_, whose
-       registers spread over the die: its subtree's buffers drive 0.29 to 0.31 pF, and the ECO's local buffer in
-       front of the gate's clock pin (slew over 125 ps) adds 0.18 ns. The tree's spread was 0.369 ns at the clock
-       tree stage (flow estimate, slow) and grows after routing, which the CTS balancing does not see.
-     - none in this pass. A post-route balancing step (delay on early branches, from the routed parasitics) is
-       not written.
+     - Flat at slow in func, 0.5% to 99.5% of the 5,903 CLK_CORE sinks lie within 2.879 to 3.575 ns (full run);
+       the tails set the figures. The latest 67 sinks (over 3.5 ns) are local groups behind single buffers: the
+       24 cfg_tmax registers behind clock gate _35683_ spread over 357 x 431 um, so that the gate's tree takes
+       0.96 ns from the gate (two levels driving 0.29 to 0.31 pF, then a local buffer of the clock-tree stage,
+       0.34 ns), and the ECO's local buffer in front of the gate's clock pin (slew over 125 ps) adds 0.18 ns
+       (3.944 ns); other groups behind the ECO's local buffers read 3.6 to 3.8 ns. The earliest 183 sinks (under
+       2.9 ns) are the pair controller's and snapshot's registers. The tree's spread was 0.369 ns at the clock-tree
+       stage in the flow's estimate and grows after routing, which the balancing there does not see.
+     - none in this pass. Not written: clock gates cloned by the spread of their registers (not only by count),
+       and a post-route balancing step from the routed parasitics that also offsets the ECO's local buffers.
      - worse: CLK_CORE 2.797 to 3.944 ns (skew 1.147 ns), SCAN_CLK in shift 2.635 to 4.043 ns (skew 1.408 ns);
        flat setup -0.196 ns at slow in shift and capture, flat hold -0.022 ns at fast in shift (trial of 54b9dcb)

@@ -29,7 +29,10 @@ run. Its record is runs/release.rst, written by flow/release_record.py. ``make s
   to u_bank/acc_vld and 2 more, 8.44 ns against 8.24 ns required), flat hold -0.022 ns at fast in shift
   (host_wdata[7], [13], [14]).
 - Exit criteria: 1 and 2 are met; 3 is not.
-- ``signoff run --release``, run by hand on this run's build after it: RELEASE_LINE
+- ``signoff run --release``, run by hand on this run's build after it, each with an ``--out`` of its own:
+  ``dft_bank`` **SIGNOFF PASS**, 28 checks; ``bateleur_dcr`` **SIGNOFF PASS**, 30 checks (lock, frozen, rebuilt
+  and faults not applicable; record compared with runs/signoff.csv of this run). Release 1.0 is not made, since
+  exit criterion 3 is not met.
 
 Trials before this run
 ----------------------
