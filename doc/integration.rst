@@ -312,14 +312,14 @@ SCAN_CLK rises at 0 ns and falls at 25 ns of its 50 ns period.
 
 Chain k enters on ADC_REF_D[k] (k = 0 to 3) or ADC_TGT_D[k-4] (k = 4 to 7) and leaves on SCAN_OUT[k].
 SCAN_OUT drives 0 when TEST_MODE = 0.
-On the sign-off netlists of the closure build, ``checks/scan_flush.py`` finds chains of 854 (seven chains) and 851 flip-flops, whose shift latencies are the same except chain 1 (853 cycles).
+On the sign-off netlists of the full run of commit 54b9dcb, ``checks/scan_flush.py`` finds chains of 862 flip-flops (chains 0 to 6) and 861 (chain 7), whose shift latencies equal their lengths except chain 1 (861 cycles).
 Chain 1 ends on the MISO register, which SCAN_CLK's falling edge clocks through ``clk_inv``, so the register adds no cycle. Its SCAN_OUT changes at the falling edge (25 ns) and settles about 8.8 ns later (specification, section Port budgets), before the strobe at 40 ns.
 The lengths change whenever the die is rebuilt.
 
 In capture, SCAN_EN reaches each controller's two-stage synchronizer on its own functional clock.
 The falling edge then sets the controller's pulse register to 11, then 10, then 00, and bit 1 opens the clock gate for exactly two edges: the launch and the capture pulse, one functional period apart (8.51 ns on CLK_CORE, 10.0 ns on CLK_SMP).
 The first pulse leaves a controller at least two CLK_CORE periods (17.0 ns) after SCAN_EN falls there, and the constraints bound SCAN_EN at 12.0 ns from its pad to every scan-enable pin and to both controllers.
-On the sign-off netlists of the closure build with SDF, ``checks/two_pulse.py`` measured the first CLK_CORE pulse 30.4 to 32.8 ns and the first CLK_SMP pulse 31.5 to 42.9 ns after SCAN_EN falls at the pad, at the slow and fast corners, with the pulses 8.510 ns and 10.000 ns apart.
+On the sign-off netlists of the full run of commit 54b9dcb with SDF, ``checks/two_pulse.py`` measured the first CLK_CORE pulse 30.4 to 32.8 ns and the first CLK_SMP pulse 31.5 to 43.0 ns after SCAN_EN falls at the pad, at the slow and fast corners, with the pulses 8.510 ns and 10.000 ns apart.
 The two controllers run on asynchronous clocks, so their pulses have no fixed phase to each other.
 The pattern generator therefore tests no path between the CLK_CORE and CLK_SMP domains at speed.
 SCAN_CLK stays low in capture, so the SPI domain, the MISO register among it, gets no capture pulse and keeps its shifted value.
@@ -328,7 +328,7 @@ The host read path from ``read_addr`` to ``host_rdata`` is a multicycle path of 
 
 The value that the capture pulses leave in each chain's last register is at SCAN_OUT before the first shift edge, and the tester strobes it there.
 The capture constraints time no path from the capture pulses to SCAN_OUT, so this strobe must come long after the pulses.
-The second pulse leaves a controller at most 5 CLK_SMP cycles (50 ns) after SCAN_EN falls there (specification, section Minimum lengths), 12 ns after it falls at the pad at most, and the second CLK_SMP pulse came at most 54.9 ns after the fall at the pad in the measurement above.
+The second pulse leaves a controller at most 5 CLK_SMP cycles (50 ns) after SCAN_EN falls there (specification, section Minimum lengths), 12 ns after it falls at the pad at most, and the second CLK_SMP pulse came at most 53.0 ns after the fall at the pad in the measurement above.
 A strobe no earlier than 140 ns after SCAN_EN falls (100 ns low, then 40 ns) therefore leaves the output more than 70 ns to settle.
 Chain 1 is the exception.
 The register ahead of the MISO register takes its next shift value on the first rising edge, before the falling edge lets the MISO register sample it, so the value that it captured is never observed.

@@ -478,3 +478,16 @@ figures as a second trial of 54b9dcb at THREADS=6.
        and a post-route balancing step from the routed parasitics that also offsets the ECO's local buffers.
      - worse: CLK_CORE 2.797 to 3.944 ns (skew 1.147 ns), SCAN_CLK in shift 2.635 to 4.043 ns (skew 1.408 ns);
        flat setup -0.196 ns at slow in shift and capture, flat hold -0.022 ns at fast in shift (trial of 54b9dcb)
+
+One change was tried after the full run and not kept (it was not committed): clock gates at the die cloned by the
+spread of their registers as well as by count (groups halved until each lies within 150 um, at least 4 registers
+a group), in the build of the run of e30d618 at commit 54b9dcb otherwise. It made 372 clones (the combiner's gate
+97, the cordic's 15, the centroid timer's 17, the cfg_tmax gate 6). At the clock-tree stage CLK_CORE read 3.240 to
+3.566 ns at slow in the flow's estimate (mean 3.372 ns, against 3.067 to 3.436 ns and a mean of 3.190 ns in the
+full run): the gates' own clock tree grew by a level, and the gates' registers gained less than that. Global route
+gave -0.485 ns (against -0.314 ns). The build was stopped at detailed routing.
+
+Outcome of the fifth pass: the full run of 54b9dcb signs off both levels (SIGNOFF PASS, and the release bars of
+``signoff run --release`` pass at both), and every own check passes on its data except ``checks/clock_flat.py``.
+Exit criterion 3 is the open class: flat insertion and skew of CLK_CORE and of SCAN_CLK in shift, set by local
+groups behind single buffers at the late end and by the pair controller's and snapshot's registers at the early end.
