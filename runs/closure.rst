@@ -487,6 +487,43 @@ a group), in the build of the run of e30d618 at commit 54b9dcb otherwise. It mad
 full run): the gates' own clock tree grew by a level, and the gates' registers gained less than that. Global route
 gave -0.485 ns (against -0.314 ns). The build was stopped at detailed routing.
 
+CLK_CORE sinks of the die in the full run of 54b9dcb, flat at slow in func, by what lies on their clock path
+(an OpenSTA dump of every sink's arrival over both sign-off netlists and SPEFs, and the final database's drivers;
+the bank's registers are not in these counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the clock path
+     - sinks
+     - arrival (ns)
+     - over 3.5 ns
+     - under 2.9 ns
+   * - a delay cell of the balancing step only
+     - 2,297
+     - 2.797 to 3.353
+     - 0
+     - 42
+   * - neither a delay cell nor a local buffer
+     - 1,397
+     - 2.878 to 3.585
+     - 19
+     - 141
+   * - a local buffer of the clock-tree stage (clkloc)
+     - 282
+     - 3.282 to 3.554
+     - 9
+     - 0
+   * - a local buffer of the ECO (with or without the others)
+     - 67
+     - 3.421 to 3.944
+     - 39
+     - 0
+
+The ECO's local clock buffers, which cure clock-pin slew after routing, hold 39 of the 67 sinks over 3.5 ns and
+the latest 12; without them the latest sink would be at 3.585 ns and the skew 0.79 ns. The 183 sinks under 2.9 ns
+lie on branches that the balancing step did not delay enough once routed.
+
 Outcome of the fifth pass: the full run of 54b9dcb signs off both levels (SIGNOFF PASS, and the release bars of
 ``signoff run --release`` pass at both), and every own check passes on its data except ``checks/clock_flat.py``.
 Exit criterion 3 is the open class: flat insertion and skew of CLK_CORE and of SCAN_CLK in shift, set by local
