@@ -521,8 +521,13 @@ the bank's registers are not in these counts):
      - 0
 
 The ECO's local clock buffers, which cure clock-pin slew after routing, hold 39 of the 67 sinks over 3.5 ns and
-the latest 12; without them the latest sink would be at 3.585 ns and the skew 0.79 ns. The 183 sinks under 2.9 ns
-lie on branches that the balancing step did not delay enough once routed.
+the latest 12. They are not what makes those sinks late: a rerun of the die's ECO of 54b9dcb without its
+clock-slew step (in a copy of the full run's build, the eco_clock threshold set out of reach by hand, not
+committed) gave CLK_CORE 2.806 to 3.926 ns (skew 1.119 ns) and SCAN_CLK in shift 2.643 to 4.022 ns at slow, and
+13 clock pins over the slew limit (233.9 ps at typical at cfg_carriers[17]); setup +0.111 ns and hold +0.015 ns at
+sign-off (``--only parasitics,slack,clocks,electrical``). These sinks sit at the far end of long leaf wires, and
+the local buffer trades that wire's delay for its own. The 183 sinks under 2.9 ns lie on branches that the
+balancing step did not delay enough once routed.
 
 Outcome of the fifth pass: the full run of 54b9dcb signs off both levels (SIGNOFF PASS, and the release bars of
 ``signoff run --release`` pass at both), and every own check passes on its data except ``checks/clock_flat.py``.
