@@ -155,7 +155,7 @@ build/$(1)/5_2_route.odb: build/$(1)/.route.md5
 	LEVEL=$(2) $$(OPENROAD) flow/droute.tcl 2>&1 | tee build/$(1)/5_2_route.log > /dev/null
 
 build/$(1)/.eco.md5: build/$(1)/5_2_route.odb FORCE
-	$$(call update,$$< flow/eco.tcl flow/eco_mode.tcl flow/eco_limits.tcl flow/eco_clock.tcl flow/eco_apply.tcl flow/eco_keep.tcl flow/extract.tcl flow/common/antenna.tcl $$(wildcard flow/$(1)/grt_layers.tcl) $$(COMMON) constraints/$(2).func.sdc constraints/$(2).shift.sdc constraints/$(2).capture.sdc)
+	$$(call update,$$< flow/eco.tcl flow/eco_mode.tcl flow/eco_limits.tcl flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/eco_trim_apply.tcl flow/eco_clock.tcl flow/eco_apply.tcl flow/eco_keep.tcl flow/extract.tcl flow/common/antenna.tcl $$(wildcard flow/$(1)/grt_layers.tcl) $$(COMMON) constraints/$(2).func.sdc constraints/$(2).shift.sdc constraints/$(2).capture.sdc)
 # The ECO (flow/eco.tcl) plans its edits on the routed database under the functional constraints, with the misses
 # of shift and capture read first by flow/eco_mode.tcl and the clock pins over the slew limit by
 # flow/eco_clock.tcl; flow/eco_apply.tcl makes them and routes the touched nets.
@@ -163,6 +163,8 @@ build/$(1)/.eco.md5: build/$(1)/5_2_route.odb FORCE
 build/$(1)/5_3_eco.odb: build/$(1)/.eco.md5
 	rm -f build/$(1)/5_3_eco.odb build/$(1)/reports/5_3_eco_decision.txt build/$(1)/reports/5_3_eco_plan.txt
 	LEVEL=$(2) STAGE=5_2_route $$(OPENROAD) flow/extract.tcl > build/$(1)/5_2_route_extract.log 2>&1
+	LEVEL=$(2) MODE=func $$(OPENROAD) flow/eco_trim.tcl > build/$(1)/5_3_eco_trim.log 2>&1
+	LEVEL=$(2) MODE=shift $$(OPENROAD) flow/eco_trim.tcl > build/$(1)/5_3_eco_trim_shift.log 2>&1
 	for mode in shift capture; do \
 	  LEVEL=$(2) MODE=$$$$mode $$(OPENROAD) flow/eco_mode.tcl > build/$(1)/5_3_eco_$$$$mode.log 2>&1; done
 	LEVEL=$(2) $$(OPENROAD) flow/eco_clock.tcl > build/$(1)/5_3_eco_clock.log 2>&1

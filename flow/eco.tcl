@@ -137,6 +137,10 @@ while {[gets $f line] >= 0} {
 }
 close $f
 puts "clock pins over the slew limit: [llength $clock_splits] groups"
+# The CLK_CORE trim, planned from the routed wires by flow/eco_trim.tcl (die only): gate moves and delay cells.
+source $root/flow/eco_trim_apply.tcl
+set trim_lines [read_trim $dir]
+puts "clock trim: [llength $trim_lines] edits"
 proc limit_violators {} {
     global limit_test_modes
     with_output_to_variable text {
@@ -184,7 +188,7 @@ proc antenna_faults {} {
 set antenna [antenna_faults]
 puts "antenna faults after routing: [llength $antenna] gate pins"
 if {$setup >= 0 && $hold >= 0 && ![llength $capture_setup] && ![llength $shift_hold] && ![llength $clock_splits] && \
-    ![llength [limit_violators]] && ![llength $antenna]} {
+    ![llength $trim_lines] && ![llength [limit_violators]] && ![llength $antenna]} {
     write_db $dir/5_3_eco.odb
     exit
 }
@@ -199,6 +203,23 @@ foreach inst [[block] getInsts] {
 # database. None is taken out again once made: taking a trial buffer out left the timing graph without a worst
 # slack (die, full run of commit 9c468cd).
 set inserts {}
+
+# CLOCK TRIM: the gate moves and delay cells of flow/eco_trim.tcl first, in its order. A moved pin leaves its net
+# for the new driver's output net; a delay cell goes in front of its pin. The registers below a moved gate take the
+# margin of a local clock buffer in the hold step below: the plan reads their new arrival without the new wire.
+set trim_moved_gates [apply_trim $trim_lines]
+set trim_moves [llength $trim_moved_gates]
+set trim_delays 0
+foreach item $trim_lines {
+    if {[lindex $item 0] eq "delay"} {
+        incr trim_delays
+    }
+    # The plan writes resizes from the masters; moves and delay cells go in as lines of their own.
+    if {[lindex $item 0] in {move delay}} {
+        lappend inserts $item
+    }
+}
+lassign [slacks "clock trim, $trim_moves gates moved, $trim_delays delay cells"] setup hold
 
 # CLOCK SLEW: the local clock buffers first, so that the timing steps below see the arrivals they give. The new
 # nets have no extracted parasitics until the ECO is routed; flow/eco_keep.tcl judges the routed result.
@@ -347,6 +368,34 @@ set split_insts [dict create]
 foreach item $clock_splits {
     foreach pin_name [lrange $item 3 end] {
         dict set split_insts [file dirname $pin_name] 1
+    }
+}
+# The registers below each moved gate, through its tree buffers, take the same margin.
+foreach gate $trim_moved_gates {
+    set queue {}
+    foreach it [[[block] findInst $gate] getITerms] {
+        if {[$it isOutputSignal] && [$it getNet] ne "NULL"} {
+            lappend queue [$it getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach it [$net getITerms] {
+            if {![$it isInputSignal]} {
+                continue
+            }
+            set load [$it getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+                foreach o [$load getITerms] {
+                    if {[$o isOutputSignal] && [$o getNet] ne "NULL"} {
+                        lappend queue [$o getNet]
+                    }
+                }
+            } else {
+                dict set split_insts [string map {\\ ""} [$load getName]] 1
+            }
+        }
     }
 }
 proc hold_margin_of {name} {
@@ -602,7 +651,7 @@ foreach fault $antenna {
 }
 lassign [slacks "antenna, $antenna_buffers buffers beside drivers"] setup hold
 
-if {$clock_buffers + $swaps + $macro_drives + $delays + $capture_swaps + $shift_delays + $electrical_swaps + $drives + $antenna_buffers == 0} {
+if {$trim_moves + $trim_delays + $clock_buffers + $swaps + $macro_drives + $delays + $capture_swaps + $shift_delays + $electrical_swaps + $drives + $antenna_buffers == 0} {
     puts "ECO: no change found: the routed database stands"
     set out [open $dir/reports/5_3_eco_decision.txt w]
     puts $out [format "routed: setup %.3f ns, hold %.3f ns; the ECO found no change; kept the routed database (5_2_route)" $routed_setup $routed_hold]
@@ -628,4 +677,4 @@ foreach item $inserts {
     puts $plan $item
 }
 close $plan
-puts "ECO plan: $clock_buffers local clock buffers, $swaps cells upsized and $macro_drives buffers at macro outputs for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized and $drives buffers for slew and capacitance, $antenna_buffers buffers for antenna faults"
+puts "ECO plan: $trim_moves gates moved and $trim_delays delay cells for the clock trim, $clock_buffers local clock buffers, $swaps cells upsized and $macro_drives buffers at macro outputs for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized and $drives buffers for slew and capacitance, $antenna_buffers buffers for antenna faults"

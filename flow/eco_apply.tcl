@@ -22,6 +22,8 @@ while {[gets $f line] >= 0} {
         insert {lappend inserts $line}
         drive {lappend inserts $line}
         split {lappend inserts $line}
+        move {lappend inserts $line}
+        delay {lappend inserts $line}
         "#" {}
         default {error "5_3_eco_plan.txt: unparsed line: $line"}
     }
@@ -47,7 +49,43 @@ foreach item $resizes {
     replace_cell [get_cells $name] $master
 }
 set count 0
+# Nets that a moved clock pin leaves or joins: their wires are removed and routed again below.
+set moved_nets [dict create]
 foreach item $inserts {
+    if {[lindex $item 0] eq "move"} {
+        lassign $item kind pin_name driver
+        set iterm [[block] findITerm $pin_name]
+        set driver_inst [[block] findInst $driver]
+        if {$iterm eq "NULL" || $driver_inst eq "NULL"} {
+            error "5_3_eco_plan.txt: no pin $pin_name or no cell $driver"
+        }
+        set net ""
+        foreach it [$driver_inst getITerms] {
+            if {[$it isOutputSignal] && [$it getNet] ne "NULL"} {
+                set net [$it getNet]
+            }
+        }
+        if {$net eq ""} {
+            error "5_3_eco_plan.txt: $driver drives no net"
+        }
+        dict set moved_nets [[$iterm getNet] getName] [$iterm getNet]
+        dict set moved_nets [$net getName] $net
+        $iterm disconnect
+        $iterm connect $net
+        incr count
+        continue
+    }
+    if {[lindex $item 0] eq "delay"} {
+        lassign $item kind pin_name cell x y
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $pin_name]]]
+        if {[llength $pin] != 1} {
+            error "5_3_eco_plan.txt: no single pin $pin_name"
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name eco_trim \
+            -net_name eco_trim_net
+        incr count
+        continue
+    }
     if {[lindex $item 0] eq "split"} {
         set names [lassign $item kind cell x y]
         set pins [get_pins -quiet $names]
@@ -172,6 +210,9 @@ foreach inst [[block] getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+dict for {name net} $moved_nets {
+    dict set touched $name $net
 }
 set destroyed 0
 dict for {name net} $touched {

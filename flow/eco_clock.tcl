@@ -27,6 +27,21 @@ set threshold [expr {$level eq "dft_bank" ? 0.140 : 0.125}]
 set reach [dbu 60]
 set cell sg13g2_buf_8
 
+# Pins that the trim step (flow/eco_trim.tcl) moves to another net or puts behind a delay cell are left out: the
+# ECO makes the trim first, and a group must lie on one net.
+set trim_file $dir/reports/5_3_eco_trim.txt
+if {![file exists $trim_file]} {
+    error "missing $trim_file: flow/eco_trim.tcl runs before this step"
+}
+set trimmed [dict create]
+set f [open $trim_file]
+while {[gets $f line] >= 0} {
+    if {[lindex $line 0] in {move delay}} {
+        dict set trimmed [lindex $line 1] 1
+    }
+}
+close $f
+
 set out [open $dir/reports/5_3_eco_clock.txt w]
 puts $out "# Written by flow/eco_clock.tcl from 5_2_route at typ in mode func: clock pins over $threshold ns and their local buffers."
 set groups 0
@@ -45,6 +60,9 @@ foreach net [[block] getNets] {
             # Register, latch and clock-gate clock inputs: the pins that sign-off counts. Tree buffers, delay
             # cells, antenna diodes, multiplexers and macros are left out.
             if {![regexp {^sg13g2_(s?dfr|sdfbb|dl[hl]|s?lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            if {[dict exists $trimmed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
                 continue
             }
             lappend loads $iterm

@@ -1,0 +1,164 @@
+# Stage 5_3_eco, clock trim for shift (die only), sourced by flow/eco_trim.tcl with MODE=shift after its func step.
+#
+# In shift every register runs on SCAN_CLK through one of three multiplexers: the CLK_CORE controller's (the
+# CLK_CORE tree and the bank), the CLK_SMP controller's and the SCLK multiplexer's. One buffer drives the SCAN_CLK
+# feed to all three. The clock-tree stage balances the feeds from placement estimates
+# (flow/die/shift_balance.tcl); at the full run of commit 54b9dcb the routed trees lay apart in shift at slow
+# (flat): CLK_CORE tree 2.896 to 4.043 ns, bank 3.149 to 3.552 ns, CLK_SMP tree 2.854 to 3.250 ns, SCLK tree 2.635
+# to 3.231 ns. This step reads the routed database at slow under the shift constraints and appends to
+# reports/5_3_eco_trim.txt:
+#   resize INST CELL        the SCAN_CLK feed buffer goes to the strongest clock buffer, so that the CLK_CORE tree
+#                           (the latest in shift) starts earlier;
+#   delay PIN CELL X_UM Y_UM   delay cells on the SCAN_CLK input (A1) of the CLK_SMP and SCLK multiplexers, so that
+#                           their trees lie inside the window below the latest sink in shift. A1 carries SCAN_CLK
+#                           only: the functional clocks do not pass the cells.
+# The CLK_CORE tree's window in shift is its planned func window (the line 'window CLK_CORE' of the func step)
+# moved by the difference of the multiplexer's output arrival between the two modes.
+set trim_file $dir/reports/5_3_eco_trim.txt
+if {![file exists $trim_file]} {
+    error "missing $trim_file: flow/eco_trim.tcl runs in func first"
+}
+set core_window ""
+set f [open $trim_file]
+while {[gets $f line] >= 0} {
+    if {[lindex $line 0] eq "window" && [lindex $line 1] eq "CLK_CORE"} {
+        set core_window [lrange $line 2 4]
+    }
+}
+close $f
+if {$level ne "bateleur_dcr"} {
+    exit
+}
+if {$core_window eq ""} {
+    error "$trim_file has no line 'window CLK_CORE': the func step did not finish"
+}
+lassign $core_window core_min core_max core_mux_func
+set out [open $trim_file a]
+puts $out "# Written by flow/eco_trim.tcl (flow/eco_trim_shift.tcl) from 5_2_route at slow in mode shift: SCAN_CLK feeds."
+
+load_stage $dir/5_2_route.odb {slow} shift
+if {![read_stage_spef $dir 5_2_route]} {
+    error "5_2_route has no extracted parasitics: run flow/extract.tcl with STAGE=5_2_route first"
+}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_pnr
+# Timing is brought up to date before any pin's arrival is read (a read before it crashed the session).
+sta::worst_slack_cmd max
+
+set f [open $root/build/bank/reports/clock_insertion.txt]
+set lines [split [read $f] "\n"]
+close $f
+if {![regexp {range ([0-9.]+) to ([0-9.]+) ns} [lindex $lines 1] -> bank_low bank_high]} {
+    error "no insertion range in build/bank/reports/clock_insertion.txt"
+}
+set window 0.5
+set muxes {u_occ_core.u_occ_mux.u_mux u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux}
+
+# 1. The feed buffer: the driver of the CLK_CORE multiplexer's A1 net, if it is a weaker buffer than buf_16.
+set feed_net [[[[block] findInst u_occ_core.u_occ_mux.u_mux] findITerm A1] getNet]
+set feed ""
+foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set feed [$iterm getInst]
+    }
+}
+if {$feed ne "" && [regexp {^sg13g2_buf_([0-9]+)$} [[$feed getMaster] getName] -> drive] && $drive < 16} {
+    set before [get_property [get_pins u_occ_core.u_occ_mux.u_mux/X] arrival_max_rise]
+    replace_cell [get_cells [$feed getName]] sg13g2_buf_16
+    set after [get_property [get_pins u_occ_core.u_occ_mux.u_mux/X] arrival_max_rise]
+    puts [format "trim shift: feed %s to sg13g2_buf_16: CLK_CORE multiplexer output %.3f to %.3f ns" [$feed getName] \
+        $before $after]
+    puts $out [list resize [$feed getName] sg13g2_buf_16]
+}
+
+# 2. The trees in shift.
+set core_mux_shift [get_property [get_pins u_occ_core.u_occ_mux.u_mux/X] arrival_max_rise]
+set offset [expr {$core_mux_shift - $core_mux_func}]
+set core_low [expr {$core_min + $offset}]
+set core_high [expr {$core_max + $offset}]
+set map [clock_tree_map SCAN_CLK]
+set parent [dict get $map parent]
+set sink_parent [dict get $map sink_parent]
+set sink_pin [dict get $map sink_pin]
+set groups [dict create]
+set bank_arrival ""
+dict for {sink cell} $sink_parent {
+    set inst [[block] findInst [file dirname $sink]]
+    if {[[$inst getMaster] getName] eq "dft_bank"} {
+        set bank_arrival [get_property [dict get $sink_pin $sink] arrival_max_rise]
+        continue
+    }
+    while {$cell ne "" && $cell ni $muxes} {
+        set cell [dict get $parent $cell]
+    }
+    if {$cell eq ""} {
+        continue
+    }
+    set a [sink_arrival [dict get $sink_pin $sink] $sink {}]
+    if {$a ne ""} {
+        dict lappend groups $cell $a
+    }
+}
+if {$bank_arrival eq ""} {
+    error "no clock pin of dft_bank in the SCAN_CLK tree"
+}
+set latest [expr {max($core_high, $bank_arrival + $bank_high)}]
+set low [expr {$latest - $window}]
+puts [format "trim shift: CLK_CORE tree %.3f to %.3f ns (func plan moved by %.3f ns), bank %.3f to %.3f ns; window %.3f to %.3f ns" \
+    $core_low $core_high $offset [expr {$bank_arrival + $bank_low}] [expr {$bank_arrival + $bank_high}] $low $latest]
+puts $out [format "# CLK_CORE tree %.3f to %.3f ns, bank %.3f to %.3f ns; window %.3f to %.3f ns" $core_low $core_high \
+    [expr {$bank_arrival + $bank_low}] [expr {$bank_arrival + $bank_high}] $low $latest]
+
+# 3. Delay on the A1 input of each other multiplexer whose tree starts below the window, with no sink pushed past the
+# latest.
+set clock_delay_count 0
+foreach mux {u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux} {
+    if {![dict exists $groups $mux]} {
+        error "no SCAN_CLK sinks below $mux"
+    }
+    set values [dict get $groups $mux]
+    set early [tcl::mathfunc::min {*}$values]
+    set late [tcl::mathfunc::max {*}$values]
+    set need [expr {$low - $early}]
+    puts [format "trim shift: %s: %d sinks, %.3f to %.3f ns; need %.3f ns" $mux [llength $values] $early $late $need]
+    if {$need < 0.06} {
+        continue
+    }
+    # Each cell is measured at the multiplexer's output, not at A1: a delay cell's slow output edge also slows the
+    # multiplexer. (Measured at A1, the die build of this step's first trial planned 0.249 and 0.609 ns on the two
+    # A1 pins, and the routed trees moved 0.53 and 1.0 ns.) Cells longest first, each kept when its delay does not
+    # pass the remaining need by more than 40 ps, nor any sink past the latest. The headroom counts each planned
+    # delay 1.5 times: in that trial the routed trees moved 1.3 and 1.7 times the planned delay (flat, sign-off
+    # parasitics), since the new nets are planned without wires.
+    set pin_name $mux/A1
+    set out_pin [get_pins $mux/X]
+    set headroom [expr {($latest - $late) / 1.5}]
+    set added 0.0
+    for {set n 0} {$need - $added >= 0.06 && $n < 8} {incr n} {
+        set kept 0
+        foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4} {
+            set before [get_property $out_pin arrival_max_rise]
+            lassign [[[block] findITerm $pin_name] getAvgXY] ok x y
+            set name "clkdly_trim_$clock_delay_count"
+            set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $pin_name]] \
+                -location [list [um $x] [um $y]] -buffer_name $name -net_name "${name}_net"]]
+            set step [expr {[get_property $out_pin arrival_max_rise] - $before}]
+            if {$step <= $need - $added + 0.04 && $added + $step <= $headroom} {
+                set added [expr {$added + $step}]
+                incr clock_delay_count
+                set kept 1
+                break
+            }
+            remove_buffers [list [$inst getName]]
+        }
+        if {!$kept} {
+            break
+        }
+    }
+    record_delays $pin_name
+    puts [format "trim shift: %s: %.3f ns added on A1; tree then %.3f to %.3f ns" $mux $added [expr {$early + $added}] \
+        [expr {$late + $added}]]
+    puts $out [format "# %s: %.3f ns added on A1; tree then %.3f to %.3f ns" $mux $added [expr {$early + $added}] \
+        [expr {$late + $added}]]
+}
+close $out
