@@ -208,6 +208,7 @@ set inserts {}
 # for the new driver's output net; a delay cell goes in front of its pin. The registers below a moved gate take the
 # margin of a local clock buffer in the hold step below: the plan reads their new arrival without the new wire.
 set trim_moved_gates [apply_trim $trim_lines]
+fold_trim_spef $dir 5_2_route {slow fast}
 set trim_moves [llength $trim_moved_gates]
 set trim_delays 0
 foreach item $trim_lines {

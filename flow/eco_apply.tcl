@@ -7,7 +7,13 @@
 #     it recorded, the fill cells return, and the detailed router routes the nets without wires. Every other wire
 #     stays as routed, so the routed paths that the ECO did not touch keep their delays.
 source [file dirname [info script]]/common/open.tcl
-read_db $dir/5_2_route.odb
+# ECO_IN, ECO_PLAN and ECO_OUT name the database, the plan and the result: 5_2_route, reports/5_3_eco_plan.txt and
+# 5_3_eco for the ECO, 5_3_eco, reports/5_3_eco_fix_plan.txt and 5_3_eco for its last step (flow/eco_fix.tcl).
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
+set eco_plan [expr {[info exists ::env(ECO_PLAN)] ? $::env(ECO_PLAN) : "reports/5_3_eco_plan.txt"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+set tag [regsub {_plan$} [file rootname [file tail $eco_plan]] ""]
+read_db $dir/$eco_in.odb
 read_corners $level {slow}
 set_rc
 set_dont_use $dont_use_pnr
@@ -15,7 +21,7 @@ set_level_routing $level
 
 set resizes {}
 set inserts {}
-set f [open $dir/reports/5_3_eco_plan.txt]
+set f [open $dir/$eco_plan]
 while {[gets $f line] >= 0} {
     switch -- [lindex $line 0] {
         resize {lappend resizes [lrange $line 1 2]}
@@ -222,12 +228,12 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $dir/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $dir/reports/${tag}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-set route_args [list -output_drc $dir/reports/5_3_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $dir/reports/${tag}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 source $root/flow/common/antenna.tcl
 repair_routed_antennas $route_args
-check_antennas -report_file $dir/reports/5_3_eco_antenna.rpt
-write_db $dir/5_3_eco.odb
+check_antennas -report_file $dir/reports/${tag}_antenna.rpt
+write_db $dir/$eco_out.odb

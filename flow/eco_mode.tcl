@@ -19,17 +19,20 @@ if {![read_stage_spef $dir 5_2_route]} {
 
 # The clock trim (flow/eco_trim.tcl) is made first: it moves clock arrivals in this mode too (in shift, the delay on
 # the SCLK multiplexer's SCAN_CLK input moved the SCLK registers 0.6 ns later at slow), and flow/eco.tcl makes it
-# before its repairs. Its new nets are estimated.
+# before its repairs. The routed parasitics are read again with the trim folded in.
 source $root/flow/eco_trim_apply.tcl
 set trim_moved [apply_trim [read_trim $dir]]
+fold_trim_spef $dir 5_2_route {slow fast}
 
 set out [open $dir/reports/5_3_eco_$mode.txt w]
 puts $out "# Written by flow/eco_mode.tcl from 5_2_route in mode $mode: hold and setup misses for flow/eco.tcl."
 set hold_count 0
 set hold_worst {}
-# The die's shift hold is repaired to 50 ps: flat timing over both levels read host_wdata[7] at -0.022 ns in shift at
-# fast where the die with the bank's views read +0.016 ns (full run of commit 54b9dcb).
-set hold_report_margin [expr {$level eq "bateleur_dcr" && $mode eq "shift" ? 0.05 : 0.0}]
+# The die's shift hold is repaired to 100 ps: flat timing over both levels read host_wdata[7] at -0.022 ns in shift
+# at fast where the die with the bank's views read +0.016 ns (full run of commit 54b9dcb), and with 50 ps the
+# register file's read_hold to read_shift paths ended at +0.037 ns in the die and -0.003 ns flat (trial of the
+# clock trim).
+set hold_report_margin [expr {$level eq "bateleur_dcr" && $mode eq "shift" ? 0.1 : 0.0}]
 foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_report_margin -group_path_count 5000 \
             -endpoint_path_count 1 -sort_by_slack] {

@@ -19,8 +19,9 @@
 source [file dirname [info script]]/common/open.tcl
 source $root/flow/common/clock.tcl
 source $root/flow/common/clock_balance.tcl
+source $root/flow/eco_trim_apply.tcl
 set ::clock_tree_built 1
-# The delay cells that add_clock_delay put in front of a pin, in the order of insertion: each new cell goes next
+# The delay cells that trim_delay_chain (flow/eco_trim_apply.tcl) put in front of a pin, in the order of insertion: each new cell goes next
 # to the pin, so the chain read from the pin upward is the reverse order. (The resizer appends a number to the name
 # that it is given, so the cells are found by the chain, not by name.)
 proc record_delays {pin_name} {
@@ -81,9 +82,9 @@ if {![regexp {range ([0-9.]+) to ([0-9.]+) ns} [lindex $lines 1] -> bank_low ban
     error "no insertion range in build/bank/reports/clock_insertion.txt"
 }
 
-# Window: every sink within 0.5 ns below the latest. Sign-off's bar is 0.6 ns; the rest is left to the routing of
+# Window: every sink within 0.45 ns below the latest. Sign-off's bar is 0.6 ns; the rest is left to the routing of
 # the new nets, which this plan estimates, and to the fast corner.
-set window 0.5
+set window 0.45
 # A move gains the delay of the levels it skips, less the wire from the new driver to the gate: 0.05 ns plus
 # 0.35 ns per mm of distance at slow (the die's routed tree nets: the leaf buffer under cfg_tmax[9]'s gate took
 # 0.41 ns with its input wire, for a buffer of 0.14 ns).
@@ -170,6 +171,7 @@ set below [below_map]
 # branch stay as they are. The gate's old driver must keep another load, and the new one must have fanout left.
 set predicted [dict create]
 set moved_gates {}
+set move_lines {}
 set moves 0
 foreach cell [dict keys $input] {
     set inst [[block] findInst $cell]
@@ -222,6 +224,7 @@ foreach cell [dict keys $input] {
         continue
     }
     puts $out [list move [dict get $input $cell] $best]
+    lappend move_lines [list move [dict get $input $cell] $best]
     puts [format "trim: %s (sinks up to %.3f ns) moves from %s to %s, estimated gain %.3f ns" $cell $late $old $best \
         $best_gain]
     dict set parent $cell $best
@@ -231,33 +234,48 @@ foreach cell [dict keys $input] {
     }
     incr moves
 }
-dict for {sink a} $predicted {
-    dict set arrival $sink $a
+# The moves are made in this session and the routed parasitics read again with them folded in
+# (flow/eco_trim_apply.tcl), so that the steps below read the moved gates' registers, and the loads that the moves
+# add to their new drivers, from the routed wires rather than from the estimate above. In the first trial, planned
+# from the estimate alone, the registers under one moved gate came out 0.15 ns earlier than planned and those under
+# a gate left on a new driver 0.08 ns later.
+set ::trim_spef_edits {}
+if {[llength $move_lines]} {
+    apply_trim $move_lines
+    fold_trim_spef $dir 5_2_route {slow}
+    set map [clock_tree_map CLK_CORE]
+    set input [dict get $map input]
+    set parent [dict get $map parent]
+    set sink_parent [dict get $map sink_parent]
+    set sink_pin [dict get $map sink_pin]
+    set arrival [dict create]
+    dict for {sink pin} $sink_pin {
+        if {$sink eq $bank_pin} {
+            continue
+        }
+        set a [sink_arrival $pin $sink {}]
+        if {$a ne ""} {
+            dict set arrival $sink $a
+        }
+    }
+    set values [dict values $arrival]
+    puts [format "trim: after the moves, register sinks %.3f to %.3f ns; bank %.3f to %.3f ns" \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[get_property [dict get $sink_pin $bank_pin] arrival_max_rise] + $bank_low}] \
+        [expr {[get_property [dict get $sink_pin $bank_pin] arrival_max_rise] + $bank_high}]]
 }
 set below [below_map]
 
 # 2. EARLY BRANCHES TAKE DELAY
 # Top-down, as at the clock-tree stage (flow/common/clock_balance.tcl): a tree cell whose sinks all lie more than
 # 60 ps below the window takes the smallest need on its input, with no sink below pushed past the latest. Sinks
-# still below the window then take delay on their own clock pin. Delay cells are measured as they go in (the
-# resizer estimates the new nets); the ECO makes them again in this order.
-# Below a moved gate only the gate itself takes delay (on its CLK pin): the arrivals below it are an estimate until
-# the move is routed, and one chain at the gate keeps the error shared by all its registers.
+# still below the window then take delay on their own clock pin. Delay cells are measured as they go in
+# (trim_delay_chain in flow/eco_trim_apply.tcl); the ECO makes them again in this order.
 set need [dict create]
 dict for {sink a} $arrival {
     dict set need $sink [expr {max(0.0, $low - $a)}]
 }
 set under_moved [dict create]
-foreach cell [dict keys $input] {
-    set up [dict get $parent $cell]
-    while {$up ne "" && [dict exists $input $up]} {
-        if {$up in $moved_gates} {
-            dict set under_moved $cell 1
-            break
-        }
-        set up [dict get $parent $up]
-    }
-}
 set children [dict create]
 dict for {cell p} $parent {
     if {[dict exists $below $cell]} {
@@ -270,7 +288,7 @@ dict for {cell p} $parent {
         lappend queue $cell
     }
 }
-set clock_delay_count 0
+set trim_delay_count 0
 set points 0
 while {[llength $queue]} {
     set cell [lindex $queue 0]
@@ -293,7 +311,8 @@ while {[llength $queue]} {
     if {$smallest >= 0.06 && $kind in {buffer gate} && ![regexp {^(clkroot|clktrunk|clkbranch)} $cell] && \
             ![string match "u_occ_*" $cell] && ![dict exists $under_moved $cell]} {
         set pin_name [dict get $input $cell]
-        set added [add_clock_delay [sta_pin $pin_name] $smallest trim $headroom]
+        set ref [sta_pin [get_name_of_iterm [clock_cell_output [[block] findInst $cell]]]]
+        set added [trim_delay_chain [sta_pin $pin_name] $ref $smallest $headroom]
         record_delays $pin_name
         puts [format "trim: %s: %.3f ns added of %.3f ns, for %d sinks" $cell $added $smallest \
             [llength [dict get $below $cell]]]
@@ -310,9 +329,9 @@ while {[llength $queue]} {
     }
 }
 dict for {sink n} $need {
-    if {$n >= 0.06 && ![dict exists $predicted $sink]} {
+    if {$n >= 0.06} {
         set room [expr {$latest - [dict get $arrival $sink]}]
-        set added [add_clock_delay [dict get $sink_pin $sink] $n trim $room]
+        set added [trim_delay_chain [dict get $sink_pin $sink] [dict get $sink_pin $sink] $n $room]
         record_delays $sink
         puts [format "trim: %s: %.3f ns added of %.3f ns at the clock pin" $sink $added $n]
         if {$added > 0} {
@@ -323,9 +342,9 @@ dict for {sink n} $need {
 }
 set values [dict values $arrival]
 puts [format "trim: %d gates moved, %d delay points, %d delay cells; planned %.3f to %.3f ns" $moves $points \
-    $clock_delay_count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    $trim_delay_count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 puts $out [format "# %d gates moved, %d delay points, %d delay cells; planned %.3f to %.3f ns" $moves $points \
-    $clock_delay_count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    $trim_delay_count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 # For the shift step: the planned register window and the arrival at the CLK_CORE multiplexer's output, at slow in
 # func. In shift the same tree hangs below the same multiplexer.
 set mux_out [get_property [get_pins u_occ_core.u_occ_mux.u_mux/X] arrival_max_rise]

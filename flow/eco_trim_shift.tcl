@@ -52,6 +52,9 @@ if {![regexp {range ([0-9.]+) to ([0-9.]+) ns} [lindex $lines 1] -> bank_low ban
     error "no insertion range in build/bank/reports/clock_insertion.txt"
 }
 set window 0.5
+# The delays keep the trees 0.15 ns below the latest: in the trial of this step the SCLK tree read 0.17 to 0.25 ns
+# later in shift at sign-off (flat) than in this session, whose extraction of the long SCAN_CLK feed wires differs.
+set shift_margin 0.15
 set muxes {u_occ_core.u_occ_mux.u_mux u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux}
 
 # 1. The feed buffer: the driver of the CLK_CORE multiplexer's A1 net, if it is a weaker buffer than buf_16.
@@ -111,7 +114,7 @@ puts $out [format "# CLK_CORE tree %.3f to %.3f ns, bank %.3f to %.3f ns; window
 
 # 3. Delay on the A1 input of each other multiplexer whose tree starts below the window, with no sink pushed past the
 # latest.
-set clock_delay_count 0
+set trim_delay_count 0
 foreach mux {u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux} {
     if {![dict exists $groups $mux]} {
         error "no SCAN_CLK sinks below $mux"
@@ -125,36 +128,9 @@ foreach mux {u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux} {
         continue
     }
     # Each cell is measured at the multiplexer's output, not at A1: a delay cell's slow output edge also slows the
-    # multiplexer. (Measured at A1, the die build of this step's first trial planned 0.249 and 0.609 ns on the two
-    # A1 pins, and the routed trees moved 0.53 and 1.0 ns.) Cells longest first, each kept when its delay does not
-    # pass the remaining need by more than 40 ps, nor any sink past the latest. The headroom counts each planned
-    # delay 1.5 times: in that trial the routed trees moved 1.3 and 1.7 times the planned delay (flat, sign-off
-    # parasitics), since the new nets are planned without wires.
+    # multiplexer (trim_delay_chain in flow/eco_trim_apply.tcl).
     set pin_name $mux/A1
-    set out_pin [get_pins $mux/X]
-    set headroom [expr {($latest - $late) / 1.5}]
-    set added 0.0
-    for {set n 0} {$need - $added >= 0.06 && $n < 8} {incr n} {
-        set kept 0
-        foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4} {
-            set before [get_property $out_pin arrival_max_rise]
-            lassign [[[block] findITerm $pin_name] getAvgXY] ok x y
-            set name "clkdly_trim_$clock_delay_count"
-            set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $pin_name]] \
-                -location [list [um $x] [um $y]] -buffer_name $name -net_name "${name}_net"]]
-            set step [expr {[get_property $out_pin arrival_max_rise] - $before}]
-            if {$step <= $need - $added + 0.04 && $added + $step <= $headroom} {
-                set added [expr {$added + $step}]
-                incr clock_delay_count
-                set kept 1
-                break
-            }
-            remove_buffers [list [$inst getName]]
-        }
-        if {!$kept} {
-            break
-        }
-    }
+    set added [trim_delay_chain [sta_pin $pin_name] [get_pins $mux/X] $need [expr {$latest - $late - $shift_margin}]]
     record_delays $pin_name
     puts [format "trim shift: %s: %.3f ns added on A1; tree then %.3f to %.3f ns" $mux $added [expr {$early + $added}] \
         [expr {$late + $added}]]

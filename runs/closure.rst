@@ -533,3 +533,78 @@ Outcome of the fifth pass: the full run of 54b9dcb signs off both levels (SIGNOF
 ``signoff run --release`` pass at both), and every own check passes on its data except ``checks/clock_flat.py``.
 Exit criterion 3 is the open class: flat insertion and skew of CLK_CORE and of SCAN_CLK in shift, set by local
 groups behind single buffers at the late end and by the pair controller's and snapshot's registers at the early end.
+
+Sixth pass: the clock trim after routing
+========================================
+
+The open class of the fifth pass was flat insertion and skew (exit criterion 3), with flat setup -0.196 ns (RST_N
+into the bank's reset registers in shift and capture) and flat hold -0.022 ns (host_wdata[7] in shift at fast).
+The causes, read from a per-sink dump of the flat clock arrivals of the full run of 54b9dcb (an OpenSTA session
+over both sign-off netlists and SPEFs, printing every clock pin's arrival and the tree cells above it):
+
+- The CLK_CORE registers' own stage delays, not their leaf wires, set the late end. The four latest groups hang
+  below clock gates that the tree builder joined at leaf level (gate _35683_ at 2.654 ns, behind three more buffer
+  levels of 0.27 to 0.41 ns each) and below the ECO's local clock buffers.
+- The earliest registers lie below leaf buffers of the ungated register tree (2.797 to 2.818 ns), and below
+  gates whose trees came out short once routed.
+- In shift, the SCLK tree reached its registers 0.24 ns earlier than in func and the CLK_SMP tree 0.49 ns later;
+  all three multiplexers hang on one sg13g2_buf_8 that drives the SCAN_CLK feed over 3 mm of wire.
+- The RST_N path into the bank ran through buf_1 repeaters of up to 1.035 ns a stage: the die's timing reads the
+  bank's rst_n pin against the bank's view, which takes the bank's clock insertion off (1.67 ns kinder than flat).
+
+The fixes, all in the die's ECO (the bank's ECO makes none of them):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - what it does
+   * - flow/eco_trim.tcl (func)
+     - Reads the routed die at slow. The latest allowed arrival is the bank's latest register; the window is 0.45
+       ns below it. A clock gate with a register over the latest moves its CLK pin two to four levels up its own
+       path, to the tree buffer whose estimated gain leaves the fewest registers outside the window. The moves are
+       made in the session and the routed parasitics read again with them; then branches whose registers all lie
+       below the window take delay cells on their input, and single registers on their clock pin.
+   * - flow/eco_trim_shift.tcl (shift)
+     - The SCAN_CLK feed buffer goes to sg13g2_buf_16; the A1 inputs of the CLK_SMP and SCLK multiplexers take delay
+       cells until their trees lie in the window below the latest sink of the CLK_CORE tree and the bank, 0.15 ns
+       under it.
+   * - flow/eco_trim_apply.tcl, flow/spef_trim.py
+     - Every ECO session makes the trim first and reads the routed SPEF again with it folded in: a delay cell's
+       input at the old pin's node, a moved pin on its new net through an estimated wire. OpenSTA gives a pin that
+       its net's SPEF does not name no wire delay (a cell in front of the CLK_SMP multiplexer's A1 read 0.29 ns
+       early at its input). Planning counts that wire back in each delay cell's measurement.
+   * - flow/eco_mode.tcl
+     - Reads the test modes after the trim. RST_N has a budget of 5.90 ns at the bank's rst_n pin at slow (8.51 ns,
+       less the bank's 2.14 ns and 0.27 ns of recovery, less 0.2 ns); a miss goes to the ECO's capture step, which
+       upsizes the path's buffers. Shift hold is repaired to 0.1 ns in the die.
+   * - flow/eco_fix.tcl
+     - After the ECO's own routing, a net over a slew or capacitance limit gets its driver upsized, or a buffer
+       beside a driver that has no stronger cell, and eco_apply routes that again.
+
+Trials, each on a copy of the full run's build of 54b9dcb from its routed die (``make die-final``, 8 threads; the
+bank's sign-off data of that run), judged with ``signoff run --only timing`` and ``checks/clock_flat.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - trial
+     - result
+   * - 1: trim planned from estimates; test modes read before the trim
+     - CLK_CORE 2.821 to 3.506 ns at slow (flat, die registers). Shift hold -0.464 ns at sign-off on 35 endpoints:
+       the ECO's shift repair had read the clocks before the trim.
+   * - 2: test modes read after the trim; delay measured at the multiplexer's output
+     - Shift hold -0.264 ns. The CLK_SMP and SCLK trees moved 0.53 and 0.71 ns against 0.18 and 0.25 ns planned:
+       the wire up to the old pin had dropped out of the session's timing.
+   * - 3: SPEF folded; delay measured with the wire counted back
+     - Sign-off timing met (setup +0.295 ns, hold +0.007 ns). CLK_CORE 2.849 to 3.538 ns (skew 0.689 ns), SCAN_CLK
+       in shift 2.738 to 3.595 ns (0.857 ns); flat hold -0.040 ns in shift.
+   * - 4: moves made and measured in the trim session; window 0.45 ns; strong buffers as the shortest delay
+     - Every insertion and skew bar met at both corners: CLK_CORE 2.859 to 3.450 ns (0.591 ns), CLK_SMP 0.394 ns,
+       SCLK 2.850 to 3.444 ns (0.595 ns), SCAN_CLK in shift 2.837 to 3.428 ns (0.591 ns); fast 0.379 ns at most.
+       Flat setup +0.032 ns (RST_N +1.544 ns in shift). Flat hold -0.003 ns in shift at fast (read_hold to
+       read_shift). Sign-off: slack met (setup +0.306 ns, hold +0.037 ns); electrical failed on one net,
+       _23933_/Y 2.653 ns of slew (limit 2.507 ns), rerouted with a 600 um detour after its load moved 4.8 um in
+       the ECO's legalization. This gave the 0.1 ns shift hold margin and flow/eco_fix.tcl.

@@ -1,0 +1,147 @@
+# Stage 5_3_eco, last step (die): pins over a slew or capacitance limit after the ECO's own routing, repaired by
+# upsizing their drivers.
+#
+# The ECO plans on the routed wires, but its legalization moves cells next to its new ones, and the nets on moved
+# cells are routed again. A route can come back with a detour: in a trial of the clock trim, _23935_ moved 4.8 um, and
+# its input net from _23933_ (an xnor2_1, 400 um away) came back with 600 um more wire and read 2.659 ns of slew at
+# sign-off (limit 2.507 ns). This step reads the ECO's result (5_3_eco.odb, with its own extraction) at slow under
+# the functional constraints and writes reports/5_3_eco_fix_plan.txt for flow/eco_apply.tcl:
+#   resize CELL MASTER    the driver of a net over a limit, one or two drive strengths up, kept where neither worst
+#                         slack goes below zero because of it;
+#   drive PIN CELL X Y    a driver still over the limit gets a buffer beside it that drives all of its loads.
+# A resize keeps the net and its pins, so the extracted parasitics stay valid for the check. The limit is the
+# Liberty's, with 2.5% of margin on slew for sign-off's extraction (flow/eco_limits.tcl names 1.5%). The bank
+# writes the plan with its header only: its ECO signed off without this step.
+source [file dirname [info script]]/common/open.tcl
+set ::clock_tree_built 1
+set plan [open $dir/reports/5_3_eco_fix_plan.txt w]
+puts $plan "# Written by flow/eco_fix.tcl from 5_3_eco at slow in mode func: drivers of nets over a limit after the ECO's routing."
+if {$level ne "bateleur_dcr"} {
+    close $plan
+    exit
+}
+load_stage $dir/5_3_eco.odb {slow fast} func
+set_dont_use $dont_use_pnr
+if {![read_stage_spef $dir 5_3_eco]} {
+    error "5_3_eco has no extracted parasitics: run flow/extract.tcl with STAGE=5_3_eco first"
+}
+set_max_transition 2.45 [current_design]
+
+proc stronger {master} {
+    global dont_use_pnr
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 1000
+    foreach cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_name $cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use_pnr {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && $other > $drive && $other < $best_drive} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+proc violating_drivers {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} {
+                continue
+            }
+            set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $pin] != 1} {
+                continue
+            }
+        }
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        set master [get_property [get_cells $cell_name] ref_name]
+        # Pads face the board (sign-off holds their load to their tables' range), and clock gates stay as built.
+        if {[string match *IOPad* $master] || [string match *lgcp* $master]} {
+            continue
+        }
+        if {$cell_name ni $drivers} {
+            lappend drivers $cell_name
+        }
+    }
+    return $drivers
+}
+
+set resized [dict create]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set drivers [violating_drivers]
+    puts "eco_fix pass $pass: [llength $drivers] drivers of nets over a limit"
+    set changed 0
+    foreach cell_name $drivers {
+        set cell [get_cells $cell_name]
+        set master [get_property $cell ref_name]
+        set up [stronger $master]
+        if {$up eq ""} {
+            puts "eco_fix: $cell_name ($master) has no stronger cell"
+            continue
+        }
+        set setup_before [sta::worst_slack_cmd max]
+        set hold_before [sta::worst_slack_cmd min]
+        replace_cell $cell $up
+        set setup_after [sta::worst_slack_cmd max]
+        set hold_after [sta::worst_slack_cmd min]
+        if {($setup_after < 0 && $setup_after < $setup_before - 1e-12) || \
+            ($hold_after < 0 && $hold_after < $hold_before - 1e-12)} {
+            replace_cell $cell $master
+            puts "eco_fix: $cell_name to $up costs slack; left"
+            continue
+        }
+        dict set resized $cell_name $up
+        set changed 1
+        puts "eco_fix: $cell_name $master to $up"
+    }
+    if {!$changed} {
+        break
+    }
+}
+# A driver still over a limit (no stronger cell, as for sg13g2_xnor2_1) gets a sg13g2_buf_8 beside it, which then
+# drives the net's loads: the long wire hangs on the buffer.
+set buffered {}
+foreach cell_name [violating_drivers] {
+    set cell [get_cells $cell_name]
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $out] != 1} {
+        puts "eco_fix: $cell_name has [llength $out] outputs; left"
+        continue
+    }
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set x [format %.2f [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    set y [format %.2f [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    lappend buffered [list drive [get_full_name $out] sg13g2_buf_8 $x $y]
+    puts "eco_fix: $cell_name: a sg13g2_buf_8 beside it at ($x, $y) um"
+}
+dict for {name master} $resized {
+    puts $plan "resize $name $master"
+}
+foreach item $buffered {
+    puts $plan $item
+}
+close $plan
+puts "eco_fix: [dict size $resized] drivers upsized, [llength $buffered] buffered"
