@@ -18,6 +18,7 @@ set plan [open $dir/reports/5_3_eco_fix_plan.txt w]
 puts $plan "# Written by flow/eco_fix.tcl from 5_3_eco at slow in mode func: drivers of nets over a limit after the ECO's routing."
 if {$level ne "bateleur_dcr"} {
     close $plan
+    puts "eco_fix: not run at $level"
     exit
 }
 load_stage $dir/5_3_eco.odb {slow fast} func
