@@ -28,11 +28,12 @@ set out [open $dir/reports/5_3_eco_$mode.txt w]
 puts $out "# Written by flow/eco_mode.tcl from 5_2_route in mode $mode: hold and setup misses for flow/eco.tcl."
 set hold_count 0
 set hold_worst {}
-# The die's shift hold is repaired to 100 ps: flat timing over both levels read host_wdata[7] at -0.022 ns in shift
-# at fast where the die with the bank's views read +0.016 ns (full run of commit 54b9dcb), and with 50 ps the
-# register file's read_hold to read_shift paths ended at +0.037 ns in the die and -0.003 ns flat (trial of the
-# clock trim).
-set hold_report_margin [expr {$level eq "bateleur_dcr" && $mode eq "shift" ? 0.1 : 0.0}]
+# The die's shift hold is repaired to 50 ps: flat timing over both levels read host_wdata[7] at -0.022 ns in shift at
+# fast where the die with the bank's views read +0.016 ns (full run of commit 54b9dcb). With 50 ps, the SPI's
+# read_hold to read_shift paths ended at +0.037 ns in the die and -0.003 ns flat (trial 4 of the clock trim). 100 ps
+# put 531 delay cells around the SPI's registers, legalization failed there and, with 13,817 neighbours freed, the
+# rerouted die read -5.135 ns (full run of commit 720f28a, whose ECO was therefore not kept).
+set hold_report_margin [expr {$level eq "bateleur_dcr" && $mode eq "shift" ? 0.05 : 0.0}]
 foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_report_margin -group_path_count 5000 \
             -endpoint_path_count 1 -sort_by_slack] {
