@@ -827,7 +827,7 @@ The balancing above works from placement estimates.
 Routing moves the arrivals apart again: in the full run of commit 54b9dcb the die's CLK_CORE registers spread from 2.797 to 3.944 ns at slow (flat), against 3.067 to 3.436 ns at the clock-tree stage.
 The die's ECO therefore starts with a trim of the routed trees (flow/eco_trim.tcl, flow/eco_trim_shift.tcl), read at slow from the routed parasitics:
 
-- The latest allowed arrival is the bank's latest register: its clock pin's arrival plus the bank's latest insertion behind the pin. The window is 0.5 ns below it.
+- The latest allowed arrival is the bank's latest register: its clock pin's arrival plus the bank's latest insertion behind the pin. The window is 0.45 ns below it (0.5 ns in shift).
 - A clock gate with a register later than that moves its clock pin up its own tree path, two to four levels, to the tree buffer whose estimated gain leaves the fewest of its registers outside the window.
 - A tree branch whose registers all lie below the window takes delay cells on its input; registers still below it take a delay cell on their own clock pin.
 - In shift, the SCAN_CLK feed buffer goes to sg13g2_buf_16, and the SCAN_CLK inputs (A1) of the CLK_SMP and SCLK multiplexers take delay cells until their trees lie in the window below the latest sink of the CLK_CORE tree and the bank. A1 carries SCAN_CLK only.

@@ -607,4 +607,13 @@ bank's sign-off data of that run), judged with ``signoff run --only timing`` and
        Flat setup +0.032 ns (RST_N +1.544 ns in shift). Flat hold -0.003 ns in shift at fast (read_hold to
        read_shift). Sign-off: slack met (setup +0.306 ns, hold +0.037 ns); electrical failed on one net,
        _23933_/Y 2.653 ns of slew (limit 2.507 ns), rerouted with a 600 um detour after its load moved 4.8 um in
-       the ECO's legalization. This gave the 0.1 ns shift hold margin and flow/eco_fix.tcl.
+       the ECO's legalization. This gave flow/eco_fix.tcl, and a shift hold margin of 0.1 ns.
+   * - 4 with flow/eco_fix.tcl, by hand on its result
+     - The fix step buffered _23933_ (an xnor2_1 has no stronger cell); sign-off timing checks all passed
+       (electrical 28 of 28, setup +0.305 ns, hold +0.037 ns).
+
+The full run of commit 720f28a (the trial 4 flow with flow/eco_fix.tcl and a shift hold margin of 0.1 ns) was
+stopped at the bank's sign-off: its die ECO put 531 delay cells for shift (126 in trial 4) around the SPI's
+registers, legalization failed there (DPL-0036), the fallback freed 13,817 neighbours, and the rerouted die read
+-5.135 ns of setup, so flow/eco_keep.tcl kept the routed database without the ECO. The margin went back to 0.05
+ns (commit bb06070); the flat hold of -0.003 ns that it left in trial 4 stays open.

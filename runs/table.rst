@@ -139,3 +139,21 @@ Runs
      - 0 (3.14 m global route)
      - 0 (sign-off DRC)
      - flat 53.31% (0.624 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
+   * - clock-trim trial 3 (on the routed die of 54b9dcb)
+     - bateleur_dcr
+     - ECO and final database; sign-off timing only
+     - +0.295 (sign-off)
+     - 0.0
+     - +0.007 (fast, shift)
+     - not rerouted
+     - not run
+     - not recorded
+   * - clock-trim trial 4 (on the routed die of 54b9dcb)
+     - bateleur_dcr
+     - ECO and final database; sign-off timing only
+     - +0.306 (sign-off)
+     - 0.0
+     - +0.037 (fast, shift)
+     - not rerouted
+     - not run
+     - not recorded
