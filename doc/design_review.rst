@@ -88,7 +88,7 @@ A row is open when it needs a run that has not been made, or when its run fails.
      - Shift insertion over 3.5 ns. The pad, gate and mux leave no room for a trunk, and SCAN_CLK from the south pad to a controller at the north pad adds about 0.9 ns, 3.7 to 3.85 ns in all.
      - high
      - The CLK_CORE controller sits at the core's centre with trunks of about equal length from the CLK_CORE pad (north middle) and the SCAN_CLK pad (south middle). The tree budget is 2.1 ns with about 1.1 ns inside the bank.
-     - Insertion and skew met in trial 4 of the clock trim (the flow of bb06070 on the routed die of 54b9dcb; runs/closure.rst, "Sixth pass"): ``checks/clock_flat.py`` on its sign-off netlist and SPEFs reads shift SCAN_CLK 2.837 to 3.428 ns and skew 0.591 ns at slow, 0.379 ns at fast; func CLK_CORE 2.859 to 3.450 ns, skew 0.591 ns. The check still fails on its flat hold item (-0.003 ns in shift at fast). The full run of 54b9dcb read 4.043 ns and 1.408 ns in shift.
+     - Insertion and skew met in the full run of bb06070 (the clock trim; runs/closure.rst, "Sixth pass"): ``checks/clock_flat.py`` on its sign-off netlists and SPEFs reads shift SCAN_CLK 2.837 to 3.428 ns and skew 0.591 ns at slow, 0.379 ns at fast; func CLK_CORE 2.859 to 3.450 ns, skew 0.591 ns. The check still fails on its flat hold item (-0.003 ns in shift at fast). The full run of 54b9dcb read 4.043 ns and 1.408 ns in shift.
    * - B4
      - The west band was narrower than its two buffers: two 2P 512x16 side by side need 2 x 402.6 + 40 = 845 um, and 45% of a 1.73 mm core is 0.78 mm.
      - medium

@@ -26,7 +26,7 @@ Risks named in the requirements
      - Closed by the full run: the die's sign-off passes every ADC input port item in func and capture at slow, typical and fast; CLK_SMP insertion 2.365 to 2.761 ns and skew 0.396 ns at slow in func and capture, 0.172 ns at fast (``checks/clock_flat.py``); the 30 ADC input registers on a branch of their own. In shift the CLK_SMP registers run on SCAN_CLK, whose skew fails (next row).
    * - The controller's mux sits at the root of both fast trees in every mode.
      - Skew and insertion per domain and mode from the pad (at most 0.6 ns and 3.5 ns). Clock-gating checks in every mode. The two-pulse check of each controller on the final netlist.
-     - Skew and insertion met in trial 4 of the clock trim (runs/closure.rst, "Sixth pass"; the flow of bb06070 on the routed die of 54b9dcb): CLK_CORE 2.859 to 3.450 ns and 0.591 ns at slow, 0.379 ns at fast; SCAN_CLK in shift 2.837 to 3.428 ns and 0.591 ns, 0.379 ns at fast (``checks/clock_flat.py``, which still fails on its flat hold item, -0.003 ns in shift at fast). The full run of 54b9dcb had CLK_CORE 1.147 ns and 3.944 ns. Clock-gating checks pass at sign-off in every mode and corner, and the two-pulse check of both controllers on the final netlist passes (full run of 54b9dcb, runs/release.rst).
+     - Skew and insertion met in the full run of bb06070 (the clock trim, runs/closure.rst, "Sixth pass"): CLK_CORE 2.859 to 3.450 ns and 0.591 ns at slow, 0.379 ns at fast; SCAN_CLK in shift 2.837 to 3.428 ns and 0.591 ns, 0.379 ns at fast (``checks/clock_flat.py``, which still fails on its flat hold item, -0.003 ns in shift at fast). The full run of 54b9dcb had CLK_CORE 1.147 ns and 3.944 ns. Clock-gating checks pass at sign-off in every mode and corner, and the two-pulse check of both controllers on the final netlist passes (runs/release.rst).
    * - The DFT accumulate loop is fixed at one cycle.
      - Setup in func at the slow corner on the bank's accumulator paths, at the bank level and flat. Bank bench ``case``, ``random`` and ``extremes`` for the values.
      - Closed by the full run: setup +0.348 ns at slow in the bank's sign-off (SIGNOFF PASS), and flat func setup over both levels +0.032 ns at slow (``checks/clock_flat.py``); values by bank bench ``case``, ``random`` and ``extremes``. Flat setup in shift and capture fails elsewhere (-0.196 ns, RST_N into the bank's reset pins).
@@ -79,7 +79,7 @@ Design-review findings
      - Closed: ``checks/pad_order.py`` PASS on the full run's 6_final database (49 of 49 signal pads), with doc/pads.rst.
    * - B3
      - flat clocks check (skew and insertion per domain and mode)
-     - Skew and insertion met in trial 4 of the clock trim: every domain and mode within 3.450 ns and 0.595 ns at slow, 0.379 ns at fast (``checks/clock_flat.py``; runs/closure.rst, "Sixth pass"). Open: the check's flat hold item, -0.003 ns in shift at fast.
+     - Skew and insertion met in the full run of bb06070: every domain and mode within 3.450 ns and 0.595 ns at slow, 0.379 ns at fast (``checks/clock_flat.py``; runs/closure.rst, "Sixth pass"). Open: the check's flat hold item, -0.003 ns in shift at fast.
    * - B4
      - floorplan checks and the macro check of ``signoff``
      - Closed: ``checks/floorplan_targets.py`` 7 of 7 and the ``macros`` check of the die's sign-off 15 of 15 in the full run (the bank's abstract from the same build).
@@ -108,7 +108,7 @@ Risks found while writing the specification
      - state
    * - The pad order needs 24 slots a side, so the die is 2.56 mm and the clock trunks are about 1.0 mm. The func insertion estimate is 3.38 ns of 3.5 ns.
      - flat clocks check (skew and insertion) on the routed die
-     - Met in trial 4 of the clock trim: the die is 2.60 mm; func CLK_CORE insertion 2.859 to 3.450 ns at slow, SCAN_CLK in shift 2.837 to 3.428 ns (``checks/clock_flat.py``; runs/closure.rst, "Sixth pass"). The full run of 54b9dcb had 3.944 and 4.043 ns.
+     - Met in the full run of bb06070: the die is 2.60 mm; func CLK_CORE insertion 2.859 to 3.450 ns at slow, SCAN_CLK in shift 2.837 to 3.428 ns (``checks/clock_flat.py``; runs/closure.rst, "Sixth pass"). The full run of 54b9dcb had 3.944 and 4.043 ns.
    * - The buffer band (845 um) and the bank (885 um) fill the 1,740 um core width with a 10 um gap.
      - the macro check of ``signoff`` on the placed die
      - Closed by the ``macros`` check of the die's sign-off (15 of 15) and ``checks/floorplan_targets.py`` (7 of 7) in the full run.

@@ -617,3 +617,8 @@ stopped at the bank's sign-off: its die ECO put 531 delay cells for shift (126 i
 registers, legalization failed there (DPL-0036), the fallback freed 13,817 neighbours, and the rerouted die read
 -5.135 ns of setup, so flow/eco_keep.tcl kept the routed database without the ECO. The margin went back to 0.05
 ns (commit bb06070); the flat hold of -0.003 ns that it left in trial 4 stays open.
+
+Outcome of the sixth pass: the full run of bb06070 signs off both levels (SIGNOFF PASS, 27 and 29 checks) and
+meets flat insertion and skew in every domain and mode at slow and fast (worst 3.450 ns and 0.595 ns), with the
+same figures as trial 4 with the fix step. ``checks/clock_flat.py`` fails on its flat hold item only (-0.003 ns
+at fast in shift, u_spi.read_hold to u_spi.read_shift). Every other own check passes on that run's data.

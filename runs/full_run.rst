@@ -1,6 +1,46 @@
-=======================================================================
-Full runs of 54b9dcb, 56a4152 and e30d618, trials and die ECO rerun 2
-=======================================================================
+=============================================================================
+Full runs of bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
+=============================================================================
+
+Full run of bb06070
+===================
+
+``make signoff`` (flow/release.mk) from a clean checkout of commit bb06070 with an empty build/, THREADS=8, from
+13:54:01 to 15:45:25 UTC on 2026-12-25, wall time 6,684 s, with CI running beside it on 4 threads. No file was
+changed in the run's checkout during the run. Its record is runs/release.rst, written by flow/release_record.py.
+``make signoff`` exits 1, because ``checks/clock_flat.py`` fails.
+
+- ``dft_bank``: **SIGNOFF PASS**, 27 checks. Setup +0.348 ns, hold +0.075 ns, 21.0 mW, 23,980 cells; the bank's
+  final DEF has the same md5 as in the run of 54b9dcb.
+- ``bateleur_dcr``: **SIGNOFF PASS**, 29 checks (lock, frozen, rebuilt, faults and record not applicable). Setup
+  +0.305 ns at slow in func and capture (u_snapshot.state[0] to host_rdata[2]), +1.581 ns in shift; hold +0.068
+  ns in func and capture and +0.037 ns in shift, at fast; clock pin slew 133.91 ps at typical; signal slew,
+  capacitance and fanout met; DRC, LVS and antennas clean; IR drop 0.26% (VDD) and 0.22% (VSS); 30.8 mW; 22,989
+  cells at synthesis; 2.51 m of wire.
+- The die's flow up to routing is that of 54b9dcb, with the same figures (routed -0.046 / -0.020 ns). The ECO:
+  the clock trim moved 4 clock gates and put 14 delay cells (12 on CLK_CORE branches and registers, 2 on the
+  SCAN_CLK inputs of the CLK_SMP and SCLK multiplexers) and upsized the SCAN_CLK feed buffer; then 6 local clock
+  buffers, 4 cells upsized for setup, 522 delay cells for hold, 19 upsizing steps for capture (the RST_N path into
+  the bank among them), 126 delay cells for shift, 6 cells upsized and 10 buffers for slew and capacitance. After
+  it, +0.032 / +0.044 ns in the flow's extraction; kept. flow/eco_fix.tcl then buffered one driver
+  (_23933_, an xnor2_1 with no stronger cell).
+- Own checks: utilization 53.41%; keep-out, pad order, floorplan targets (7 of 7), scan flush (die 8 chains of
+  861 to 862, bank 3 of 617 to 619), two pulses (3 captures per controller at slow and fast), IR drop (VDD 0.35%,
+  VSS 0.31%) and the read-back of 25 hand-off views pass. ``checks/clock_flat.py`` fails on its flat hold item
+  only: -0.003 ns at fast in shift (u_spi.read_hold to u_spi.read_shift); insertion and skew are met in every
+  domain and mode (worst 3.450 ns and 0.595 ns at slow, 0.379 ns at fast); flat setup +0.032 ns.
+- Exit criteria, as the record reads them: 1, 2 and 3 are met. Release 1.0 is not made, because of the flat hold
+  miss above.
+
+Full run of 720f28a (stopped)
+=============================
+
+``make signoff`` from a clean checkout of commit 720f28a, THREADS=8, started at 12:39:56 UTC. The bank's flow and
+views were the same as in the run of 54b9dcb. The die's ECO put 531 delay cells for shift with a shift hold margin
+of 0.1 ns; legalization failed around the SPI's registers (DPL-0036), its fallback freed 13,817 neighbours, and the
+rerouted die read -5.135 ns of setup and -1.591 ns of hold, so flow/eco_keep.tcl kept the routed database. The run
+was stopped during the bank's sign-off. A first start at commit 563723b was stopped in the bank's flow: the new
+step flow/eco_fix.tcl printed no summary line at the bank, which the Makefile's grep needs (fixed in 720f28a).
 
 Full run of 54b9dcb
 ===================

@@ -157,3 +157,21 @@ Runs
      - not rerouted
      - not run
      - not recorded
+   * - full run of bb06070
+     - dft_bank
+     - signed off (SIGNOFF PASS)
+     - +0.348 (sign-off)
+     - 0.0
+     - +0.075 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 0.368 mm2 cells
+   * - full run of bb06070
+     - bateleur_dcr
+     - signed off (SIGNOFF PASS)
+     - +0.305 (sign-off)
+     - 0.0
+     - +0.037 (fast, shift)
+     - 0
+     - 0 (sign-off DRC)
+     - flat 53.41% (0.627 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
