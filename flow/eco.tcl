@@ -14,8 +14,9 @@
 #     stays positive;
 #   - capture: the buffers and inverters on each path with a setup miss in capture mode (reports/5_3_eco_capture.txt,
 #     written by flow/eco_mode.tcl) go up to a drive of 4, where the functional setup slack does not drop;
-#   - shift: delay cells in front of each register input with a hold miss in shift mode (reports/5_3_eco_shift.txt),
-#     as many as the miss needs at the slow corner, where the functional setup slack at that input stays positive;
+#   - shift: delay cells in front of each register input under 0.05 ns of hold slack in shift mode, or under 0.15 ns
+#     below a local clock buffer of this plan (reports/5_3_eco_shift.txt), as many as the miss needs at the slow
+#     corner, where the functional setup slack at that input stays positive;
 #   - slew and capacitance: the driver of each net over a limit goes up in drive, and a net still over it gets a
 #     buffer beside its driver;
 #   - antenna: a gate pin left over the antenna ratio after routing gets a buffer beside its net's driver;
@@ -122,7 +123,7 @@ foreach mode {shift capture} {
         }
     }
 }
-puts "test modes: [llength $capture_setup] setup misses in capture, [llength $shift_hold] hold misses in shift"
+puts "test modes: [llength $capture_setup] setup misses in capture, [llength $shift_hold] hold endpoints listed in shift"
 # Clock pins over the slew limit at typical, with their local buffers, found by flow/eco_clock.tcl.
 set clock_file $dir/reports/5_3_eco_clock.txt
 if {![file exists $clock_file]} {
@@ -492,7 +493,52 @@ lassign [slacks "capture, $capture_swaps steps of upsizing on capture paths"] se
 # miss at the slow corner (sg13g2_dlygate4sd1_1 about 0.2 ns, sg13g2_dlygate4sd3_1 about 0.55 ns at a light load,
 # from the kit's slow Liberty), with 0.1 ns of margin (0.05 ns left misses of 30 ps in the die). Each cell stays only where the input's functional setup slack
 # stays at 0.05 ns or more.
+#
+# flow/eco_mode.tcl lists the die's shift hold endpoints up to 0.15 ns. An endpoint is repaired when its slack is
+# under 0.05 ns, or under 0.15 ns when its register lies below one of this plan's local clock buffers, directly or
+# through clock gates and tree buffers; such an endpoint gets 0.1 ns more. flow/eco_mode.tcl reads shift before the
+# buffers exist. In the full run of bb06070, eco_split9950 in front of the SCLK gates _35707_ and _35710_ put the
+# SPI's read_shift registers 0.049 ns later at fast; read_hold[0] to read_shift[0] went from +0.056 ns (listed
+# under 0.05 ns only) to -0.003 ns in the flow's final timing. At 0.15 ns, 44 registers below that run's splits are
+# listed (its routed database with the clock trim folded in).
+set split_below [dict create]
+foreach item $clock_splits {
+    foreach pin_name [lrange $item 3 end] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+        set queue {}
+        if {[regexp {lgcp|^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            foreach it [$inst getITerms] {
+                if {[$it isOutputSignal] && [$it getNet] ne "NULL"} {
+                    lappend queue [$it getNet]
+                }
+            }
+        } else {
+            dict set split_below [string map {\\ ""} [$inst getName]] 1
+        }
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach it [$net getITerms] {
+                if {![$it isInputSignal]} {
+                    continue
+                }
+                set load [$it getInst]
+                if {[regexp {lgcp|^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+                    foreach o [$load getITerms] {
+                        if {[$o isOutputSignal] && [$o getNet] ne "NULL"} {
+                            lappend queue [$o getNet]
+                        }
+                    }
+                } else {
+                    dict set split_below [string map {\\ ""} [$load getName]] 1
+                }
+            }
+        }
+    }
+}
+puts "shift: [dict size $split_below] registers below the local clock buffers"
 set shift_delays 0
+set shift_listed 0
 foreach item $shift_hold {
     lassign $item name slack
     set endpoint [get_pins -quiet $name]
@@ -500,7 +546,13 @@ foreach item $shift_hold {
         puts "WARNING: shift hold endpoint $name not found"
         continue
     }
-    set need [expr {-$slack + 0.1}]
+    set below [dict exists $split_below [get_full_name [get_cells -of_objects $endpoint]]]
+    set extra [expr {$below ? 0.1 : 0.0}]
+    if {$slack >= 0.05 + $extra} {
+        continue
+    }
+    incr shift_listed
+    set need [expr {-$slack + 0.1 + $extra}]
     set cells {}
     while {$need > 0} {
         if {$need > 0.25} {
@@ -523,7 +575,7 @@ foreach item $shift_hold {
         break
     }
 }
-lassign [slacks "shift, $shift_delays delay cells"] setup hold
+lassign [slacks "shift, $shift_delays delay cells on $shift_listed endpoints"] setup hold
 
 # ELECTRICAL: pins over their slew or capacitance limit (the kit's Liberty: 300 fF on a drive-1 output, 600 fF on
 # drive 2). The driver of each such net goes one drive strength up, at most two steps, where neither worst slack
