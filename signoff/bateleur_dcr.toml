@@ -16,17 +16,25 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Standard cells: the kit's Liberty (libs.ref, revision 0.1.4), which synthesis, placement, the tree, every repair
+# and the ECO read (flow/common/platform.tcl), and from which the bank's timing views are written. Without this
+# entry sign-off reads the flow platform's copy (revision 0.1.3). On the full run of bb06070 that copy read the die
+# 0.27 ns kinder in setup (+0.305 ns against +0.032 ns) and 0.04 ns kinder in shift hold (+0.037 ns against
+# -0.003 ns) than the library the die was built with.
 # Pad cells: the kit's I/O Liberty at the core voltage of each locked corner.
 [[corner]]
 name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [files]

@@ -15,6 +15,21 @@ synth = "build/bank/1_synth.v"
 odb = "build/bank/6_final.odb"
 gds = "build/bank/6_final.gds"
 
+# Standard cells: the kit's Liberty (libs.ref, revision 0.1.4), which the flow reads and from which the bank's
+# timing views are written. Without these entries sign-off reads the flow platform's copy (revision 0.1.3), which
+# read the bank of bb06070 at +0.348 / +0.075 ns of setup / hold, against +0.290 / +0.047 ns with the kit's.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dft_bank.func.sdc"]
