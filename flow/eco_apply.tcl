@@ -92,6 +92,17 @@ foreach item $inserts {
         incr count
         continue
     }
+    if {[lindex $item 0] eq "launch"} {
+        lassign $item kind pin_name cell x y
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            error "5_3_eco_plan.txt: no single pin $pin_name"
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name eco_launch \
+            -net_name eco_launch_net
+        incr count
+        continue
+    }
     if {[lindex $item 0] eq "split"} {
         set names [lassign $item kind cell x y]
         set pins [get_pins -quiet $names]
