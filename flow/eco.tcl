@@ -311,6 +311,11 @@ foreach item $shift_hold {
 # clock at slow stays 0.15 ns under the top of the CLK_CORE trim window (the skew bar); the hold step below then
 # repairs any input of those registers that the later clock brings under its margin. Each endpoint of the group
 # then counts with its slack raised by the measured delay at fast.
+# The timer's pin for a database pin, found by name: the database escapes bus brackets, the query wants them escaped.
+proc iterm_pin {iterm} {
+    set name "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
 proc clock_gate_of {start} {
     set pin [get_pins -quiet $start]
     if {[llength $pin] != 1} {
@@ -409,8 +414,8 @@ dict for {gate_name items} $launch_groups {
     if {$crossed} {
         continue
     }
-    set gclk [sta::db_pin_to_sta [$gate findITerm GCLK]]
-    set clk_pin [sta::db_pin_to_sta [$gate findITerm CLK]]
+    set gclk [iterm_pin [$gate findITerm GCLK]]
+    set clk_pin [iterm_pin [$gate findITerm CLK]]
     set before_fast [get_property $gclk arrival_min_rise]
     set setup_before [sta::worst_slack_cmd max]
     lassign [pin_xy $clk_pin] px py
@@ -425,7 +430,7 @@ dict for {gate_name items} $launch_groups {
         foreach reg $below {
             set ck [$reg findITerm CLK]
             if {$ck ne "NULL"} {
-                set latest [expr {max($latest, [get_property [sta::db_pin_to_sta $ck] arrival_max_rise])}]
+                set latest [expr {max($latest, [get_property [iterm_pin $ck] arrival_max_rise])}]
             }
         }
         set setup_after [sta::worst_slack_cmd max]
