@@ -301,163 +301,6 @@ foreach item $shift_hold {
     }
 }
 
-# LAUNCH CLOCK (shift hold, die): where eight or more of these endpoints take their worst path from registers below
-# one clock gate, one cell in front of that gate's clock pin delays their launch, in place of a delay cell at each
-# endpoint. In the full run of bb06070 the 32 read_shift registers of the SPI capture from the 32 read_hold
-# registers below one CLK_CORE gate; a delay cell at each read_shift input (45 more cells there) made legalization
-# fail among the SPI's registers (trial of commit 175926d), as 531 cells did in the run of 720f28a. The cell is
-# the smallest of buf_1, buf_2 and dlygate4sd1_1 that moves the gate's output at fast by the group's largest need
-# plus 0.01 ns. It stays only where, at the gate's registers, setup in this session stays met and their latest
-# clock at slow stays 0.15 ns under the top of the CLK_CORE trim window (the skew bar); the hold step below then
-# repairs any input of those registers that the later clock brings under its margin. Each endpoint of the group
-# then counts with its slack raised by the measured delay at fast.
-# The timer's pin for a database pin, found by name: the database escapes bus brackets, the query wants them escaped.
-proc iterm_pin {iterm} {
-    set name "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-    return [get_pins [string map {[ \\[ ] \\]} $name]]
-}
-proc clock_gate_of {start} {
-    set pin [get_pins -quiet $start]
-    if {[llength $pin] != 1} {
-        return ""
-    }
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-    for {set level 0} {$level < 8 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {incr level} {
-        set driver ""
-        foreach it [[$iterm getNet] getITerms] {
-            if {[$it isOutputSignal]} {
-                set driver [$it getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match *lgcp* $master]} {
-            return $driver
-        }
-        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-            return ""
-        }
-        set iterm [$driver findITerm A]
-    }
-    return ""
-}
-proc registers_below {gate} {
-    set found {}
-    set queue {}
-    foreach it [$gate getITerms] {
-        if {[$it isOutputSignal] && [$it getNet] ne "NULL"} {
-            lappend queue [$it getNet]
-        }
-    }
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach it [$net getITerms] {
-            if {![$it isInputSignal]} {
-                continue
-            }
-            set load [$it getInst]
-            if {[regexp {lgcp|^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
-                foreach o [$load getITerms] {
-                    if {[$o isOutputSignal] && [$o getNet] ne "NULL"} {
-                        lappend queue [$o getNet]
-                    }
-                }
-            } else {
-                lappend found $load
-            }
-        }
-    }
-    return $found
-}
-# The CLK_CORE window of flow/eco_trim.tcl: 'window CLK_CORE LOW HIGH MUX' in ns at slow.
-set core_window_top ""
-set f [open $dir/reports/5_3_eco_trim.txt]
-while {[gets $f line] >= 0} {
-    if {[lindex $line 0] eq "window" && [lindex $line 1] eq "CLK_CORE"} {
-        set core_window_top [lindex $line 3]
-    }
-}
-close $f
-set launch_groups [dict create]
-foreach item $shift_need {
-    lassign $item name slack start
-    if {$start eq ""} {
-        continue
-    }
-    set gate [clock_gate_of $start]
-    if {$gate ne ""} {
-        dict lappend launch_groups [$gate getName] $item
-    }
-}
-set launch_delays 0
-set launch_raise [dict create]
-dict for {gate_name items} $launch_groups {
-    if {[llength $items] < 8 || $level ne "bateleur_dcr" || $core_window_top eq ""} {
-        continue
-    }
-    set gate [[block] findInst $gate_name]
-    set below [registers_below $gate]
-    set below_names [lmap inst $below { string map {\\ ""} [$inst getName] }]
-    set want 0.0
-    set crossed 0
-    foreach item $items {
-        lassign $item name slack
-        set want [expr {max($want, [shift_threshold $name] - $slack + 0.01)}]
-        if {[get_full_name [get_cells -of_objects [get_pins $name]]] in $below_names} {
-            set crossed 1
-        }
-    }
-    # An endpoint below the same gate would move with its launch: nothing to gain there.
-    if {$crossed} {
-        continue
-    }
-    set gclk [iterm_pin [$gate findITerm GCLK]]
-    set clk_pin [iterm_pin [$gate findITerm CLK]]
-    set before_fast [get_property $gclk arrival_min_rise]
-    set setup_before [sta::worst_slack_cmd max]
-    lassign [pin_xy $clk_pin] px py
-    set x [format %.2f [um $px]]
-    set y [format %.2f [um $py]]
-    set kept ""
-    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
-        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $clk_pin] \
-            -location [list $x $y] -buffer_name eco_launch -net_name eco_launch_net]]
-        set moved [expr {[get_property $gclk arrival_min_rise] - $before_fast}]
-        set latest 0.0
-        foreach reg $below {
-            set ck [$reg findITerm CLK]
-            if {$ck ne "NULL"} {
-                set latest [expr {max($latest, [get_property [iterm_pin $ck] arrival_max_rise])}]
-            }
-        }
-        set setup_after [sta::worst_slack_cmd max]
-        set setup_ok [expr {$setup_after >= 0 || $setup_after >= $setup_before - 1e-12}]
-        if {$moved >= $want && $setup_ok && $latest <= $core_window_top - 0.15} {
-            set kept $cell
-            puts [format "launch: %s: %s in front of its clock pin, %.3f ns later at fast (need %.3f ns), %d endpoints, latest register clock %.3f ns at slow" \
-                $gate_name $cell $moved $want [llength $items] $latest]
-            break
-        }
-        remove_buffers [list [$inst getName]]
-        if {!$setup_ok || $latest > $core_window_top - 0.15} {
-            break
-        }
-    }
-    if {$kept eq ""} {
-        puts [format "launch: %s: no cell kept (need %.3f ns, %d endpoints)" $gate_name $want [llength $items]]
-        continue
-    }
-    lappend inserts [list launch [get_full_name $clk_pin] $kept $x $y]
-    incr launch_delays
-    foreach item $items {
-        dict set launch_raise [lindex $item 0] $moved
-    }
-}
-lassign [slacks "launch clock, $launch_delays cells in front of clock gates"] setup hold
-
 # SETUP: upsizing along the violating paths. Each pass takes the 30 worst endpoints and, on each path, the 8 cells
 # with the longest stage delay (cell and the wire before it), so that a pass stays within minutes.
 set swaps 0
@@ -623,6 +466,191 @@ proc hold_margin_of {name} {
     global hold_margin split_hold_margin split_insts
     return [expr {[dict exists $split_insts [file dirname $name]] ? $split_hold_margin : $hold_margin}]
 }
+# LAUNCH CLOCK (shift hold, die): where eight or more of the shift endpoints to repair take their worst path from
+# registers below one clock gate, one cell in front of that gate's clock pin delays their launch, in place of a
+# delay cell at each endpoint. In the full run of bb06070 the 32 read_shift registers of the SPI capture from the
+# 32 read_hold registers below one CLK_CORE gate; a delay cell at each read_shift input (45 more cells there) made
+# legalization fail among the SPI's registers (trial of commit 175926d), as 531 cells did in the run of 720f28a.
+# The cell is the first of buf_1, buf_2 and dlygate4sd1_1 that moves the gate's output at fast by the group's
+# largest need plus 0.01 ns. It stays only where setup in this session stays met, the gate's registers' latest
+# clock at slow stays 0.15 ns under the top of the CLK_CORE trim window (the skew bar), and it saves cells: fewer of
+# the gate's register inputs go under the hold step's margin than endpoints of the group come over their
+# threshold. The hold step below repairs those inputs. Each endpoint of the group then counts with its slack raised
+# by the measured delay at fast.
+# The timer's pin for a database pin, found by name: the database escapes bus brackets, the query wants them escaped.
+proc iterm_pin {iterm} {
+    set name "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+proc clock_gate_of {start} {
+    set pin [get_pins -quiet $start]
+    if {[llength $pin] != 1} {
+        return ""
+    }
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    for {set level 0} {$level < 8 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {incr level} {
+        set driver ""
+        foreach it [[$iterm getNet] getITerms] {
+            if {[$it isOutputSignal]} {
+                set driver [$it getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            return $driver
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+proc registers_below {gate} {
+    set found {}
+    set queue {}
+    foreach it [$gate getITerms] {
+        if {[$it isOutputSignal] && [$it getNet] ne "NULL"} {
+            lappend queue [$it getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach it [$net getITerms] {
+            if {![$it isInputSignal]} {
+                continue
+            }
+            set load [$it getInst]
+            if {[regexp {lgcp|^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+                foreach o [$load getITerms] {
+                    if {[$o isOutputSignal] && [$o getNet] ne "NULL"} {
+                        lappend queue [$o getNet]
+                    }
+                }
+            } else {
+                lappend found $load
+            }
+        }
+    }
+    return $found
+}
+# The CLK_CORE window of flow/eco_trim.tcl: 'window CLK_CORE LOW HIGH MUX' in ns at slow.
+set core_window_top ""
+set f [open $dir/reports/5_3_eco_trim.txt]
+while {[gets $f line] >= 0} {
+    if {[lindex $line 0] eq "window" && [lindex $line 1] eq "CLK_CORE"} {
+        set core_window_top [lindex $line 3]
+    }
+}
+close $f
+set launch_groups [dict create]
+foreach item $shift_need {
+    lassign $item name slack start
+    if {$start eq ""} {
+        continue
+    }
+    set gate [clock_gate_of $start]
+    if {$gate ne ""} {
+        dict lappend launch_groups [$gate getName] $item
+    }
+}
+set launch_delays 0
+set launch_raise [dict create]
+dict for {gate_name items} $launch_groups {
+    if {[llength $items] < 8 || $level ne "bateleur_dcr" || $core_window_top eq ""} {
+        continue
+    }
+    set gate [[block] findInst $gate_name]
+    set below [registers_below $gate]
+    set below_names [lmap inst $below { string map {\\ ""} [$inst getName] }]
+    set want 0.0
+    set crossed 0
+    foreach item $items {
+        lassign $item name slack
+        set want [expr {max($want, [shift_threshold $name] - $slack + 0.01)}]
+        if {[get_full_name [get_cells -of_objects [get_pins $name]]] in $below_names} {
+            set crossed 1
+        }
+    }
+    # An endpoint below the same gate would move with its launch: nothing to gain there.
+    if {$crossed} {
+        continue
+    }
+    set gclk [iterm_pin [$gate findITerm GCLK]]
+    set clk_pin [iterm_pin [$gate findITerm CLK]]
+    # The data inputs of the gate's registers, with their hold slack in this session before the cell.
+    set inputs {}
+    foreach reg $below {
+        foreach it [$reg getITerms] {
+            if {[$it isInputSignal] && [[$it getMTerm] getName] ni {CLK GATE_N}} {
+                set pin [iterm_pin $it]
+                lappend inputs [list $pin [endpoint_slack $pin min]]
+            }
+        }
+    }
+    set before_fast [get_property $gclk arrival_min_rise]
+    set setup_before [sta::worst_slack_cmd max]
+    lassign [pin_xy $clk_pin] px py
+    set x [format %.2f [um $px]]
+    set y [format %.2f [um $py]]
+    set kept ""
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $clk_pin] \
+            -location [list $x $y] -buffer_name eco_launch -net_name eco_launch_net]]
+        set moved [expr {[get_property $gclk arrival_min_rise] - $before_fast}]
+        set latest 0.0
+        foreach reg $below {
+            set ck [$reg findITerm CLK]
+            if {$ck ne "NULL"} {
+                set latest [expr {max($latest, [get_property [iterm_pin $ck] arrival_max_rise])}]
+            }
+        }
+        set setup_after [sta::worst_slack_cmd max]
+        set setup_ok [expr {$setup_after >= 0 || $setup_after >= $setup_before - 1e-12}]
+        # The cell must save cells: the group's endpoints that it lifts over their threshold, against the gate's
+        # register inputs that it takes under the hold step's margin.
+        set saved 0
+        foreach item $items {
+            lassign $item name slack
+            if {$slack + $moved >= [shift_threshold $name]} {
+                incr saved
+            }
+        }
+        set added 0
+        foreach input $inputs {
+            lassign $input pin slack_before
+            if {$slack_before >= [hold_margin_of [get_full_name $pin]] && \
+                [endpoint_slack $pin min] < [hold_margin_of [get_full_name $pin]]} {
+                incr added
+            }
+        }
+        puts [format "launch: %s: %s: %.3f ns later at fast (need %.3f ns), %d of %d endpoints lifted, %d register inputs under the hold margin, latest register clock %.3f ns at slow" \
+            $gate_name $cell $moved $want $saved [llength $items] $added $latest]
+        if {$moved >= $want && $setup_ok && $latest <= $core_window_top - 0.15 && $added < $saved} {
+            set kept $cell
+            break
+        }
+        remove_buffers [list [$inst getName]]
+        if {!$setup_ok || $latest > $core_window_top - 0.15 || $added >= $saved && $moved >= $want} {
+            break
+        }
+    }
+    if {$kept eq ""} {
+        puts [format "launch: %s: no cell kept (need %.3f ns, %d endpoints)" $gate_name $want [llength $items]]
+        continue
+    }
+    lappend inserts [list launch [get_full_name $clk_pin] $kept $x $y]
+    incr launch_delays
+    foreach item $items {
+        dict set launch_raise [lindex $item 0] $moved
+    }
+}
+lassign [slacks "launch clock, $launch_delays cells in front of clock gates"] setup hold
+
 set delays 0
 # Both corners: at the slow corner the ADC inputs' hold binds (data may change 1.0 ns after the clock edge at the
 # pads, while the input registers' clock arrives over 2 ns after it), at the fast corner the register paths do.

@@ -30,6 +30,7 @@ while {[gets $f line] >= 0} {
         split {lappend inserts $line}
         move {lappend inserts $line}
         delay {lappend inserts $line}
+        launch {lappend inserts $line}
         "#" {}
         default {error "5_3_eco_plan.txt: unparsed line: $line"}
     }
