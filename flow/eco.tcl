@@ -14,11 +14,8 @@
 #     stays positive;
 #   - capture: the buffers and inverters on each path with a setup miss in capture mode (reports/5_3_eco_capture.txt,
 #     written by flow/eco_mode.tcl) go up to a drive of 4, where the functional setup slack does not drop;
-#   - launch clock: where eight or more shift hold endpoints take their worst path from registers below one clock
-#     gate, one cell in front of that gate's clock pin;
-#   - shift: delay cells in front of each register input under 0.05 ns of hold slack in shift mode, or under 0.10 ns
-#     below a local clock buffer of this plan (reports/5_3_eco_shift.txt), as many as the miss needs at the slow
-#     corner, where the functional setup slack at that input stays positive;
+#   - shift: delay cells in front of each register input with a hold miss in shift mode (reports/5_3_eco_shift.txt),
+#     as many as the miss needs at the slow corner, where the functional setup slack at that input stays positive;
 #   - slew and capacitance: the driver of each net over a limit goes up in drive, and a net still over it gets a
 #     buffer beside its driver;
 #   - antenna: a gate pin left over the antenna ratio after routing gets a buffer beside its net's driver;
@@ -125,7 +122,7 @@ foreach mode {shift capture} {
         }
     }
 }
-puts "test modes: [llength $capture_setup] setup misses in capture, [llength $shift_hold] hold endpoints listed in shift"
+puts "test modes: [llength $capture_setup] setup misses in capture, [llength $shift_hold] hold misses in shift"
 # Clock pins over the slew limit at typical, with their local buffers, found by flow/eco_clock.tcl.
 set clock_file $dir/reports/5_3_eco_clock.txt
 if {![file exists $clock_file]} {
@@ -201,8 +198,7 @@ foreach inst [[block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 # Insertions kept, in order: {split CELL X Y PIN ...} puts a buffer at (X, Y) um in front of the listed pins of one
-# net, {launch CLOCK_PIN CELL X Y} puts a cell at (X, Y) um in front of a clock gate's clock pin, {insert LOAD_PIN
-# CELL} puts a cell in front of one load pin, {drive DRIVER_PIN CELL X Y} puts a buffer at
+# net, {insert LOAD_PIN CELL} puts a cell in front of one load pin, {drive DRIVER_PIN CELL X Y} puts a buffer at
 # (X, Y) um between a driver and all its loads. flow/eco_apply.tcl makes them again, in this order, on the routed
 # database. None is taken out again once made: taking a trial buffer out left the timing graph without a worst
 # slack (die, full run of commit 9c468cd).
@@ -241,65 +237,6 @@ foreach split $clock_splits {
     incr clock_buffers
 }
 lassign [slacks "clock slew, $clock_buffers local clock buffers"] setup hold
-
-# SHIFT HOLD LIST: flow/eco_mode.tcl lists the die's shift hold endpoints up to 0.10 ns, with the startpoint of each
-# one's worst path. An endpoint is repaired when its slack is under 0.05 ns, or under 0.10 ns when its register lies
-# below one of this plan's local clock buffers, directly or through clock gates and tree buffers: flow/eco_mode.tcl
-# reads shift before the buffers exist. In the full run of bb06070, eco_split9950 in front of the SCLK gates _35707_
-# and _35710_ put the SPI's read_shift registers 0.049 ns later at fast; read_hold[0] to read_shift[0] went from
-# +0.056 ns (listed under 0.05 ns only) to -0.003 ns in the flow's final timing.
-set split_below [dict create]
-foreach item $clock_splits {
-    foreach pin_name [lrange $item 3 end] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
-        set queue {}
-        if {[regexp {lgcp|^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-            foreach it [$inst getITerms] {
-                if {[$it isOutputSignal] && [$it getNet] ne "NULL"} {
-                    lappend queue [$it getNet]
-                }
-            }
-        } else {
-            dict set split_below [string map {\\ ""} [$inst getName]] 1
-        }
-        while {[llength $queue]} {
-            set net [lindex $queue 0]
-            set queue [lrange $queue 1 end]
-            foreach it [$net getITerms] {
-                if {![$it isInputSignal]} {
-                    continue
-                }
-                set load [$it getInst]
-                if {[regexp {lgcp|^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
-                    foreach o [$load getITerms] {
-                        if {[$o isOutputSignal] && [$o getNet] ne "NULL"} {
-                            lappend queue [$o getNet]
-                        }
-                    }
-                } else {
-                    dict set split_below [string map {\\ ""} [$load getName]] 1
-                }
-            }
-        }
-    }
-}
-puts "shift: [dict size $split_below] registers below the local clock buffers"
-proc shift_threshold {name} {
-    global split_below
-    set below [dict exists $split_below [get_full_name [get_cells -of_objects [get_pins $name]]]]
-    return [expr {$below ? 0.10 : 0.05}]
-}
-set shift_need {}
-foreach item $shift_hold {
-    lassign $item name slack start
-    if {![llength [get_pins -quiet $name]]} {
-        puts "WARNING: shift hold endpoint $name not found"
-        continue
-    }
-    if {$slack < [shift_threshold $name]} {
-        lappend shift_need [list $name $slack $start]
-    }
-}
 
 # SETUP: upsizing along the violating paths. Each pass takes the 30 worst endpoints and, on each path, the 8 cells
 # with the longest stage delay (cell and the wire before it), so that a pass stays within minutes.
@@ -466,191 +403,6 @@ proc hold_margin_of {name} {
     global hold_margin split_hold_margin split_insts
     return [expr {[dict exists $split_insts [file dirname $name]] ? $split_hold_margin : $hold_margin}]
 }
-# LAUNCH CLOCK (shift hold, die): where eight or more of the shift endpoints to repair take their worst path from
-# registers below one clock gate, one cell in front of that gate's clock pin delays their launch, in place of a
-# delay cell at each endpoint. In the full run of bb06070 the 32 read_shift registers of the SPI capture from the
-# 32 read_hold registers below one CLK_CORE gate; a delay cell at each read_shift input (45 more cells there) made
-# legalization fail among the SPI's registers (trial of commit 175926d), as 531 cells did in the run of 720f28a.
-# The cell is the first of buf_1, buf_2 and dlygate4sd1_1 that moves the gate's output at fast by the group's
-# largest need plus 0.01 ns. It stays only where setup in this session stays met, the gate's registers' latest
-# clock at slow stays 0.15 ns under the top of the CLK_CORE trim window (the skew bar), and it saves cells: fewer of
-# the gate's register inputs go under the hold step's margin than endpoints of the group come over their
-# threshold. The hold step below repairs those inputs. Each endpoint of the group then counts with its slack raised
-# by the measured delay at fast.
-# The timer's pin for a database pin, found by name: the database escapes bus brackets, the query wants them escaped.
-proc iterm_pin {iterm} {
-    set name "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-    return [get_pins [string map {[ \\[ ] \\]} $name]]
-}
-proc clock_gate_of {start} {
-    set pin [get_pins -quiet $start]
-    if {[llength $pin] != 1} {
-        return ""
-    }
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-    for {set level 0} {$level < 8 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {incr level} {
-        set driver ""
-        foreach it [[$iterm getNet] getITerms] {
-            if {[$it isOutputSignal]} {
-                set driver [$it getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match *lgcp* $master]} {
-            return $driver
-        }
-        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-            return ""
-        }
-        set iterm [$driver findITerm A]
-    }
-    return ""
-}
-proc registers_below {gate} {
-    set found {}
-    set queue {}
-    foreach it [$gate getITerms] {
-        if {[$it isOutputSignal] && [$it getNet] ne "NULL"} {
-            lappend queue [$it getNet]
-        }
-    }
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach it [$net getITerms] {
-            if {![$it isInputSignal]} {
-                continue
-            }
-            set load [$it getInst]
-            if {[regexp {lgcp|^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
-                foreach o [$load getITerms] {
-                    if {[$o isOutputSignal] && [$o getNet] ne "NULL"} {
-                        lappend queue [$o getNet]
-                    }
-                }
-            } else {
-                lappend found $load
-            }
-        }
-    }
-    return $found
-}
-# The CLK_CORE window of flow/eco_trim.tcl: 'window CLK_CORE LOW HIGH MUX' in ns at slow.
-set core_window_top ""
-set f [open $dir/reports/5_3_eco_trim.txt]
-while {[gets $f line] >= 0} {
-    if {[lindex $line 0] eq "window" && [lindex $line 1] eq "CLK_CORE"} {
-        set core_window_top [lindex $line 3]
-    }
-}
-close $f
-set launch_groups [dict create]
-foreach item $shift_need {
-    lassign $item name slack start
-    if {$start eq ""} {
-        continue
-    }
-    set gate [clock_gate_of $start]
-    if {$gate ne ""} {
-        dict lappend launch_groups [$gate getName] $item
-    }
-}
-set launch_delays 0
-set launch_raise [dict create]
-dict for {gate_name items} $launch_groups {
-    if {[llength $items] < 8 || $level ne "bateleur_dcr" || $core_window_top eq ""} {
-        continue
-    }
-    set gate [[block] findInst $gate_name]
-    set below [registers_below $gate]
-    set below_names [lmap inst $below { string map {\\ ""} [$inst getName] }]
-    set want 0.0
-    set crossed 0
-    foreach item $items {
-        lassign $item name slack
-        set want [expr {max($want, [shift_threshold $name] - $slack + 0.01)}]
-        if {[get_full_name [get_cells -of_objects [get_pins $name]]] in $below_names} {
-            set crossed 1
-        }
-    }
-    # An endpoint below the same gate would move with its launch: nothing to gain there.
-    if {$crossed} {
-        continue
-    }
-    set gclk [iterm_pin [$gate findITerm GCLK]]
-    set clk_pin [iterm_pin [$gate findITerm CLK]]
-    # The data inputs of the gate's registers, with their hold slack in this session before the cell.
-    set inputs {}
-    foreach reg $below {
-        foreach it [$reg getITerms] {
-            if {[$it isInputSignal] && [[$it getMTerm] getName] ni {CLK GATE_N}} {
-                set pin [iterm_pin $it]
-                lappend inputs [list $pin [endpoint_slack $pin min]]
-            }
-        }
-    }
-    set before_fast [get_property $gclk arrival_min_rise]
-    set setup_before [sta::worst_slack_cmd max]
-    lassign [pin_xy $clk_pin] px py
-    set x [format %.2f [um $px]]
-    set y [format %.2f [um $py]]
-    set kept ""
-    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
-        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $clk_pin] \
-            -location [list $x $y] -buffer_name eco_launch -net_name eco_launch_net]]
-        set moved [expr {[get_property $gclk arrival_min_rise] - $before_fast}]
-        set latest 0.0
-        foreach reg $below {
-            set ck [$reg findITerm CLK]
-            if {$ck ne "NULL"} {
-                set latest [expr {max($latest, [get_property [iterm_pin $ck] arrival_max_rise])}]
-            }
-        }
-        set setup_after [sta::worst_slack_cmd max]
-        set setup_ok [expr {$setup_after >= 0 || $setup_after >= $setup_before - 1e-12}]
-        # The cell must save cells: the group's endpoints that it lifts over their threshold, against the gate's
-        # register inputs that it takes under the hold step's margin.
-        set saved 0
-        foreach item $items {
-            lassign $item name slack
-            if {$slack + $moved >= [shift_threshold $name]} {
-                incr saved
-            }
-        }
-        set added 0
-        foreach input $inputs {
-            lassign $input pin slack_before
-            if {$slack_before >= [hold_margin_of [get_full_name $pin]] && \
-                [endpoint_slack $pin min] < [hold_margin_of [get_full_name $pin]]} {
-                incr added
-            }
-        }
-        puts [format "launch: %s: %s: %.3f ns later at fast (need %.3f ns), %d of %d endpoints lifted, %d register inputs under the hold margin, latest register clock %.3f ns at slow" \
-            $gate_name $cell $moved $want $saved [llength $items] $added $latest]
-        if {$moved >= $want && $setup_ok && $latest <= $core_window_top - 0.15 && $added < $saved} {
-            set kept $cell
-            break
-        }
-        remove_buffers [list [$inst getName]]
-        if {!$setup_ok || $latest > $core_window_top - 0.15 || $added >= $saved && $moved >= $want} {
-            break
-        }
-    }
-    if {$kept eq ""} {
-        puts [format "launch: %s: no cell kept (need %.3f ns, %d endpoints)" $gate_name $want [llength $items]]
-        continue
-    }
-    lappend inserts [list launch [get_full_name $clk_pin] $kept $x $y]
-    incr launch_delays
-    foreach item $items {
-        dict set launch_raise [lindex $item 0] $moved
-    }
-}
-lassign [slacks "launch clock, $launch_delays cells in front of clock gates"] setup hold
-
 set delays 0
 # Both corners: at the slow corner the ADC inputs' hold binds (data may change 1.0 ns after the clock edge at the
 # pads, while the input registers' clock arrives over 2 ns after it), at the fast corner the register paths do.
@@ -740,21 +492,15 @@ lassign [slacks "capture, $capture_swaps steps of upsizing on capture paths"] se
 # miss at the slow corner (sg13g2_dlygate4sd1_1 about 0.2 ns, sg13g2_dlygate4sd3_1 about 0.55 ns at a light load,
 # from the kit's slow Liberty), with 0.1 ns of margin (0.05 ns left misses of 30 ps in the die). Each cell stays only where the input's functional setup slack
 # stays at 0.05 ns or more.
-
 set shift_delays 0
-set shift_listed 0
-foreach item $shift_need {
+foreach item $shift_hold {
     lassign $item name slack
-    set endpoint [get_pins $name]
-    if {[dict exists $launch_raise $name]} {
-        set slack [expr {$slack + [dict get $launch_raise $name]}]
-    }
-    set threshold [shift_threshold $name]
-    if {$slack >= $threshold} {
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} {
+        puts "WARNING: shift hold endpoint $name not found"
         continue
     }
-    incr shift_listed
-    set need [expr {-$slack + 0.1 + ($threshold - 0.05)}]
+    set need [expr {-$slack + 0.1}]
     set cells {}
     while {$need > 0} {
         if {$need > 0.25} {
@@ -777,7 +523,7 @@ foreach item $shift_need {
         break
     }
 }
-lassign [slacks "shift, $shift_delays delay cells on $shift_listed endpoints"] setup hold
+lassign [slacks "shift, $shift_delays delay cells"] setup hold
 
 # ELECTRICAL: pins over their slew or capacitance limit (the kit's Liberty: 300 fF on a drive-1 output, 600 fF on
 # drive 2). The driver of each such net goes one drive strength up, at most two steps, where neither worst slack
@@ -932,4 +678,4 @@ foreach item $inserts {
     puts $plan $item
 }
 close $plan
-puts "ECO plan: $trim_moves gates moved and $trim_delays delay cells for the clock trim, $clock_buffers local clock buffers, $swaps cells upsized and $macro_drives buffers at macro outputs for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $launch_delays cells in front of clock gates and $shift_delays delay cells for shift, $electrical_swaps cells upsized and $drives buffers for slew and capacitance, $antenna_buffers buffers for antenna faults"
+puts "ECO plan: $trim_moves gates moved and $trim_delays delay cells for the clock trim, $clock_buffers local clock buffers, $swaps cells upsized and $macro_drives buffers at macro outputs for setup, $delays delay cells for hold, $capture_swaps upsizing steps for capture, $shift_delays delay cells for shift, $electrical_swaps cells upsized and $drives buffers for slew and capacitance, $antenna_buffers buffers for antenna faults"

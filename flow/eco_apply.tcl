@@ -30,7 +30,6 @@ while {[gets $f line] >= 0} {
         split {lappend inserts $line}
         move {lappend inserts $line}
         delay {lappend inserts $line}
-        launch {lappend inserts $line}
         "#" {}
         default {error "5_3_eco_plan.txt: unparsed line: $line"}
     }
@@ -90,17 +89,6 @@ foreach item $inserts {
         }
         insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name eco_trim \
             -net_name eco_trim_net
-        incr count
-        continue
-    }
-    if {[lindex $item 0] eq "launch"} {
-        lassign $item kind pin_name cell x y
-        set pin [get_pins -quiet $pin_name]
-        if {[llength $pin] != 1} {
-            error "5_3_eco_plan.txt: no single pin $pin_name"
-        }
-        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name eco_launch \
-            -net_name eco_launch_net
         incr count
         continue
     }

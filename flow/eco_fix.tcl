@@ -1,5 +1,5 @@
 # Stage 5_3_eco, last step (die): pins over a slew or capacitance limit after the ECO's own routing, repaired by
-# upsizing their drivers.
+# upsizing their drivers, and register inputs left under a small hold margin, repaired by a delay cell each.
 #
 # The ECO plans on the routed wires, but its legalization moves cells next to its new ones, and the nets on moved
 # cells are routed again. A route can come back with a detour: in a trial of the clock trim, _23935_ moved 4.8 um, and
@@ -8,14 +8,16 @@
 # the functional constraints and writes reports/5_3_eco_fix_plan.txt for flow/eco_apply.tcl:
 #   resize CELL MASTER    the driver of a net over a limit, one or two drive strengths up, kept where neither worst
 #                         slack goes below zero because of it;
-#   drive PIN CELL X Y    a driver still over the limit gets a buffer beside it that drives all of its loads.
+#   drive PIN CELL X Y    a driver still over the limit gets a buffer beside it that drives all of its loads;
+#   insert PIN CELL       a delay cell in front of a register input under 0.02 ns of hold slack in any mode, found
+#                         here in func and by flow/eco_hold.tcl in shift and capture.
 # A resize keeps the net and its pins, so the extracted parasitics stay valid for the check. The limit is the
 # Liberty's, with 2.5% of margin on slew for sign-off's extraction (flow/eco_limits.tcl names 1.5%). The bank
 # writes the plan with its header only: its ECO signed off without this step.
 source [file dirname [info script]]/common/open.tcl
 set ::clock_tree_built 1
 set plan [open $dir/reports/5_3_eco_fix_plan.txt w]
-puts $plan "# Written by flow/eco_fix.tcl from 5_3_eco at slow in mode func: drivers of nets over a limit after the ECO's routing."
+puts $plan "# Written by flow/eco_fix.tcl from 5_3_eco in mode func: drivers of nets over a limit, and register inputs under the hold margin, after the ECO's routing."
 if {$level ne "bateleur_dcr"} {
     close $plan
     puts "eco_fix: not run at $level"
@@ -144,5 +146,56 @@ dict for {name master} $resized {
 foreach item $buffered {
     puts $plan $item
 }
-close $plan
 puts "eco_fix: [dict size $resized] drivers upsized, [llength $buffered] buffered"
+
+# HOLD: a sg13g2_dlygate4sd1_1 (about 0.08 ns at fast, 0.2 ns at slow) in front of each register input under 0.02 ns
+# of hold slack after the ECO's routing, in func (this session, both corners) or in a test mode (flow/eco_hold.tcl).
+# Each cell stays only where the input's functional setup slack stays at 0.05 ns or more.
+set hold_margin 0.02
+set hold_ends [dict create]
+foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 2000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_property $path endpoint]
+        if {![get_property $endpoint is_port]} {
+            dict set hold_ends [get_full_name $endpoint] func
+        }
+    }
+}
+foreach mode {shift capture} {
+    set file $dir/reports/5_3_eco_hold_$mode.txt
+    if {![file exists $file]} {
+        error "missing $file: flow/eco_hold.tcl runs before this step"
+    }
+    set f [open $file]
+    while {[gets $f line] >= 0} {
+        if {[lindex $line 0] eq "hold"} {
+            if {![dict exists $hold_ends [lindex $line 1]]} {
+                dict set hold_ends [lindex $line 1] $mode
+            }
+        } elseif {[string index $line 0] ne "#" && [string trim $line] ne ""} {
+            close $f
+            error "$file: unparsed line: $line"
+        }
+    }
+    close $f
+}
+set hold_cells 0
+dict for {name mode} $hold_ends {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "eco_fix: hold endpoint $name not found"
+    }
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -buffer_name fix_hold -net_name fix_hold_net]]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 0.05} {
+        remove_buffers [list [$inst getName]]
+        puts [format "eco_fix: %s (%s): a delay cell leaves %.3f ns of setup; left" $name $mode $setup]
+        continue
+    }
+    puts $plan "insert $name sg13g2_dlygate4sd1_1"
+    incr hold_cells
+}
+close $plan
+puts "eco_fix: $hold_cells delay cells for hold, of [dict size $hold_ends] register inputs under $hold_margin ns"

@@ -3,9 +3,7 @@
 # One session holds one mode's constraints, and the ECO itself runs under the functional ones, so this step reads
 # the routed database with MODE's constraints exactly as sign-off sets them (case analysis included), reads the
 # routed parasitics, and writes reports/5_3_eco_MODE.txt for flow/eco.tcl:
-#   hold ENDPOINT SLACK_NS START
-#                               each register input with a hold miss at the slow or the fast corner (worst of both),
-#                               in the die's shift mode each one under 0.10 ns, with the startpoint of its worst path;
+#   hold ENDPOINT SLACK_NS      each register input with a hold miss at the slow or the fast corner (worst of both);
 #   setup ENDPOINT SLACK_NS CELL ...
 #                               each register input with a setup miss at the slow corner, with the cells of its
 #                               worst path ordered by stage delay, longest first (clock cells left out).
@@ -35,12 +33,7 @@ set hold_worst {}
 # read_hold to read_shift paths ended at +0.037 ns in the die and -0.003 ns flat (trial 4 of the clock trim). 100 ps
 # put 531 delay cells around the SPI's registers, legalization failed there and, with 13,817 neighbours freed, the
 # rerouted die read -5.135 ns (full run of commit 720f28a, whose ECO was therefore not kept).
-# The list goes up to 0.10 ns: flow/eco.tcl repairs an endpoint under 0.05 ns, and one under 0.10 ns whose register
-# lies below one of its local clock buffers, which this step does not see (read_shift[0] of the SPI, +0.056 ns here,
-# ended at -0.003 ns in the flow's final timing of the full run of bb06070, 0.049 ns of it from such a buffer).
-# Each line also names the startpoint of the worst path, for the ECO's launch-side clock delay.
-set hold_report_margin [expr {$level eq "bateleur_dcr" && $mode eq "shift" ? 0.10 : 0.0}]
-set hold_start {}
+set hold_report_margin [expr {$level eq "bateleur_dcr" && $mode eq "shift" ? 0.05 : 0.0}]
 foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_report_margin -group_path_count 5000 \
             -endpoint_path_count 1 -sort_by_slack] {
@@ -52,12 +45,11 @@ foreach corner {slow fast} {
         set slack [get_property $path slack]
         if {![dict exists $hold_worst $name] || $slack < [dict get $hold_worst $name]} {
             dict set hold_worst $name $slack
-            dict set hold_start $name [get_full_name [get_property $path startpoint]]
         }
     }
 }
 dict for {name slack} $hold_worst {
-    puts $out [format "hold %s %.4f %s" $name $slack [dict get $hold_start $name]]
+    puts $out [format "hold %s %.4f" $name $slack]
     incr hold_count
 }
 
