@@ -20,7 +20,7 @@ A state names the commit or the run that it refers to.
 At commit a6362e8 ``signoff run`` with ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` passes for the die and for the bank.
 At that commit the testbench runs are on RTL, no netlist run was made, and the 45 model tests pass.
 The die and the bank are then placed at 8.51 ns and not routed, so that commit has no clock tree and no figure for skew, insertion, IR drop, DRC, LVS or sign-off timing.
-Rows L6, B1 to B4 and I2 name the full run (``make signoff`` of commit 54b9dcb from a clean checkout, in which both levels are signed off; runs/full_run.rst, runs/release.rst).
+Rows L6, B1 to B4 and I2 name the full run (``make signoff`` of commit cd11bca from a clean checkout, in which both levels are signed off and every own check passes; runs/full_run.rst, runs/release.rst).
 Row R5 names the model tests and the die bench run on the sources that add the case ``crossing``; there the 54 model tests pass.
 A row is closed only by a passing run that shows the whole fix.
 A row is open when it needs a run that has not been made, or when its run fails.
@@ -73,12 +73,12 @@ A row is open when it needs a run that has not been made, or when its run fails.
      - The MISO register was planned on SCLK falling, but every sg13g2 flip-flop is rising-edge.
      - medium
      - The MISO register is clocked through the ``clk_inv`` wrapper and is the last element of a chain.
-     - Function closed by die bench ``regs`` at a6362e8. Timing closed by the die's sign-off in the full run (``make signoff`` of 54b9dcb, SIGNOFF PASS, runs/full_run.rst): every MISO and SCAN_EN port item passes in func, shift and capture.
+     - Function closed by die bench ``regs`` at a6362e8. Timing closed by the die's sign-off in the full run (``make signoff`` of cd11bca, SIGNOFF PASS, runs/full_run.rst): every MISO and SCAN_EN port item passes in func, shift and capture.
    * - B1
      - The bank outline (0.90 mm2) was too small for its content, and utilization was undefined across the levels. Its five SRAMs take 0.36 mm2, and at 53% nothing is left for three chains, nine multipliers and eight accumulators.
      - high
      - Utilization is flat over both levels. The bank is sized from its own synthesized area at about 60% (885 x 1,300 um in the specification).
-     - Closed: ``checks/utilization.py`` on both final databases of the full run: 53.31% (target 53%, band 52.5% to 53.5%).
+     - Closed: ``checks/utilization.py`` on both final databases of the full run: 53.42% (target 53%, band 52.5% to 53.5%).
    * - B2
      - The pad order did not fit a 2.3 to 2.4 mm die. With pad rows 140 um in from the edge a side has (D - 640 um)/80 um slots, 20 at 2.3 mm, and the south group alone needs 21 plus the ADC wrap.
      - high
@@ -88,7 +88,7 @@ A row is open when it needs a run that has not been made, or when its run fails.
      - Shift insertion over 3.5 ns. The pad, gate and mux leave no room for a trunk, and SCAN_CLK from the south pad to a controller at the north pad adds about 0.9 ns, 3.7 to 3.85 ns in all.
      - high
      - The CLK_CORE controller sits at the core's centre with trunks of about equal length from the CLK_CORE pad (north middle) and the SCAN_CLK pad (south middle). The tree budget is 2.1 ns with about 1.1 ns inside the bank.
-     - Insertion and skew met in the full run of bb06070 (the clock trim; runs/closure.rst, "Sixth pass"): ``checks/clock_flat.py`` on its sign-off netlists and SPEFs reads shift SCAN_CLK 2.837 to 3.428 ns and skew 0.591 ns at slow, 0.379 ns at fast; func CLK_CORE 2.859 to 3.450 ns, skew 0.591 ns. The check still fails on its flat hold item (-0.003 ns in shift at fast). The full run of 54b9dcb read 4.043 ns and 1.408 ns in shift.
+     - Closed by the full run (the clock trim and the hold step after the ECO's routing; runs/closure.rst, "Sixth pass" and "Seventh pass"): ``checks/clock_flat.py`` PASS on its sign-off netlists and SPEFs, shift SCAN_CLK 2.835 to 3.427 ns and skew 0.592 ns at slow, 0.379 ns at fast; func CLK_CORE 2.863 to 3.455 ns, skew 0.592 ns; flat hold +0.020 ns. The full run of 54b9dcb read 4.043 ns and 1.408 ns in shift.
    * - B4
      - The west band was narrower than its two buffers: two 2P 512x16 side by side need 2 x 402.6 + 40 = 845 um, and 45% of a 1.73 mm core is 0.78 mm.
      - medium
@@ -133,4 +133,4 @@ A row is open when it needs a run that has not been made, or when its run fails.
      - The bank's ``ld_rdata`` came through a 5:1 mux after the SRAM pin registers, which lie up to 900 um from the bank's west edge. At placement it missed the 40% output budget by 0.95 ns.
      - high
      - The answer is registered at the port. ``ld_ack``, ``ld_err`` and ``ld_rdata`` come 4 cycles after ``ld_req``.
-     - Closed by the full run: function at 322ee90 (bank runs ``host`` and ``reset``, latency 4 on every access; the die runs pass); the bank's sign-off passes (setup +0.348 ns) and the die's passes (SIGNOFF PASS, setup +0.319 ns). The die registers the buffer address operands and adds them after the register (commit a047aac, reason: the -0.861 ns of the run of 56a4152 on smp_chan to buf_addr); the paths from the bank's outputs have +0.547 ns in the flow's final timing.
+     - Closed by the full run: function at 322ee90 (bank runs ``host`` and ``reset``, latency 4 on every access; the die runs pass); the bank's sign-off passes (setup +0.290 ns) and the die's passes (SIGNOFF PASS, setup +0.032 ns). The die registers the buffer address operands and adds them after the register (commit a047aac, reason: the -0.861 ns of the run of 56a4152 on smp_chan to buf_addr); the paths from the bank's outputs have +0.547 ns in the flow's final timing.

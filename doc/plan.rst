@@ -834,6 +834,21 @@ The die's ECO therefore starts with a trim of the routed trees (flow/eco_trim.tc
 
 The ECO's later steps (hold, setup, the test modes) see the trimmed clocks: each session makes the trim first and reads the routed parasitics again with the trim folded in (flow/spef_trim.py), since a pin that a net's extracted parasitics do not name gets no wire delay.
 
+Hold after the ECO's routing
+----------------------------
+
+The ECO plans its hold repair on the routed wires before its own cells are placed and its nets routed again, so the result moves by a few tens of ps.
+In the full run of commit bb06070 the SPI's read_shift registers came out 0.059 ns later at fast in shift than planned (0.049 ns of it behind a local clock buffer that the same ECO added), and read_hold to read_shift ended at -0.003 ns.
+Repairing more inside the plan did not work on that die: 45 more delay cells among the SPI's registers made legalization fail, and a wider margin that did legalize rerouted the long SCAN_CLK feed net and broke the flat skew bar in shift.
+After the ECO's routing and extraction, flow/eco_hold.tcl (shift, capture) and flow/eco_fix.tcl (func) therefore list each register input under 0.02 ns of hold slack at either corner, and each takes one sg13g2_dlygate4sd1_1 where functional setup stays at 0.05 ns or more.
+Only the new cells and their nets are placed and routed.
+
+Timing libraries
+----------------
+
+Synthesis, placement, the trees, every repair, the bank's timing views and sign-off all read the kit's standard-cell Liberty (revision 0.1.4).
+Sign-off's default for this kit is the flow platform's copy (revision 0.1.3), which read the die of bb06070 0.27 ns kinder in setup and 0.04 ns kinder in shift hold; both sign-off configurations name the kit's files per corner.
+
 Port budgets
 ============
 
@@ -1162,5 +1177,5 @@ This specification was written from the requirements, the implementation plan an
 The SRAM and pad sizes were read from the kit's LEF files, and the sheet resistances from the kit's technology LEF.
 The sign check was worked by hand and its integer steps recomputed.
 The worked case of a fractional M and a target crossing the reference gives the model's values; the model tests ``test_crossing`` and the die bench's ``workload`` run (case ``crossing``, on the RTL) check it.
-No layout, timing or power run stands behind the floorplan, clock and grid figures yet.
-They are estimates until the first placement and the signoff runs replace them.
+The floorplan, clock and grid figures were first written as estimates; the sections on core size, clock budgets, the trim after routing and the hold step after the ECO's routing give the measured figures and name their runs.
+The run of record is the full run of commit cd11bca (runs/full_run.rst, runs/release.rst).

@@ -622,3 +622,67 @@ Outcome of the sixth pass: the full run of bb06070 signs off both levels (SIGNOF
 meets flat insertion and skew in every domain and mode at slow and fast (worst 3.450 ns and 0.595 ns), with the
 same figures as trial 4 with the fix step. ``checks/clock_flat.py`` fails on its flat hold item only (-0.003 ns
 at fast in shift, u_spi.read_hold to u_spi.read_shift). Every other own check passes on that run's data.
+
+Seventh pass: hold after the ECO's routing, and the sign-off library
+====================================================================
+
+The open item of the sixth pass was flat hold, -0.003 ns at fast in shift on the SPI's read_hold to read_shift
+paths (CLK_CORE registers into SCLK registers, both on SCAN_CLK in shift). Two causes, read on the data of the full
+run of bb06070:
+
+- The ECO's own routing. flow/eco_mode.tcl read read_hold[0] to read_shift[0] at +0.056 ns on the routed die with
+  the clock trim folded in, above its listing margin of 0.05 ns. The ECO then put a local clock buffer
+  (eco_split9950) in front of the SCLK gates _35707_ and _35710_ for clock pin slew; the read_shift registers below
+  them came out 0.049 ns later at fast, and the path ended at -0.003 ns in the flow's final timing. An OpenSTA
+  session on the routed database (flow/eco_mode.tcl's steps, then the path with its full clock) gave these figures.
+- The library. The die's sign-off read the same path at +0.037 ns: it read the flow platform's copy of the
+  standard-cell Liberty (revision 0.1.3), while the flow, the bank's views and ``checks/clock_flat.py`` read the
+  kit's (revision 0.1.4). A die-only OpenSTA session with each library on the same netlist and SPEF gave +0.037 ns
+  and -0.003 ns.
+
+Sign-off library. Both sign-off configurations now give the kit's standard-cell Liberty per corner (commit 97ee039),
+so that sign-off times the cells as the flow built them. ``signoff run --only timing`` on the data of the full run of
+bb06070 then read: bank setup / hold +0.290 / +0.047 ns (+0.348 / +0.075 ns with the platform's copy), die +0.032 /
+-0.003 ns (+0.305 / +0.037 ns). A whole ``signoff run`` of the bank on that data gave SIGNOFF PASS (28 checks,
+21.3 mW against 21.0 mW).
+
+Trials, each on a copy of the full run's build of bb06070 from its routed die (``make die-final``, 8 threads; trial
+1 with 6), judged with the flow's final reports, ``signoff run --only timing`` and ``checks/clock_flat.py`` (with the
+bank's sign-off data of that run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - trial
+     - result
+   * - 1 (175926d): shift endpoints below the ECO's local clock buffers listed to 0.15 ns and repaired with 0.1 ns
+       more
+     - 171 shift delay cells on 164 endpoints (126 in the run). Legalization failed on u_spi.held_wdata[0], [6], [7]
+       and [8] (DPL-0036); the fallback freed 13,931 cells; the rerouted die read -0.063 ns of hold, and
+       flow/eco_keep.tcl kept the routed database.
+   * - 2 (b800b7b): one cell in front of the launching clock gate where eight or more endpoints share it
+     - A dlygate4sd1_1 on two gates (_35654_, _35713_); the ECO's hold step then put 622 delay cells (522 in the
+       run) on those gates' registers' inputs. flow/eco_apply.tcl did not know the plan's new line; stopped.
+   * - 3 (f0db469): the launch cell kept only where it saves cells; listing to 0.10 ns
+     - No launch cell kept: on _35713_, buf_1 moved the gate 0.039 ns at fast and lifted 23 of 29 endpoints, but
+       took 28 register inputs under the ECO's 0.1 ns hold margin. 563 hold and 158 shift cells legalized; the ECO
+       was kept (+0.045 / +0.008 ns); sign-off timing +0.045 / +0.008 ns. ``checks/clock_flat.py`` failed on skew:
+       CLK_CORE 0.616 ns in func and capture, SCAN_CLK 0.628 ns in shift. The ECO's reroute of the SCAN_CLK feed
+       net (net7059) came back with 0.340 pF of wire against 0.409 pF and without its two antenna diodes, and the
+       CLK_SMP multiplexer's output moved 0.100 ns earlier in shift at slow.
+   * - 4 (cd11bca): the ECO of bb06070, then a hold step on its routed and extracted result
+     - The ECO reproduced the run's (682 cells inserted, +0.032 / +0.044 ns, kept). flow/eco_hold.tcl listed 23
+       read_shift inputs in shift (-0.003 to +0.020 ns) and none in capture; flow/eco_fix.tcl added none in func,
+       and planned 23 dlygate4sd1_1 and one buffer beside _23933_. 24 cells legalized with 333 neighbours free to
+       move; 151 nets rerouted. Sign-off timing: setup +0.032 ns, hold +0.020 ns (read_hold[3] to read_shift[3],
+       shift, fast). ``checks/clock_flat.py`` passed: insertion 3.455 ns, skew 0.597 ns, flat setup +0.032 ns,
+       flat hold +0.020 ns.
+
+The ECO plan (flow/eco.tcl, flow/eco_mode.tcl, flow/eco_apply.tcl) is that of bb06070 again; trial 4's flow went
+to the full run.
+
+Outcome of the seventh pass: the full run of cd11bca (trial 4's flow, sign-off on the kit's Liberty) signs off both
+levels (SIGNOFF PASS, 27 and 29 checks; ``signoff run --release`` 28 and 30 checks), and every own check passes on
+its data, ``checks/clock_flat.py`` included (insertion 3.455 ns, skew 0.597 ns, flat setup +0.032 ns, flat hold
++0.020 ns). Its final die DEF is the same file as trial 4's.

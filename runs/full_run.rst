@@ -1,6 +1,35 @@
-=============================================================================
-Full runs of bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
-=============================================================================
+======================================================================================
+Full runs of cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
+======================================================================================
+
+Full run of cd11bca (release 1.0)
+=================================
+
+``make signoff`` (flow/release.mk) from a clean checkout of commit cd11bca with an empty build/, THREADS=8, from
+18:01:08 to 19:42:55 UTC on 2026-12-25, wall time 6,107 s. A trial die build on a copy of the routed die of
+bb06070, that trial's sign-off and the bank's release run shared the machine for part of it. No file was changed in the run's checkout
+during the run. Its record is runs/release.rst, written by flow/release_record.py. ``make signoff`` exits 0.
+
+- ``dft_bank``: **SIGNOFF PASS**, 27 checks. Setup +0.290 ns, hold +0.047 ns, 21.3 mW, 23,980 cells, with the
+  kit's standard-cell Liberty. The bank's final DEF has the same md5 as in the runs of bb06070 and 54b9dcb; the
+  figures moved with the library only (+0.348 / +0.075 ns and 21.0 mW with the platform's copy).
+- ``bateleur_dcr``: **SIGNOFF PASS**, 29 checks (lock, frozen, rebuilt, faults and record not applicable). Setup
+  +0.032 ns at slow in func and capture (u_cordic.b_cx to u_cordic.a_x[26]), +1.540 ns in shift; hold +0.044 ns in
+  func and capture and +0.020 ns in shift, at fast (u_spi.read_hold[3] to u_spi.read_shift[3]); clock pin slew
+  134.69 ps at typical; signal slew, capacitance and fanout met; DRC, LVS and antennas clean; IR drop 0.26% (VDD)
+  and 0.22% (VSS); 31.2 mW; 22,989 cells at synthesis; 2.51 m of wire.
+- The die's flow up to the ECO's routing is that of bb06070, with the same figures (ECO: 682 cells inserted,
+  +0.032 / +0.044 ns in the flow's extraction, kept). The new step after it: flow/eco_hold.tcl listed 23
+  read_shift inputs under 0.02 ns in shift (-0.003 to +0.020 ns) and none in capture, flow/eco_fix.tcl none in
+  func; 23 dlygate4sd1_1 and one buffer beside _23933_ were placed (333 neighbours free to move) and 151 nets
+  rerouted. The final DEF has the same md5 as the trial of the same commit on the routed die of bb06070.
+- Own checks, all PASS: utilization 53.42%; keep-out; pad order (49 of 49); floorplan targets (7 of 7); scan
+  flush (die 8 chains of 861 to 862, bank 3 of 617 to 619); ``checks/clock_flat.py`` (insertion 3.455 ns, skew
+  0.597 ns at slow, 0.379 ns at fast, flat setup +0.032 ns, flat hold +0.020 ns); two pulses (3 captures per
+  controller at slow and fast); IR drop (VDD 0.35%, VSS 0.31%); hand-off read-back (25 views).
+- Exit criteria, as the record reads them: 1, 2 and 3 are met.
+- ``signoff run --release`` on this run's build, by hand after it: ``dft_bank`` SIGNOFF PASS (28 checks);
+  ``bateleur_dcr`` SIGNOFF PASS (30 checks). Release 1.0 is made from this run.
 
 Full run of bb06070
 ===================

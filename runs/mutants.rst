@@ -74,3 +74,10 @@ mutant applied by hand to a copy of rtl/, and to pass on the unchanged RTL.
 - ``g_lane[2].u_lane.acc_vld_q`` stuck at 1 (bank_lane.sv line 112): no port effect was found. The extra
   accumulator updates fall at pair start, at the hold edge or during host CAR accesses, and each is overwritten by
   the next pass's first product, which loads. Still a survivor.
+
+Survivors in the sign-off runs of the full run of cd11bca (runs/full_run.rst), read from the runs' notes: at the
+die the same five as above (u_bank.u_seq.smp_first never reset, u_capture.cnt_carry_q stuck at 0,
+u_result_queue.head_valid stuck at 1 in the pop guard, the rst_sync reset stuck inactive, u_pair_ctl.ready_valid
+stuck at 0); at the bank four control mutants (u_seq.pair_end stuck at 0 and its term pas_d[10] == 2'd3 stuck at
+0, ~pair_busy stuck at 1 in u_seq.start, g_lane[2].u_lane.acc_vld_q stuck at 1), which the bank's two newer
+checks do not reach. Both levels pass sign-off's mutant bars.

@@ -175,3 +175,48 @@ Runs
      - 0
      - 0 (sign-off DRC)
      - flat 53.41% (0.627 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
+   * - post-route hold trial 1, commit 175926d (on the routed die of bb06070)
+     - bateleur_dcr
+     - ECO; routed database kept
+     - +0.045 (flow, after the ECO)
+     - 0.0
+     - -0.063 (flow, after the ECO)
+     - not rerouted
+     - not run
+     - not recorded
+   * - post-route hold trial 3, commit f0db469 (on the routed die of bb06070)
+     - bateleur_dcr
+     - ECO and final database; sign-off timing only
+     - +0.045 (sign-off, kit Liberty)
+     - 0.0
+     - +0.008 (fast)
+     - not rerouted
+     - not run
+     - not recorded
+   * - post-route hold trial 4, commit cd11bca (on the routed die of bb06070)
+     - bateleur_dcr
+     - whole sign-off without --record: 29 checks pass, record fails against the figures then committed
+     - +0.032 (sign-off, kit Liberty)
+     - 0.0
+     - +0.020 (fast, shift)
+     - 0
+     - 0 (sign-off DRC)
+     - flat 53.42%
+   * - full run of cd11bca (release 1.0)
+     - dft_bank
+     - signed off (SIGNOFF PASS)
+     - +0.290 (sign-off, kit Liberty)
+     - 0.0
+     - +0.047 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 0.368 mm2 cells
+   * - full run of cd11bca (release 1.0)
+     - bateleur_dcr
+     - signed off (SIGNOFF PASS)
+     - +0.032 (sign-off, kit Liberty)
+     - 0.0
+     - +0.020 (fast, shift)
+     - 0
+     - 0 (sign-off DRC)
+     - flat 53.42% (0.628 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
