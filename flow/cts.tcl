@@ -73,6 +73,11 @@ foreach inst [[block] getInsts] {
     incr removed
 }
 puts "latency balancing buffers removed: $removed"
+# In the die, tree buffers move next to loads that lie within 150 um of each other (flow/common/clock_balance.tcl,
+# step 1b); detailed placement legalizes them with the root buffers below.
+if {$level eq "bateleur_dcr"} {
+    relocate_clock_buffers 150 50
+}
 # MACRO CLOCK PINS
 foreach pair $detached {
     lassign $pair iterm net
@@ -101,6 +106,16 @@ if {[file exists $root/flow/$level_dir_name/cts.tcl]} {
     source $root/flow/$level_dir_name/cts.tcl
 }
 
+# In the die, late clock gates move up the CLK_CORE tree before balancing (flow/common/clock_balance.tcl, step 3a),
+# so that one deep gated branch does not set the whole tree's target. Two rounds: a move can leave another gate the
+# latest.
+if {$level eq "bateleur_dcr"} {
+    for {set round 1} {$round <= 2} {incr round} {
+        if {[move_late_gates CLK_CORE 0.90] == 0} {
+            break
+        }
+    }
+}
 write_db $dir/5_cts_unbalanced.odb
 # Balance each functional clock by insertion: every sink within 0.35 ns below the latest at slow. The window
 # leaves 0.25 ns of the 0.6 ns skew limit to routing and to the fast corner.

@@ -29,6 +29,31 @@ if {![read_stage_spef $dir 5_3_eco]} {
     error "5_3_eco has no extracted parasitics: run flow/extract.tcl with STAGE=5_3_eco first"
 }
 set_max_transition 2.45 [current_design]
+# Capacitance: 97% of each output's Liberty limit. At the full run of 74409ba, sign-off's extraction read
+# fanout6970/X (a sg13g2_buf_1, limit 300 fF) at 306.3 fF in shift, where the flow's own extraction had it under
+# the limit. The limits come from the slow Liberty of the kit's cells (0.3 to 4.8 pF); a resized cell takes the limit
+# of its new master. A pin-level limit is not applied by the timer, so the check runs once for each limit in the
+# Liberty, with the design's limit at 97% of it, and keeps the pins of the cells that have that limit.
+set cap_limits [dict create]
+foreach lib [lib_files $level slow] {
+    if {![string match *sg13g2_stdcell_* [file tail $lib]]} {
+        continue
+    }
+    set f [open $lib]
+    set text [read $f]
+    close $f
+    foreach chunk [lrange [regexp -all -inline -indices {\n\s*cell\s*\(} $text] 0 end] {
+        set start [lindex $chunk 1]
+        if {![regexp {^\(\s*"?([A-Za-z0-9_]+)"?\s*\)} [string range $text $start [expr {$start + 200}]] -> cell]} {
+            continue
+        }
+        if {[regexp -start $start {max_capacitance\s*:\s*([0-9.]+)} $text -> limit]} {
+            dict set cap_limits $cell $limit
+        }
+    }
+}
+set cap_classes [lsort -real -unique [dict values $cap_limits]]
+puts "eco_fix: capacitance limits of [dict size $cap_limits] cells in the Liberty: $cap_classes pF, checked at 97%"
 
 proc stronger {master} {
     global dont_use_pnr
@@ -57,8 +82,38 @@ proc stronger {master} {
 }
 
 proc violating_drivers {} {
+    global cap_limits cap_classes
+    # The scan enable and test mode are constant in func, which hides their own nets from the check: at the full run
+    # of 74409ba, fanout6970 on the SCAN_EN net was over its limit in shift and capture at sign-off. They are free
+    # while the limits are read, and constant again for the slack checks below.
+    set scan_ports [get_ports -quiet {TEST_MODE SCAN_EN}]
+    foreach port $scan_ports {
+        unset_case_analysis $port
+    }
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators
+    }
+    foreach limit $cap_classes {
+        set_max_capacitance [expr {0.97 * $limit}] [current_design]
+        with_output_to_variable cap_text {
+            report_check_types -max_capacitance -violators
+        }
+        foreach line [split $cap_text "\n"] {
+            if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+                    set master [get_property [get_cells -of_objects $pin] ref_name]
+                    if {[dict exists $cap_limits $master] && [dict get $cap_limits $master] == $limit} {
+                        append text "\n$line"
+                    }
+                }
+            }
+        }
+    }
+    # Back to the Liberty's own limits and the functional case analysis.
+    set_max_capacitance 1000 [current_design]
+    foreach port $scan_ports {
+        set_case_analysis 0 $port
     }
     set drivers {}
     foreach line [split $text "\n"] {
@@ -113,7 +168,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         if {($setup_after < 0 && $setup_after < $setup_before - 1e-12) || \
             ($hold_after < 0 && $hold_after < $hold_before - 1e-12)} {
             replace_cell $cell $master
-            puts "eco_fix: $cell_name to $up costs slack; left"
+                puts "eco_fix: $cell_name to $up costs slack; left"
             continue
         }
         dict set resized $cell_name $up

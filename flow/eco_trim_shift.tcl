@@ -19,10 +19,13 @@ if {![file exists $trim_file]} {
     error "missing $trim_file: flow/eco_trim.tcl runs in func first"
 }
 set core_window ""
+set tree_windows [dict create]
 set f [open $trim_file]
 while {[gets $f line] >= 0} {
     if {[lindex $line 0] eq "window" && [lindex $line 1] eq "CLK_CORE"} {
         set core_window [lrange $line 2 4]
+    } elseif {[lindex $line 0] eq "window"} {
+        dict set tree_windows [lindex $line 1] [lrange $line 2 4]
     }
 }
 close $f
@@ -122,6 +125,17 @@ foreach mux {u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux} {
     set values [dict get $groups $mux]
     set early [tcl::mathfunc::min {*}$values]
     set late [tcl::mathfunc::max {*}$values]
+    # The func step's planned window of this tree (its delay cells are not in this session's database), moved by
+    # the difference of the multiplexer's output arrival between the two modes.
+    set port [dict get {u_occ_smp.u_occ_mux.u_mux CLK_SMP u_sclk_mux.u_mux SCLK} $mux]
+    if {[dict exists $tree_windows $port]} {
+        lassign [dict get $tree_windows $port] planned_min planned_max mux_func
+        set mux_offset [expr {[get_property [get_pins $mux/X] arrival_max_rise] - $mux_func}]
+        puts [format "trim shift: %s: routed %.3f to %.3f ns; planned in func %.3f to %.3f ns, moved by %.3f ns" \
+            $mux $early $late $planned_min $planned_max $mux_offset]
+        set early [expr {$planned_min + $mux_offset}]
+        set late [expr {$planned_max + $mux_offset}]
+    }
     set need [expr {$low - $early}]
     puts [format "trim shift: %s: %d sinks, %.3f to %.3f ns; need %.3f ns" $mux [llength $values] $early $late $need]
     if {$need < 0.06} {

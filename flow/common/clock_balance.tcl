@@ -228,6 +228,93 @@ proc place_clock_gates {} {
     puts "place_clock_gates: $moved clock gates moved to the centroid of their registers"
 }
 
+# 1b. TREE BUFFERS NEXT TO THEIR LOADS
+# The tree builder can leave a branch's buffers far from the loads that they drive: in the die's trial of c3ad552
+# it put the first buffer of SCLK's gate tree at (791, 1125) um and its two children near (900, 1200) um, while the
+# five gates that they drive stand at (1200 to 1290, 1500 to 1720) um; the path ran 500 um away and back, a local
+# buffer was then needed for slew, and those gates' registers were SCLK's latest (3.60 ns routed, against 3.06 ns
+# for its earliest). Bottom-up, each tree-builder buffer whose loads lie within max_span_um of each other in x and
+# y, and whose own place is more than min_move_um from the centre of their bounding box, moves to that centre. A
+# parent whose children have so gathered follows them. Balancing by insertion comes after and evens out the branches.
+proc relocate_clock_buffers {max_span_um min_move_um} {
+    set buffers {}
+    foreach inst [[block] getInsts] {
+        if {[string match clkbuf_* [$inst getName]] && [is_tree_cell $inst]} {
+            lappend buffers $inst
+        }
+    }
+    # Depth above the registers: 1 for a buffer with no tree-builder buffer among its loads.
+    set depth [dict create]
+    foreach inst $buffers {
+        clock_buffer_depth $inst depth
+    }
+    set order [lsort -integer -index 1 [lmap inst $buffers {list $inst [dict get $depth [$inst getName]]}]]
+    set moved 0
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        set out [clock_cell_output $inst]
+        if {$out eq ""} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[$out getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                set xs {}
+                break
+            }
+            set box [$load getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {$span > [dbu $max_span_um]} {
+            continue
+        }
+        set cx [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+        set cy [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+        set box [$inst getBBox]
+        set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($bx - $cx) + abs($by - $cy) <= [dbu $min_move_um]} {
+            continue
+        }
+        $inst setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+        puts [format "relocate_clock_buffers: %s from (%.0f, %.0f) to (%.0f, %.0f) um" [$inst getName] \
+            [um $bx] [um $by] [um $cx] [um $cy]]
+        incr moved
+    }
+    puts "relocate_clock_buffers: $moved buffers moved"
+    return $moved
+}
+proc clock_buffer_depth {inst depth_var} {
+    upvar $depth_var depth
+    set name [$inst getName]
+    if {[dict exists $depth $name]} {
+        return [dict get $depth $name]
+    }
+    set d 1
+    set out [clock_cell_output $inst]
+    if {$out ne ""} {
+        foreach iterm [[$out getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clkbuf_* [$load getName]] && [is_tree_cell $load]} {
+                set d [expr {max($d, 1 + [clock_buffer_depth $load depth])}]
+            }
+        }
+    }
+    dict set depth $name $d
+    return $d
+}
+
 # 2. ROOT BUFFERS
 # A buffer right at the driver of every net driven by a pad's clock output or a clock multiplexer, which takes all
 # of that net's loads. The buffer is placed at the driver pin; detailed placement puts it on the nearest free site.
@@ -530,6 +617,111 @@ proc clock_tree_map {port} {
         dict set sink_parent [get_name_of_iterm $iterm] $driver
     }
     return [dict create input $input parent $parent sink_parent $sink_parent sink_pin $sink_pin]
+}
+
+# 3a. LATE GATES MOVE UP (die)
+# Balancing delays every sink to the latest one, so one deep gated branch sets the whole tree's insertion. In the
+# die's trial of the spread limit on c3ad552's placement, the gate of cfg_tmax (24 registers, three buffer levels
+# below it, 580 um of wire back and forth) was the latest sink at 3.552 ns, and balancing lifted CLK_CORE to 3.108
+# to 3.547 ns. Before balancing, each clock gate with a register later than the given percentile of the clock's
+# register arrivals plus 0.05 ns moves its CLK pin to the output net of a tree buffer two to four levels up its own
+# path, where the estimate brings its registers closest to that bound: the buffer's arrival, plus 0.05 ns, plus
+# 0.35 ns per mm to the gate (the die's routed tree nets, as in flow/eco_trim.tcl). The new driver must have fanout
+# left under the kit's limit of 8, the old one must keep another load, and the gain must reach 0.05 ns. Root,
+# trunk and branch buffers stay as they are. Returns the number of gates moved.
+proc move_late_gates {port percentile} {
+    estimate_parasitics -placement
+    set map [clock_tree_map $port]
+    set input [dict get $map input]
+    set parent [dict get $map parent]
+    set sink_parent [dict get $map sink_parent]
+    set sink_pin [dict get $map sink_pin]
+    set arrival [dict create]
+    foreach sink [dict keys $sink_parent] {
+        if {[[[[block] findInst [file dirname $sink]] getMaster] isBlock]} {
+            continue
+        }
+        set a [sink_arrival [dict get $sink_pin $sink] $sink {}]
+        if {$a ne ""} {
+            dict set arrival $sink $a
+        }
+    }
+    set sorted [lsort -real [dict values $arrival]]
+    if {[llength $sorted] == 0} {
+        return 0
+    }
+    set bound [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+    puts [format "move_late_gates %s: %d registers, %.3f to %.3f ns, %.0fth percentile %.3f ns" $port \
+        [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [expr {100 * $percentile}] $bound]
+    set below [dict create]
+    dict for {sink a} $arrival {
+        set cell [dict get $sink_parent $sink]
+        while {$cell ne "" && [dict exists $input $cell]} {
+            dict lappend below $cell $sink
+            set cell [dict get $parent $cell]
+        }
+    }
+    set per_um [expr {0.35 / 1000.0}]
+    set moved 0
+    foreach cell [dict keys $input] {
+        set inst [[block] findInst $cell]
+        if {[clock_cell_kind $inst] ne "gate" || [string match "u_occ_*" $cell] || ![dict exists $below $cell]} {
+            continue
+        }
+        set late 0.0
+        set early 1e9
+        foreach sink [dict get $below $cell] {
+            set late [expr {max($late, [dict get $arrival $sink])}]
+            set early [expr {min($early, [dict get $arrival $sink])}]
+        }
+        if {$late <= $bound + 0.05} {
+            continue
+        }
+        set old [dict get $parent $cell]
+        if {$old eq "" || [load_count [[clock_cell_output [[block] findInst $old]] getNet]] < 2} {
+            continue
+        }
+        set clk_pin [dict get $input $cell]
+        set clk_arrival [get_property [sta_pin $clk_pin] arrival_max_rise]
+        lassign [[[block] findInst $cell] getLocation] gx gy
+        set best ""
+        set best_gain 0.0
+        set best_outside [expr {$late - $bound}]
+        set up [dict get $parent $old]
+        for {set level 2} {$level <= 4 && $up ne ""} {incr level} {
+            set up_inst [[block] findInst $up]
+            if {[clock_cell_kind $up_inst] ne "buffer" || [regexp {^(clkroot|clktrunk|clkbranch)} $up]} {
+                break
+            }
+            set out [clock_cell_output $up_inst]
+            lassign [$up_inst getLocation] ux uy
+            set distance_um [um [expr {abs($ux - $gx) + abs($uy - $gy)}]]
+            set estimate [expr {[get_property [sta_pin [get_name_of_iterm $out]] arrival_max_rise] + 0.05 + \
+                $per_um * $distance_um}]
+            set gain [expr {$clk_arrival - $estimate}]
+            set outside [expr {max(0.0, $late - $gain - $bound)}]
+            if {$gain >= 0.05 && [load_count [$out getNet]] < 8 && $outside < $best_outside - 0.01} {
+                set best $up
+                set best_gain $gain
+                set best_outside $outside
+            }
+            set up [dict get $parent $up]
+        }
+        if {$best eq ""} {
+            puts [format "move_late_gates: %s at %.3f ns: no buffer above with a gain of 0.05 ns and fanout left" \
+                $cell $late]
+            continue
+        }
+        set iterm [[block] findITerm $clk_pin]
+        set new_net [[clock_cell_output [[block] findInst $best]] getNet]
+        $iterm disconnect
+        $iterm connect $new_net
+        puts [format "move_late_gates: %s (registers %.3f to %.3f ns) from %s to %s, estimated gain %.3f ns" \
+            $cell $early $late $old $best $best_gain]
+        incr moved
+    }
+    puts "move_late_gates $port: $moved gates moved"
+    return $moved
 }
 
 # Delay chain in front of one pin, measured at the slow corner: cells longest first, each kept when its added
