@@ -781,7 +781,7 @@ The CLK_SMP controller sits beside its pad at the west end of the spine; the SCL
 Insertion budget
 ----------------
 
-The budget below is built from stage delays measured at the slow corner at the clock-tree stage of the die (placement parasitics, capacitance scaled by 1.12 as sign-off scales it), on the latest CLK_CORE path of release 1.0 (full run of cd11bca) and of the full run of 74409ba, the flow of release 1.1's work.
+The budget below is built from stage delays measured at the slow corner at the clock-tree stage of the die (placement parasitics, capacitance scaled by 1.12 as sign-off scales it), on the latest CLK_CORE path of release 1.0 (full run of cd11bca), of the full run of 74409ba and of the full run of 1d3018f, the flow of release 1.1's work.
 The trees are built to it (flow/cts.tcl, flow/common/clock_balance.tcl):
 
 - a buf_16 at each pad's core-side clock output and at each controller's multiplexer output, and repeaters at most 400 um apart on each trunk from a pad to a controller;
@@ -790,6 +790,8 @@ The trees are built to it (flow/cts.tcl, flow/common/clock_balance.tcl):
 - the tree builder's latency balancing buffers (chains of buf_16 in front of clock gates) taken out at both levels (since 74409ba): in the bank of release 1.0 a chain of four made its latest registers, 0.43 ns behind the others;
 - in the bank, clock nets above the leaf level routed on Metal4 and Metal5 and estimated with those layers (since 74409ba); the die keeps release 1.0's clock routing, since its trunks on Metal4 and Metal5 gave 0.74 to 0.81 ns of flat skew in trials;
 - the bank's clock pin on a branch of its own, in the middle of the bank's west edge, 68 um from the CLK_CORE root buffer at the controller; inside the bank the pin's net runs 430 um to the bank's root buffer at the bank's centre, the trunk from which the bank's tree spreads;
+- in the die, each tree buffer whose loads lie within 150 um of each other moves next to them (since 1d3018f): the tree builder had put SCLK's gate tree 500 um away from its gates;
+- in the die, before balancing, each clock gate with a register above the 90th percentile of CLK_CORE's register arrivals plus 0.05 ns moves its clock pin two to four levels up its tree path (since 1d3018f), so that one deep gated branch does not set the target of the whole tree;
 - every sink balanced by insertion: delay cells go where a whole branch is early, until every sink lies within 0.35 ns below the latest.
 
 .. list-table:: CLK_CORE, func and capture, slow corner, clock-tree stage: arrival after each stage
@@ -798,34 +800,44 @@ The trees are built to it (flow/cts.tcl, flow/common/clock_balance.tcl):
    * - stage
      - release 1.0
      - run of 74409ba
+     - run of 1d3018f
    * - port (input transition), pad cell and root buffer
+     - 0.59 ns
      - 0.59 ns
      - 0.59 ns
    * - trunk to the controller: two repeaters over 1.0 mm
      - 0.92 ns
      - 0.91 ns
+     - 0.91 ns
    * - controller: clock gate and multiplexer
      - 1.31 ns
+     - 1.35 ns
      - 1.35 ns
    * - root buffer at the multiplexer
      - 1.47 ns
      - 1.51 ns
+     - 1.51 ns
    * - tree to the clock gates (four levels and a leaf buffer; in 74409ba two balancing cells and a local buffer on the way)
      - 2.52 ns
      - 2.71 ns
+     - 2.63 ns (four levels and a leaf buffer; the gate of cfg_tmin, which the late-gate move could not lift)
    * - clock gate and the tree below it: the latest register
      - 3.44 ns (centroid timer)
      - 3.99 ns (a clone of the combiner's gate, through a local buffer 590 um from its leaf buffer)
+     - 3.49 ns (cfg_tmin[7], through a local buffer 400 um from the gate tree's leaf buffer)
    * - window after balancing
      - 3.07 to 3.49 ns
      - 3.39 to 3.99 ns
+     - 3.02 to 3.49 ns
    * - bank: its clock pin, then the bank's own insertion (routed, from the bank's final stage)
      - pin 1.96 ns; 1.13 to 1.53 ns
      - pin 2.45 ns; 0.89 to 1.27 ns
+     - pin 2.08 ns; 0.89 to 1.27 ns
 
 The bank's own insertion is the part of the budget that release 1.1's work cut: 0.26 ns at its latest register.
 The die's part is not met in the run of 74409ba; the trim after routing brought its latest register to 3.70 ns, over the 3.5 ns bar (runs/closure.rst, "Release 1.1").
 The latest register there sat under a clone of the combiner's clock gate whose leaf buffer stood 590 um from it; with gates cloned above 100 registers in the die (c3ad552), the same placement gave 2.897 to 3.358 ns after the first balancing at the clock-tree stage (trial v1, runs/closure.rst).
+In the full run of 1d3018f (gates cloned above 100 registers, tree buffers moved to their loads, late gates moved up before balancing) the clock-tree stage ended at 3.02 to 3.49 ns, and after routing, the trim and the ECO the die's latest register read 3.58 ns flat, still over the bar (runs/full_run.rst).
 
 Every other sink of CLK_CORE is delayed into the window below the latest.
 CLK_SMP and SCLK are shorter: at the clock-tree stage CLK_SMP spans 2.2 to 2.6 ns and SCLK 2.3 to 2.7 ns after balancing.
@@ -845,7 +857,9 @@ The die's ECO therefore starts with a trim of the routed trees (flow/eco_trim.tc
 - Where the bank's latest register lies below the latest allowed, delay cells go in front of the bank's clock pin until it is within 20 ps below it.
 - A clock gate with a register later than that moves its clock pin up its own tree path, two to four levels, to the tree buffer whose estimated gain leaves the fewest of its registers outside the window.
 - A tree branch whose registers all lie below the window takes delay cells on its input; registers still below it take a delay cell on their own clock pin.
-- In shift, the SCAN_CLK feed buffer goes to sg13g2_buf_16, and the SCAN_CLK inputs (A1) of the CLK_SMP and SCLK multiplexers take delay cells until their trees lie in the window below the latest sink of the CLK_CORE tree and the bank. A1 carries SCAN_CLK only.
+- After the gate moves, the latest allowed arrival rises to the latest register, up to 3.40 ns (the 3.5 ns bar less 0.10 ns for the ECO's routing and sign-off's extraction), so that the window follows registers that the moves could not bring in (since 1d3018f).
+- The CLK_SMP and SCLK trees take delay on their early branches in the same way, each below its own latest register, CLK_SMP with a window of 0.30 ns and SCLK with 0.40 ns (since 1d3018f). In the trials of c3ad552 routing spread CLK_SMP to 0.58 ns, wider than the shift window.
+- In shift, the SCAN_CLK feed buffer goes to sg13g2_buf_16, and the SCAN_CLK inputs (A1) of the CLK_SMP and SCLK multiplexers take delay cells until their trees lie in the window below the latest sink of the CLK_CORE tree and the bank. A1 carries SCAN_CLK only. Each tree is read at its planned func window, moved by the multiplexer's arrival in shift.
 
 The ECO's later steps (hold, setup, the test modes) see the trimmed clocks: each session makes the trim first and reads the routed parasitics again with the trim folded in (flow/spef_trim.py), since a pin that a net's extracted parasitics do not name gets no wire delay.
 
@@ -857,6 +871,7 @@ In the full run of commit bb06070 the SPI's read_shift registers came out 0.059 
 Repairing more inside the plan did not work on that die: 45 more delay cells among the SPI's registers made legalization fail, and a wider margin that did legalize rerouted the long SCAN_CLK feed net and broke the flat skew bar in shift.
 After the ECO's routing and extraction, flow/eco_hold.tcl (shift, capture) and flow/eco_fix.tcl (func) therefore list each register input under 0.02 ns of hold slack at either corner, and each takes one sg13g2_dlygate4sd1_1 where functional setup stays at 0.05 ns or more.
 Only the new cells and their nets are placed and routed.
+flow/eco_fix.tcl also upsizes the driver of each net over a slew limit or over 97% of its driver's capacitance limit in the kit's Liberty, read with TEST_MODE and SCAN_EN free (since 1d3018f): sign-off read the scan enable net's fanout6970/X at 306.3 fF against 300 fF in shift in the full run of 74409ba, where the flow's own extraction in func, with the scan enable constant, did not check it.
 Since this step repairs what the reroute moves, the ECO's own plan repairs hold to 0.05 ns in func and in shift (0.1 ns in release 1.0): on the routed die of the 1.1 trial build, 0.1 ns planned 721 delay cells for hold and 312 for shift, 0.05 ns 283 and 110, and the step after routing then added 41.
 
 Setup targets
@@ -1281,4 +1296,4 @@ The sign check was worked by hand and its integer steps recomputed.
 The worked case of a fractional M and a target crossing the reference gives the model's values; the model tests ``test_crossing`` and the die bench's ``workload`` run (case ``crossing``, on the RTL) check it.
 The floorplan, clock and grid figures were first written as estimates; the sections on core size, clock budgets, the trim after routing and the hold step after the ECO's routing give the measured figures and name their runs.
 The run of record of release 1.0 is the full run of commit cd11bca (runs/full_run.rst, runs/release_1_0.rst).
-The sections on spare cells, the insertion budget, the trim, the ECO's hold margins and the setup targets also give figures of the full run of commit 74409ba (runs/full_run.rst, runs/release.rst), which does not make release 1.1, and of trial builds named in runs/closure.rst ("Release 1.1").
+The sections on spare cells, the insertion budget, the trim, the ECO's hold margins and the setup targets also give figures of the full runs of commits 74409ba and 1d3018f (runs/full_run.rst; runs/release.rst is the record of 1d3018f), which do not make release 1.1, and of trial builds named in runs/closure.rst ("Release 1.1").

@@ -1,6 +1,41 @@
-================================================================================================
-Full runs of 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
-================================================================================================
+=========================================================================================================
+Full runs of 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
+=========================================================================================================
+
+Full run of 1d3018f
+===================
+
+``make signoff`` (flow/release.mk) from a clean checkout of commit 1d3018f with an empty build/, THREADS=8, from
+09:08:11 to 11:00:36 UTC on 2026-12-26, wall time 6,745 s. Die trials on 6 threads shared the machine for part of
+the bank's and the die's build. No file was changed in the run's checkout during the run. Its record is
+runs/release.rst, written by flow/release_record.py. ``make signoff`` exits non-zero: ``checks/clock_flat.py``
+fails. Release 1.1 is not made.
+
+- ``dft_bank``: **SIGNOFF PASS**, 27 checks. Its final DEF has the same md5 as in the run of 74409ba (setup
+  +0.278 ns, hold +0.031 ns, 20.7 mW, 23,975 cells, 24 spare clusters).
+- ``bateleur_dcr``: **SIGNOFF PASS**, 29 checks (lock, frozen, rebuilt, faults and record not applicable). Setup
+  +0.078 ns at slow in func and capture (u_combiner.t_per[8] to u_combiner.per_ge_min), +3.381 ns in shift; hold
+  +0.048 ns in func and capture and +0.019 ns in shift, at fast (u_spi.read_hold[5] to u_spi.read_shift[5]);
+  clock pin slew 131.79 ps at typical; slew, capacitance and fanout met in every mode; DRC, LVS and antennas
+  clean; IR drop 0.25% (VDD) and 0.21% (VSS); 30.88 mW; 22,923 cells (buffers and ties aside); 2.50 m of wire.
+- The die's flow: clock-tree stage CLK_CORE 3.019 to 3.494 ns (3.392 to 3.989 ns in the run of 74409ba), after
+  228 tree buffers moved next to their loads and 7 late gates moved up before balancing; routed 2.807 to 3.816 ns.
+  The trim moved 5 gates and put 38 delay cells on CLK_CORE (planned 2.988 to 3.662 ns), 19 delay points on
+  CLK_SMP and 4 on SCLK, and 0.295 and 0.518 ns on the SCAN_CLK inputs of the CLK_SMP and SCLK multiplexers. The
+  ECO put 109 delay cells for hold and 119 for shift, and the step after its routing 22 (250 in all; 290 in the
+  run of 74409ba, 671 in 1.0); it upsized fanout8552 and buffered _31788_ for capacitance at 97% of their
+  limits. The die's routed database has the md5 of trial b1's, and its final DEF that of trial f1 (runs/closure.rst).
+- Own checks: ``checks/clock_flat.py`` fails: CLK_CORE 2.925 to 3.561 ns (0.636 ns), SCAN_CLK in shift 2.896 to
+  3.579 ns (0.683 ns), at slow; CLK_SMP 0.330 ns and SCLK 2.933 to 3.350 ns (0.416 ns) meet the bars; flat setup
+  +0.078 ns, flat hold +0.019 ns. Utilization 53.45% (window 52.5 to 53.5%), floorplan targets (7 of 7), keep-out,
+  pad order (49 of 49), scan flush (die 8 chains of 856 to 863 with 10 off chain and 86 spare flip-flops, bank 3
+  chains of 617 to 619 with 24 spare), two pulses (3 captures per controller at slow and fast), IR drop (VDD
+  0.34%, VSS 0.30%) and the read-back of 25 hand-off views pass.
+- Exit criteria, as the record reads them: 1 and 2 are met, 3 is not.
+- ``signoff run --release`` was not run: exit criterion 3 is not met, so the run makes no release.
+- Picture: runs/pictures/run_1d3018f_bateleur_dcr_final.png (the bank's layout drawn inside, 86 spare clusters
+  marked); the bank's picture is that of the run of 74409ba (runs/pictures/run_74409ba_dft_bank_final.png), whose
+  DEF is the same.
 
 Full run of 74409ba
 ===================

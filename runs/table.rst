@@ -238,3 +238,66 @@ Runs
      - 0
      - 0 (sign-off DRC)
      - flat 53.58% (0.633 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
+   * - clock trial a1 (on the placed die of 74409ba)
+     - bateleur_dcr
+     - final database (flat clock check fails)
+     - +0.312 (flat, flow parasitics)
+     - 0.0
+     - -0.020 (flat, fast, shift)
+     - 0
+     - 0 (flow DRC after routing)
+     - 0.624 mm2 die cells
+   * - clock trial b1 (on the placed die of 74409ba)
+     - bateleur_dcr
+     - final database (flat clock check fails)
+     - +0.074 (flat, flow parasitics)
+     - 0.0
+     - +0.017 (flat, fast, shift)
+     - 0
+     - 0 (flow DRC after routing)
+     - 0.628 mm2 die cells
+   * - clock trial d1 (on the placed die of 74409ba)
+     - bateleur_dcr
+     - final database (flat clock check fails)
+     - +0.287 (flat, flow parasitics)
+     - 0.0
+     - -0.014 (flat, fast)
+     - 0
+     - 0 (flow DRC after routing)
+     - 0.618 mm2 die cells
+   * - clock trial e1 (on the placed die of 74409ba)
+     - bateleur_dcr
+     - final database (flat clock check fails)
+     - +0.223 (flat, flow parasitics)
+     - 0.0
+     - +0.021 (flat, fast)
+     - 0
+     - 0 (flow DRC after routing)
+     - 0.614 mm2 die cells
+   * - clock trial f1 (on the routed die of b1)
+     - bateleur_dcr
+     - final database (flat clock check fails)
+     - +0.078 (flat, flow parasitics)
+     - 0.0
+     - +0.019 (flat, fast)
+     - 0
+     - 0 (flow DRC after routing)
+     - flat 53.45% (0.628 mm2 die cells)
+   * - full run of 1d3018f (toward release 1.1; not a release)
+     - dft_bank
+     - signed off (SIGNOFF PASS); the same DEF as in the run of 74409ba
+     - +0.278 (sign-off, kit Liberty)
+     - 0.0
+     - +0.031 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 0.368 mm2 cells
+   * - full run of 1d3018f (toward release 1.1; not a release)
+     - bateleur_dcr
+     - signed off (SIGNOFF PASS); clock_flat fails
+     - +0.078 (sign-off, kit Liberty)
+     - 0.0
+     - +0.019 (fast, shift)
+     - 0
+     - 0 (sign-off DRC)
+     - flat 53.45% (0.628 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
