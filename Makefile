@@ -155,12 +155,13 @@ build/$(1)/5_2_route.odb: build/$(1)/.route.md5
 	LEVEL=$(2) $$(OPENROAD) flow/droute.tcl 2>&1 | tee build/$(1)/5_2_route.log > /dev/null
 
 build/$(1)/.eco.md5: build/$(1)/5_2_route.odb FORCE
-	$$(call update,$$< flow/eco.tcl flow/eco_mode.tcl flow/eco_limits.tcl flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/eco_trim_apply.tcl flow/spef_trim.py flow/eco_clock.tcl flow/eco_apply.tcl flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_keep.tcl flow/extract.tcl flow/common/antenna.tcl $$(wildcard flow/$(1)/grt_layers.tcl) $$(COMMON) constraints/$(2).func.sdc constraints/$(2).shift.sdc constraints/$(2).capture.sdc)
+	$$(call update,$$< flow/eco.tcl flow/eco_mode.tcl flow/eco_limits.tcl flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/eco_trim_apply.tcl flow/eco_retrim.tcl flow/eco_setup.tcl flow/spef_trim.py flow/eco_clock.tcl flow/eco_apply.tcl flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_keep.tcl flow/extract.tcl flow/common/antenna.tcl $$(wildcard flow/$(1)/grt_layers.tcl) $$(COMMON) constraints/$(2).func.sdc constraints/$(2).shift.sdc constraints/$(2).capture.sdc)
 # The ECO (flow/eco.tcl) plans its edits on the routed database under the functional constraints, with the misses
 # of shift and capture read first by flow/eco_mode.tcl and the clock pins over the slew limit by
 # flow/eco_clock.tcl; flow/eco_apply.tcl makes them and routes the touched nets.
 # If the ECO cannot run or its routing fails, the routed database stands and reports/5_3_eco_decision.txt says why.
-# After the ECO's routing, flow/eco_hold.tcl (shift, capture) and flow/eco_fix.tcl (func) list what is left over a
+# After the ECO's routing, flow/eco_retrim.tcl plans delay on clock branches that routing left below their target
+# window, and flow/eco_apply.tcl makes it on 5_3_eco; then flow/eco_hold.tcl (shift, capture) and flow/eco_fix.tcl (func) list what is left over a
 # slew or capacitance limit or under 0.02 ns of hold slack; flow/eco_apply.tcl makes that plan on 5_3_eco.
 build/$(1)/5_3_eco.odb: build/$(1)/.eco.md5
 	rm -f build/$(1)/5_3_eco.odb build/$(1)/reports/5_3_eco_decision.txt build/$(1)/reports/5_3_eco_plan.txt
@@ -184,6 +185,12 @@ build/$(1)/5_3_eco.odb: build/$(1)/.eco.md5
 	  LEVEL=$(2) STAGE=5_3_eco $$(OPENROAD) flow/extract.tcl > build/$(1)/5_3_eco_extract.log 2>&1 && \
 	  LEVEL=$(2) $$(OPENROAD) flow/eco_keep.tcl 2>&1 | tee build/$(1)/5_3_eco_keep.log | grep "^routed:"; fi
 	LEVEL=$(2) STAGE=5_3_eco $$(OPENROAD) flow/extract.tcl > build/$(1)/5_3_eco_extract.log 2>&1
+	LEVEL=$(2) MODE=func $$(OPENROAD) flow/eco_retrim.tcl > build/$(1)/5_3_eco_retrim.log 2>&1
+	LEVEL=$(2) MODE=shift $$(OPENROAD) flow/eco_retrim.tcl > build/$(1)/5_3_eco_retrim_shift.log 2>&1
+	if grep -q "^resize\|^delay\|^move\|^drive" build/$(1)/reports/5_3_eco_retrim.txt; then \
+	  LEVEL=$(2) ECO_IN=5_3_eco ECO_PLAN=reports/5_3_eco_retrim.txt ECO_OUT=5_3_eco $$(OPENROAD) flow/eco_apply.tcl \
+	    > build/$(1)/5_3_eco_retrim_apply.log 2>&1 && \
+	  LEVEL=$(2) STAGE=5_3_eco $$(OPENROAD) flow/extract.tcl > build/$(1)/5_3_eco_extract.log 2>&1; fi
 	for mode in shift capture; do \
 	  LEVEL=$(2) MODE=$$$$mode $$(OPENROAD) flow/eco_hold.tcl > build/$(1)/5_3_eco_hold_$$$$mode.log 2>&1 || exit 1; done
 	LEVEL=$(2) $$(OPENROAD) flow/eco_fix.tcl 2>&1 | tee build/$(1)/5_3_eco_fix.log | grep "^eco_fix:"

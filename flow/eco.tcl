@@ -129,10 +129,12 @@ if {![file exists $clock_file]} {
     error "missing $clock_file: flow/eco_clock.tcl runs before the ECO"
 }
 set clock_splits {}
+set clock_lifts [dict create]
 set f [open $clock_file]
 while {[gets $f line] >= 0} {
-    if {[lindex $line 0] eq "split"} {
+    if {[lindex $line 0] in {split lift}} {
         lappend clock_splits [lrange $line 1 end]
+        dict set clock_lifts [llength $clock_splits] [expr {[lindex $line 0] eq "lift"}]
     }
 }
 close $f
@@ -198,8 +200,9 @@ foreach inst [[block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 # Insertions kept, in order: {split CELL X Y PIN ...} puts a buffer at (X, Y) um in front of the listed pins of one
-# net, {insert LOAD_PIN CELL} puts a cell in front of one load pin, {drive DRIVER_PIN CELL X Y} puts a buffer at
-# (X, Y) um between a driver and all its loads. flow/eco_apply.tcl makes them again, in this order, on the routed
+# net ({lift ...} the same, with the buffer's input on the net above the pins' driver), {insert LOAD_PIN CELL} puts
+# a cell in front of one load pin, {drive DRIVER_PIN CELL X Y} puts a buffer at (X, Y) um between a driver and all
+# its loads. flow/eco_apply.tcl makes them again, in this order, on the routed
 # database. None is taken out again once made: taking a trial buffer out left the timing graph without a worst
 # slack (die, full run of commit 9c468cd).
 set inserts {}
@@ -231,10 +234,15 @@ foreach split $clock_splits {
     if {[llength $pins] != [llength $names]} {
         error "5_3_eco_clock.txt: pins not found among: $names"
     }
-    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name eco_clk \
-        -net_name eco_clk_net
-    lappend inserts [concat [list split $cell $x $y] $names]
+    set new [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name eco_clk \
+        -net_name eco_clk_net]
     incr clock_buffers
+    set kind split
+    if {[dict get $clock_lifts $clock_buffers]} {
+        lift_local_buffer [sta::sta_to_db_inst $new]
+        set kind lift
+    }
+    lappend inserts [concat [list $kind $cell $x $y] $names]
 }
 lassign [slacks "clock slew, $clock_buffers local clock buffers"] setup hold
 
@@ -427,6 +435,7 @@ foreach corner {fast slow} {
     }
 }
 # Up to four delay cells in front of each endpoint, each kept only where setup stays met there.
+set hold_cells_at [dict create]
 foreach name $hold_ends {
     set endpoint [get_pins $name]
     for {set n 0} {$n < 4 && [endpoint_slack $endpoint min] < [hold_margin_of $name]} {incr n} {
@@ -436,6 +445,7 @@ foreach name $hold_ends {
                 -buffer_name hold_eco -net_name hold_eco_net]]
             if {[endpoint_slack $endpoint max] >= 0} {
                 incr delays
+                dict incr hold_cells_at $name
                 lappend inserts [list insert $name $cell]
                 set kept 1
                 break
@@ -499,7 +509,10 @@ lassign [slacks "capture, $capture_swaps steps of upsizing on capture paths"] se
 # miss at the slow corner (sg13g2_dlygate4sd1_1 about 0.2 ns, sg13g2_dlygate4sd3_1 about 0.55 ns at a light load,
 # from the kit's slow Liberty), with 0.05 ns of margin (0.05 ns left misses of 30 ps in the die in release 1.0, which the step after
 # the ECO's routing now repairs; 0.1 ns planned 312 cells in the trial build of release 1.1's trees, 0.05 ns 110). Each cell stays only where the input's functional setup slack
-# stays at 0.05 ns or more.
+# stays at 0.05 ns or more. The cells that the hold step above put in front of the same input count against the
+# miss, at 0.2 ns each: the misses were read before that step. At the full run of 1d3018f both steps put a cell in
+# front of u_combiner.per_ge_min's D (shift miss -0.023 ns), and with the two the path from u_combiner.t_per[8] was
+# the die's worst at +0.078 ns.
 set shift_delays 0
 foreach item $shift_hold {
     lassign $item name slack
@@ -508,7 +521,11 @@ foreach item $shift_hold {
         puts "WARNING: shift hold endpoint $name not found"
         continue
     }
-    set need [expr {-$slack + 0.05}]
+    set before 0
+    if {[dict exists $hold_cells_at $name]} {
+        set before [dict get $hold_cells_at $name]
+    }
+    set need [expr {-$slack + 0.05 - 0.2 * $before}]
     set cells {}
     while {$need > 0} {
         if {$need > 0.25} {

@@ -7,6 +7,8 @@
 #     it recorded, the fill cells return, and the detailed router routes the nets without wires. Every other wire
 #     stays as routed, so the routed paths that the ECO did not touch keep their delays.
 source [file dirname [info script]]/common/open.tcl
+# lift_local_buffer, for the 'lift' lines of flow/eco_clock.tcl.
+source $root/flow/eco_trim_apply.tcl
 # ECO_IN, ECO_PLAN and ECO_OUT name the database, the plan and the result: 5_2_route, reports/5_3_eco_plan.txt and
 # 5_3_eco for the ECO, 5_3_eco, reports/5_3_eco_fix_plan.txt and 5_3_eco for its last step (flow/eco_fix.tcl).
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
@@ -28,6 +30,7 @@ while {[gets $f line] >= 0} {
         insert {lappend inserts $line}
         drive {lappend inserts $line}
         split {lappend inserts $line}
+        lift {lappend inserts $line}
         move {lappend inserts $line}
         delay {lappend inserts $line}
         "#" {}
@@ -92,14 +95,21 @@ foreach item $inserts {
         incr count
         continue
     }
-    if {[lindex $item 0] eq "split"} {
+    if {[lindex $item 0] in {split lift}} {
         set names [lassign $item kind cell x y]
         set pins [get_pins -quiet $names]
         if {[llength $pins] != [llength $names]} {
             error "5_3_eco_plan.txt: pins not found among: $names"
         }
-        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name eco_split \
-            -net_name eco_split_net
+        set new [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name eco_split \
+            -net_name eco_split_net]
+        # A lifted buffer's input goes to the net above the pins' old driver; the old driver's net, which keeps
+        # its wires otherwise, is routed again.
+        if {$kind eq "lift"} {
+            foreach net [lift_local_buffer [sta::sta_to_db_inst $new]] {
+                dict set moved_nets [$net getName] $net
+            }
+        }
         incr count
         continue
     }

@@ -4,7 +4,8 @@
 # far pins a local buffer (flow/common/clock_balance.tcl, step 4) from placement estimates; this step catches the
 # pins that routing still leaves over the limit. It reads the routed database at the typical corner under the
 # functional constraints, with the routed parasitics, and writes reports/5_3_eco_clock.txt for flow/eco.tcl:
-#   split CELL X_UM Y_UM PIN ...   a CELL at (X, Y) um that drives the listed clock pins, taken off their net.
+#   split CELL X_UM Y_UM PIN ...   a CELL at (X, Y) um that drives the listed clock pins, taken off their net;
+#   lift CELL X_UM Y_UM PIN ...    the same, with the CELL's input on the net above the pins' driver, a tree buffer.
 # A group is every register, latch or clock-gate clock pin of one clock net that is over the threshold (below: 140
 # ps at the bank, 125 ps at the die, under the limit for the routing of the new nets), with the like pins of the
 # same net within 60 um of one of them; the buffer goes to the group's centroid, where the long wire then ends on its one input. A group within 100 um of
@@ -122,7 +123,20 @@ foreach net [[block] getNets] {
         continue
     }
     set names [lmap iterm $group {dict get $sta_names $iterm}]
-    puts $out [concat [list split $cell $x $y] $names]
+    # Below a tree buffer the local buffer is lifted: it takes its input from the tree buffer's input net and
+    # drives the group in parallel with the tree buffer (flow/eco_trim_apply.tcl, lift_local_buffer). Put below the
+    # tree buffer, it added its delay to registers that were late already: at the full run of 1d3018f
+    # u_combiner.ctx_s_ref[24] came to 3.561 ns at slow (flat) through eco_split8990, the latest CLK_CORE
+    # register, and three more groups ended at 3.484 to 3.496 ns, against 3.449 ns for every other register.
+    # Below a clock gate, a multiplexer or a pad the buffer stays below the driver.
+    set kind split
+    set driver_inst [$driver getInst]
+    set driver_input [$driver_inst findITerm A]
+    if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]] && $driver_input ne "NULL" && \
+            [$driver_input getNet] ne "NULL" && [[$driver_input getNet] getSigType] eq "CLOCK"} {
+        set kind lift
+    }
+    puts $out [concat [list $kind $cell $x $y] $names]
     incr groups
 }
 close $out

@@ -21,38 +21,6 @@ source $root/flow/common/clock.tcl
 source $root/flow/common/clock_balance.tcl
 source $root/flow/eco_trim_apply.tcl
 set ::clock_tree_built 1
-# The delay cells that trim_delay_chain (flow/eco_trim_apply.tcl) put in front of a pin, in the order of insertion: each new cell goes next
-# to the pin, so the chain read from the pin upward is the reverse order. (The resizer appends a number to the name
-# that it is given, so the cells are found by the chain, not by name.)
-proc record_delays {pin_name} {
-    global out
-    set iterm [[block] findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        error "eco_trim: no pin $pin_name"
-    }
-    set chain {}
-    set net [$iterm getNet]
-    while {1} {
-        set driver ""
-        foreach it [$net getITerms] {
-            if {[$it isOutputSignal]} {
-                set driver [$it getInst]
-            }
-        }
-        if {$driver eq "" || ![string match "clkdly_trim_*" [$driver getName]]} {
-            break
-        }
-        set chain [linsert $chain 0 $driver]
-        set net [[$driver findITerm A] getNet]
-    }
-    foreach inst $chain {
-        set box [$inst getBBox]
-        puts $out [list delay $pin_name [[$inst getMaster] getName] \
-            [format %.2f [um [expr {([$box xMin] + [$box xMax]) / 2}]]] \
-            [format %.2f [um [expr {([$box yMin] + [$box yMax]) / 2}]]]]
-    }
-    return [llength $chain]
-}
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 if {$mode eq "shift"} {
     source $root/flow/eco_trim_shift.tcl
@@ -384,6 +352,8 @@ puts $out [format "# %d gates moved, %d delay points, %d delay cells; planned %.
 set mux_out [get_property [get_pins u_occ_core.u_occ_mux.u_mux/X] arrival_max_rise]
 puts $out [format "window CLK_CORE %.4f %.4f %.4f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     $mux_out]
+# The target window, for the shift step and for the trim after the ECO's routing (flow/eco_retrim.tcl).
+puts $out [format "target CLK_CORE %.4f %.4f" $low $latest]
 
 # 4. THE CLK_SMP AND SCLK TREES TAKE DELAY
 # Routing spreads the smaller trees too, and they get no other trim: in the die's trial of c3ad552, CLK_SMP went from
@@ -393,18 +363,7 @@ puts $out [format "window CLK_CORE %.4f %.4f %.4f" [tcl::mathfunc::min {*}$value
 # under it take delay, top-down, as in step 2. Their planned windows go to the shift step.
 proc trim_tree_branches {port window} {
     global out
-    set map [clock_tree_map $port]
-    set input [dict get $map input]
-    set parent [dict get $map parent]
-    set sink_parent [dict get $map sink_parent]
-    set sink_pin [dict get $map sink_pin]
-    set arrival [dict create]
-    dict for {sink pin} $sink_pin {
-        set a [sink_arrival $pin $sink {}]
-        if {$a ne ""} {
-            dict set arrival $sink $a
-        }
-    }
+    set arrival [tree_arrivals $port]
     set values [dict values $arrival]
     set latest [tcl::mathfunc::max {*}$values]
     set low [expr {$latest - $window}]
@@ -412,84 +371,17 @@ proc trim_tree_branches {port window} {
         [tcl::mathfunc::min {*}$values] $latest $low $latest]
     puts $out [format "# %s: sinks %.3f to %.3f ns; window %.3f to %.3f ns" $port [tcl::mathfunc::min {*}$values] \
         $latest $low $latest]
-    set below [dict create]
-    dict for {sink a} $arrival {
-        set cell [dict get $sink_parent $sink]
-        while {$cell ne "" && [dict exists $input $cell]} {
-            dict lappend below $cell $sink
-            set cell [dict get $parent $cell]
-        }
-    }
-    set need [dict create]
-    dict for {sink a} $arrival {
-        dict set need $sink [expr {max(0.0, $low - $a)}]
-    }
-    set children [dict create]
-    set queue {}
-    dict for {cell p} $parent {
-        if {![dict exists $below $cell]} {
-            continue
-        }
-        if {[dict exists $input $p]} {
-            dict lappend children $p $cell
-        } else {
-            lappend queue $cell
-        }
-    }
-    set points 0
-    while {[llength $queue]} {
-        set cell [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set kind [clock_cell_kind [[block] findInst $cell]]
-        set smallest 1e9
-        set headroom 1e9
-        foreach sink [dict get $below $cell] {
-            set smallest [expr {min($smallest, [dict get $need $sink])}]
-            set headroom [expr {min($headroom, $latest - [dict get $arrival $sink])}]
-        }
-        if {$smallest >= 0.06 && $kind in {buffer gate} && ![regexp {^(clkroot|clktrunk|clkbranch)} $cell] && \
-                ![string match "u_occ_*" $cell]} {
-            set pin_name [dict get $input $cell]
-            set ref [sta_pin [get_name_of_iterm [clock_cell_output [[block] findInst $cell]]]]
-            set added [trim_delay_chain [sta_pin $pin_name] $ref $smallest $headroom]
-            record_delays $pin_name
-            puts [format "trim %s: %s: %.3f ns added of %.3f ns, for %d sinks" $port $cell $added $smallest \
-                [llength [dict get $below $cell]]]
-            if {$added > 0} {
-                incr points
-                foreach sink [dict get $below $cell] {
-                    dict set need $sink [expr {[dict get $need $sink] - $added}]
-                    dict set arrival $sink [expr {[dict get $arrival $sink] + $added}]
-                }
-            }
-        }
-        if {[dict exists $children $cell]} {
-            lappend queue {*}[dict get $children $cell]
-        }
-    }
-    dict for {sink n} $need {
-        if {$n >= 0.06} {
-            set room [expr {$latest - [dict get $arrival $sink]}]
-            set added [trim_delay_chain [dict get $sink_pin $sink] [dict get $sink_pin $sink] $n $room]
-            record_delays $sink
-            puts [format "trim %s: %s: %.3f ns added of %.3f ns at the clock pin" $port $sink $added $n]
-            if {$added > 0} {
-                incr points
-                dict set arrival $sink [expr {[dict get $arrival $sink] + $added}]
-            }
-        }
-    }
-    set values [dict values $arrival]
-    puts $out [format "# %s: %d delay points; planned %.3f to %.3f ns" $port $points [tcl::mathfunc::min {*}$values] \
-        [tcl::mathfunc::max {*}$values]]
-    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    lassign [trim_branches_to $port $low $latest "trim $port"] points planned_min planned_max
+    puts $out [format "# %s: %d delay points; planned %.3f to %.3f ns" $port $points $planned_min $planned_max]
+    return [list $planned_min $planned_max $low $latest]
 }
 # CLK_SMP takes a window of 0.30 ns: in shift its tree must fit below the CLK_CORE tree's latest register with the
 # shift step's 0.15 ns margin, inside that tree's 0.45 ns window (in the trial of this step, at 0.40 ns, it planned
 # 0.46 ns of spread and the shift step could add nothing on its feed).
 foreach {port mux tree_window} {CLK_SMP u_occ_smp.u_occ_mux.u_mux 0.30 SCLK u_sclk_mux.u_mux 0.40} {
-    lassign [trim_tree_branches $port $tree_window] planned_min planned_max
+    lassign [trim_tree_branches $port $tree_window] planned_min planned_max low latest
     puts $out [format "window %s %.4f %.4f %.4f" $port $planned_min $planned_max \
         [get_property [get_pins $mux/X] arrival_max_rise]]
+    puts $out [format "target %s %.4f %.4f" $port $low $latest]
 }
 close $out
