@@ -8,8 +8,9 @@
 # that the routed wires give and plans again against the windows of the lines 'target PORT LOW LATEST' of
 # reports/5_3_eco_trim.txt:
 #   MODE=func   at slow under the functional constraints: CLK_CORE gates with registers above the window move up their
-#               tree; then the branches of the CLK_CORE, CLK_SMP and SCLK trees below the window take delay
-#               (trim_branches_to in flow/eco_trim_apply.tcl). Writes reports/5_3_eco_retrim.txt.
+#               tree; then the branches of the CLK_CORE and SCLK trees below the window take delay (trim_branches_to
+#               in flow/eco_trim_apply.tcl), and the bank's clock pin where the bank's earliest register lies below
+#               it. Writes reports/5_3_eco_retrim.txt.
 #   MODE=shift  at slow under the shift constraints, with the func lines made in the session: the CLK_SMP and SCLK
 #               trees against the CLK_CORE tree and the bank, all on SCAN_CLK. Each of the two trees must lie within
 #               the 0.45 ns window below the latest of the CLK_CORE tree and the bank, 30 ps under its top, and the
@@ -176,7 +177,9 @@ proc retrim_gate_moves {low latest} {
 
 if {$mode eq "func"} {
     set total 0
-    foreach port {CLK_CORE CLK_SMP SCLK} {
+    # CLK_SMP takes no delay here: its routed spread (0.385 ns in trial j4) is under the skew bar and fits the
+    # shift window, and its 39 delay cells in trial j4 took the flat utilization over its window (53.58%).
+    foreach port {CLK_CORE SCLK} {
         lassign [dict get $targets $port] low latest
         lassign [range_of [tree_arrivals $port]] early late
         puts [format "retrim %s: routed %.3f to %.3f ns; target window %.3f to %.3f ns" $port $early $late $low $latest]
@@ -222,9 +225,6 @@ if {$mode eq "func"} {
                 puts $out [format "# %s: %d gates moved; then %.3f to %.3f ns" $port $kept $early $late]
             }
         }
-        # The window's bottom: 0.35 ns below the target's latest. A branch up to 60 ps below it takes no delay,
-        # and the routing of this step's cells moves branches by up to 0.1 ns (above).
-        set low [expr {max($low, $latest - 0.35)}]
         # A branch takes delay up to the target's latest, or up to the routed latest where that is later: the
         # delay never sets a new latest register.
         lassign [trim_branches_to $port $low [expr {max($latest, $late)}] "retrim $port"] points planned_min planned_max
@@ -435,7 +435,9 @@ foreach mux {u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux} {
         # capture on the CLK_CORE tree in shift. In trial j2 (runs/closure.rst) the tree lay at 2.919 to 3.281 ns in
         # the ECO's plan, 0.05 ns lower than in the full run of 1d3018f, and those synchronizers made 108 of the
         # ECO's 195 shift hold misses.
-        set need [expr {$bottom - $early}]
+        # The SCLK tree goes 0.05 ns inside the window's bottom, not onto it: in trial j4 a need of 0.084 ns found
+        # no cell within its 0.04 ns tolerance, and the SCLK tree set the minimum of SCAN_CLK in shift.
+        set need [expr {min($bottom - $early + 0.05, $ceiling - $late)}]
         if {$mux eq "u_occ_smp.u_occ_mux.u_mux"} {
             set need [expr {$ceiling - $late}]
         }

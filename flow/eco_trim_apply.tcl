@@ -139,7 +139,10 @@ proc fold_trim_spef {dir stage corners {tag 5_3_eco_trim}} {
 
 # Planning: a chain of delay cells in front of PIN, measured at REF (PIN itself, or the output of the cell that
 # PIN belongs to, which the chain's output edge also slows), longest cell first, each kept when its delay does not
-# pass the remaining need by more than 40 ps nor the headroom. A cell's delay is the change at REF plus the routed
+# pass the remaining need by more than 0.10 ns nor the headroom. The headroom keeps every sink below the latest; at
+# 40 ps over the need (up to commit 1dd491a) a branch whose need fell between two cells' delays took no cell, its
+# children each took one, and the die's trims put 204 delay cells, 133 of them sg13g2_buf_8 (trial j4,
+# runs/closure.rst), which took flat utilization to 53.58%; at 0.10 ns they put 75 (trial k3). A cell's delay is the change at REF plus the routed
 # wire up to PIN that the session no longer sees (the arrival at PIN before, less the arrival at the new cell's
 # input after). The new cell's input also takes PIN's slew as it was on the routed wire: without it the cell reads
 # its driver's sharp edge, and a delay cell's delay grows with its input slew. On the die of the full run of 1d3018f
@@ -181,7 +184,7 @@ proc trim_delay_chain {pin ref need headroom} {
             }
             set hidden [expr {max(0.0, $pin_before - [get_property $input arrival_max_rise])}]
             set step [expr {[get_property $ref arrival_max_rise] - $ref_before + $hidden}]
-            if {$step <= $need - $added + 0.04 && $added + $step <= $headroom} {
+            if {$step <= $need - $added + 0.10 && $added + $step <= $headroom} {
                 if {$floor ne ""} {
                     set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
                     if {$setup < $floor && $setup < $setup_before - 1e-6} {

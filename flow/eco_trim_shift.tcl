@@ -19,13 +19,10 @@ if {![file exists $trim_file]} {
     error "missing $trim_file: flow/eco_trim.tcl runs in func first"
 }
 set core_window ""
-set core_target ""
 set tree_windows [dict create]
 set f [open $trim_file]
 while {[gets $f line] >= 0} {
-    if {[lindex $line 0] eq "target" && [lindex $line 1] eq "CLK_CORE"} {
-        set core_target [lrange $line 2 3]
-    } elseif {[lindex $line 0] eq "window" && [lindex $line 1] eq "CLK_CORE"} {
+    if {[lindex $line 0] eq "window" && [lindex $line 1] eq "CLK_CORE"} {
         set core_window [lrange $line 2 4]
     } elseif {[lindex $line 0] eq "window"} {
         dict set tree_windows [lindex $line 1] [lrange $line 2 4]
@@ -39,14 +36,6 @@ if {$core_window eq ""} {
     error "$trim_file has no line 'window CLK_CORE': the func step did not finish"
 }
 lassign $core_window core_min core_max core_mux_func
-# The func plan's latest register can lie above the func target, where a late gate found no move: at the full run of
-# 1d3018f the plan's latest was 3.662 ns, the target's 3.448 ns, and the routed result's 3.449 ns (without the
-# registers behind the ECO's local clock buffers). A shift window hung below the plan's latest put the SCLK tree at
-# 3.579 ns in shift. The shift window hangs below the target's latest.
-if {$core_target eq ""} {
-    error "$trim_file has no line 'target CLK_CORE': the func step did not finish"
-}
-set core_max [expr {min($core_max, [lindex $core_target 1])}]
 set out [open $trim_file a]
 puts $out "# Written by flow/eco_trim.tcl (flow/eco_trim_shift.tcl) from 5_2_route at slow in mode shift: SCAN_CLK feeds."
 
@@ -66,13 +55,14 @@ if {![regexp {range ([0-9.]+) to ([0-9.]+) ns} [lindex $lines 1] -> bank_low ban
     error "no insertion range in build/bank/reports/clock_insertion.txt"
 }
 set window 0.45
-# The delays keep the trees 0.05 ns below the latest. Up to commit 1d3018f the margin was 0.15 ns, for the 0.17 to
-# 0.25 ns by which the SCLK tree read later in shift at sign-off than planned here; most of that was the delay
-# cell's input slew at the end of the routed feed, which trim_delay_chain now counts, and the trim after the ECO's
-# routing (flow/eco_retrim.tcl) measures the routed trees in shift and corrects the delay on A1 either way. With
-# 0.15 ns and the window below the func target, trial j1 of this change (runs/closure.rst) left the SCLK tree 0.2 ns
-# under the window in shift and the ECO planned 240 delay cells for shift hold, against 119 in the full run.
-set shift_margin 0.05
+# The delays keep the trees 0.15 ns below the latest: in the trial of this step the SCLK tree read 0.17 to 0.25 ns
+# later in shift at sign-off (flat) than in this session, whose extraction of the long SCAN_CLK feed wires differs.
+# Most of that was the delay cell's input slew at the end of the routed feed, which trim_delay_chain counts since
+# commit 1dd491a; the trim after the ECO's routing (flow/eco_retrim.tcl) then measures the routed trees in shift and
+# corrects the delay on A1 either way. In trial j1 (runs/closure.rst) a window hung below the func target instead of
+# the func plan's latest register, with this margin, left the SCLK tree 0.2 ns under the window, and the ECO planned
+# 240 delay cells for shift hold (195 at a margin of 0.05 ns, trial j2), against 119 in the full run of 1d3018f.
+set shift_margin 0.15
 set muxes {u_occ_core.u_occ_mux.u_mux u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux}
 
 # 1. The feed buffer: the driver of the CLK_CORE multiplexer's A1 net, if it is a weaker buffer than buf_16.
