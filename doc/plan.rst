@@ -838,6 +838,7 @@ The bank's own insertion is the part of the budget that release 1.1's work cut: 
 The die's part is not met in the run of 74409ba; the trim after routing brought its latest register to 3.70 ns, over the 3.5 ns bar (runs/closure.rst, "Release 1.1").
 The latest register there sat under a clone of the combiner's clock gate whose leaf buffer stood 590 um from it; with gates cloned above 100 registers in the die (c3ad552), the same placement gave 2.897 to 3.358 ns after the first balancing at the clock-tree stage (trial v1, runs/closure.rst).
 In the full run of 1d3018f (gates cloned above 100 registers, tree buffers moved to their loads, late gates moved up before balancing) the clock-tree stage ended at 3.02 to 3.49 ns, and after routing, the trim and the ECO the die's latest register read 3.58 ns flat, still over the bar (runs/full_run.rst).
+In the full run of df3bbd7 (release 1.1; the same clock-tree stage, a second trim after the ECO's routing) the flat latest register reads 3.452 ns: under the 3.5 ns bar, over release 1.1's target of 3.30 ns.
 
 Every other sink of CLK_CORE is delayed into the window below the latest.
 CLK_SMP and SCLK are shorter: at the clock-tree stage CLK_SMP spans 2.2 to 2.6 ns and SCLK 2.3 to 2.7 ns after balancing.
@@ -860,8 +861,28 @@ The die's ECO therefore starts with a trim of the routed trees (flow/eco_trim.tc
 - After the gate moves, the latest allowed arrival rises to the latest register, up to 3.40 ns (the 3.5 ns bar less 0.10 ns for the ECO's routing and sign-off's extraction), so that the window follows registers that the moves could not bring in (since 1d3018f).
 - The CLK_SMP and SCLK trees take delay on their early branches in the same way, each below its own latest register, CLK_SMP with a window of 0.30 ns and SCLK with 0.40 ns (since 1d3018f). In the trials of c3ad552 routing spread CLK_SMP to 0.58 ns, wider than the shift window.
 - In shift, the SCAN_CLK feed buffer goes to sg13g2_buf_16, and the SCAN_CLK inputs (A1) of the CLK_SMP and SCLK multiplexers take delay cells until their trees lie in the window below the latest sink of the CLK_CORE tree and the bank. A1 carries SCAN_CLK only. Each tree is read at its planned func window, moved by the multiplexer's arrival in shift.
+- Each delay cell is timed as it goes in, with the slew that the routed wire gives at the pin it stands in front of (since 1dd491a). Timed with its driver's sharp edge, the cell on the SCLK multiplexer's A1 was planned at 0.518 ns and added 0.743 ns at the end of the 1 mm feed (run of 1d3018f).
+- A delay cell is kept up to 0.10 ns over the need, within the headroom below the latest (since df3bbd7; 40 ps before). At 40 ps a branch whose need fell between two cells' delays took none and each of its children took one: the trims of trial j4 put 204 delay cells and flat utilization read 53.58%; at 0.10 ns trial k3 put 75 and read 53.47% (runs/closure.rst).
 
 The ECO's later steps (hold, setup, the test modes) see the trimmed clocks: each session makes the trim first and reads the routed parasitics again with the trim folded in (flow/spef_trim.py), since a pin that a net's extracted parasitics do not name gets no wire delay.
+
+The ECO's local clock buffers (flow/eco_clock.tcl, clock pins over the slew limit) stand in parallel with the tree buffer that drove their pins: the new buffer takes its input from that tree buffer's input net (since 1dd491a).
+Put below the tree buffer, they added their delay to registers that were late already; in the run of 1d3018f u_combiner.ctx_s_ref[24] became the latest register at 3.561 ns behind one.
+
+Trim after the ECO's routing
+----------------------------
+
+The ECO routes again every tree net that its edits touch, and the arrivals below move by up to 0.1 ns from the trim's plan; the moved gates' registers came 0.12 to 0.17 ns earlier than planned in the run of 1d3018f.
+Since 1dd491a a second trim (flow/eco_retrim.tcl) reads the ECO's routed and extracted result at slow, before the hold steps after the ECO's routing, against the same target windows:
+
+- A CLK_CORE clock gate with a register above the target's latest moves up its tree as in the first trim. Each move is timed on the routed wires and taken back if it takes the worst setup slack below 0.12 ns.
+- Branches of CLK_CORE and SCLK below the window take delay cells, top-down. CLK_SMP takes none: its routed spread (0.39 ns) meets the skew bar and fits the shift window, and its delay cells cost utilization (since df3bbd7).
+- Where the bank's earliest register lies below the window, delay goes in front of the bank's clock pin; its latest register may end 30 ps above the target's latest, since the smallest delay there, a sg13g2_buf_16, takes 0.16 ns.
+- In shift, the CLK_SMP and SCLK trees are read against the CLK_CORE tree and the bank on the routed wires. A tree above the window's top, less 30 ps, takes a shorter cell on its multiplexer's A1; a tree below the window takes more delay. The CLK_SMP tree is raised to the top: its registers feed the CLK_CORE synchronizers, which capture on the CLK_CORE tree in shift.
+- No delay cell of this step may take the worst setup slack below 0.12 ns or lower than it was. Paths under 0.12 ns are then upsized on the routed wires, and a weak driver with a stage of 0.6 ns or more gets a sg13g2_buf_8 beside it (flow/eco_setup.tcl).
+
+Its edits are placed and routed like the ECO's own (flow/eco_apply.tcl), and the hold steps after the ECO's routing follow.
+In the die-only trial k3 on the routed die of 1d3018f (runs/closure.rst, "The trim after the ECO's routing") flat CLK_CORE came to 2.954 to 3.452 ns and SCAN_CLK in shift to 2.921 to 3.431 ns, with flat setup at +0.184 ns; the bank's delay was taken back there, since it left 0.112 ns of setup on u_bank/pair_done to u_combiner.ctx_s_tgt[34].
 
 Hold after the ECO's routing
 ----------------------------
@@ -878,6 +899,8 @@ Setup targets
 -------------
 
 Setup is repaired to +0.25 ns at the clock-tree stage (+0.05 ns in release 1.0) and to +0.12 ns by the ECO's upsizing (0 ns in 1.0), against a target of +0.10 ns at sign-off in func and capture at both levels and flat.
+The ECO's routing moves the worst paths from its plan (+0.169 ns planned, +0.085 ns routed in trial j3), so the trim after the ECO's routing repairs setup to +0.12 ns again on the routed wires (since 1dd491a).
+The ECO's shift hold step counts the func hold step's cells at the same input against the shift miss, at 0.2 ns each (since 1dd491a): in the run of 1d3018f both steps put a cell in front of u_combiner.per_ge_min for one shift miss of -0.023 ns, and that path was the die's worst at +0.078 ns.
 
 Timing libraries
 ----------------
@@ -1296,4 +1319,4 @@ The sign check was worked by hand and its integer steps recomputed.
 The worked case of a fractional M and a target crossing the reference gives the model's values; the model tests ``test_crossing`` and the die bench's ``workload`` run (case ``crossing``, on the RTL) check it.
 The floorplan, clock and grid figures were first written as estimates; the sections on core size, clock budgets, the trim after routing and the hold step after the ECO's routing give the measured figures and name their runs.
 The run of record of release 1.0 is the full run of commit cd11bca (runs/full_run.rst, runs/release_1_0.rst).
-The sections on spare cells, the insertion budget, the trim, the ECO's hold margins and the setup targets also give figures of the full runs of commits 74409ba and 1d3018f (runs/full_run.rst; runs/release.rst is the record of 1d3018f), which do not make release 1.1, and of trial builds named in runs/closure.rst ("Release 1.1").
+The sections on spare cells, the insertion budget, the trim, the ECO's hold margins and the setup targets also give figures of the full runs of commits 74409ba and 1d3018f (runs/full_run.rst), which do not make a release, of the full run of df3bbd7 (release 1.1; runs/release.rst), and of trial builds named in runs/closure.rst ("Release 1.1", "The trim after the ECO's routing").

@@ -13,7 +13,7 @@
 #   eco post-route  eco_delay<N> made for an "insert" line of reports/5_3_eco_fix_plan.txt (flow/eco_fix.tcl);
 #   clock balancing clkdly_*, clkadc_delay_*, scan_clk_delay_* (clock-tree stage: flow/common/clock_balance.tcl,
 #                   flow/die/cts_adc_clock.tcl, flow/die/shift_balance.tcl);
-#   eco clock trim  eco_trim<N> (flow/eco_trim.tcl, made by flow/eco_apply.tcl);
+#   eco clock trim  eco_trim<N> (flow/eco_trim.tcl and flow/eco_retrim.tcl, made by flow/eco_apply.tcl);
 #   tree buffers    clkbuf_*, clksplit_*, clkloc_*, clkroot_*, clktrunk_*, clkgate_*, clkbranch_*, delaybuf_*,
 #                   and eco_split<N> cells that drive a clock pin (local clock buffers of flow/eco_clock.tcl);
 #   other buffers   every other buffer: repair, port and scan-out buffers, eco_drive, antenna eco_split.
@@ -345,7 +345,7 @@ if {[llength $eco_delays]} {
                     }
                     dict lappend pin_steps [lindex $line 1] $step
                 }
-                resize - drive - split - move - delay {}
+                resize - drive - split - lift - move - delay {}
                 default {fail "$file: unparsed line: $line"}
             }
         }

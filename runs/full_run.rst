@@ -1,6 +1,47 @@
-=========================================================================================================
-Full runs of 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
-=========================================================================================================
+===================================================================================================================
+Full runs of df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
+===================================================================================================================
+
+Full run of df3bbd7 (release 1.1)
+=================================
+
+``make signoff`` (flow/release.mk) from a clean checkout of commit df3bbd7 with an empty build/, THREADS=8, from
+14:37:51 to 16:43:37 UTC on 2026-12-26, wall time 7,546 s. A CI run of the same commit on 6 threads shared the
+machine for its first 30 minutes. During the run, flow/hold_count.tcl in the run's checkout was replaced by the
+version of the record's commit (it reads the ECO's new 'lift' plan lines) to count hold cells; ``make signoff``
+does not use it. Its record is runs/release.rst, written by flow/release_record.py. ``make signoff`` exits 0.
+
+- ``dft_bank``: **SIGNOFF PASS**, 27 checks. Its final DEF has the same md5 as in the runs of 74409ba and 1d3018f
+  (setup +0.278 ns, hold +0.031 ns, 20.7 mW, 23,975 cells, 24 spare clusters).
+- ``bateleur_dcr``: **SIGNOFF PASS**, 29 checks (lock, frozen, rebuilt, faults and record not applicable). Setup
+  +0.193 ns at slow in func and capture (bin_rd_addr[0] to bin_rd_data[14]), +1.451 ns in shift; hold +0.049 ns
+  in func and capture and +0.021 ns in shift, at fast (u_spi.read_hold[31] to u_spi.read_shift[31]); clock pin
+  slew 133.29 ps at typical; slew, capacitance and fanout met in every mode; DRC, LVS and antennas clean; IR drop
+  0.25%; 30.86 mW; 22,923 cells (buffers and ties aside); 2.50 m of wire.
+- The die's flow up to routing is that of the run of 1d3018f (the same routed database): clock-tree stage
+  CLK_CORE 3.019 to 3.494 ns, routed 2.807 to 3.816 ns. The ECO (flow/eco.tcl): the trim moved 5 gates and put 34
+  delay cells on CLK_CORE (planned 2.988 to 3.662 ns), 14 on CLK_SMP and 4 on SCLK, and 0.293 and 0.507 ns on the
+  SCAN_CLK inputs of the CLK_SMP and SCLK multiplexers; 5 local clock buffers, each lifted beside its tree
+  buffer; 120 delay cells for hold and 174 for shift; routed +0.194 ns / +0.043 ns. The trim after the ECO's
+  routing (flow/eco_retrim.tcl) read CLK_CORE at 2.884 to 3.449 ns and put 19 delay cells on it and 1 on SCLK;
+  its delay at the bank's clock pin would have left 0.112 ns of setup and was taken back; nothing needed upsizing.
+  The step after the ECO's routing put 24 delay cells for hold (318 in all; 671 in 1.0). The die's final DEF has
+  the md5 of trial k3's (runs/closure.rst).
+- Own checks: all pass. ``checks/clock_flat.py``: CLK_CORE 2.954 to 3.452 ns (0.498 ns), CLK_SMP 2.369 to 2.740 ns
+  (0.371 ns), SCLK 2.940 to 3.348 ns (0.408 ns), SCAN_CLK in shift 2.921 to 3.431 ns (0.509 ns), at slow; at fast
+  0.265, 0.169, 0.177 and 0.266 ns; flat setup +0.184 ns, flat hold +0.021 ns. Utilization 53.47% (window 52.5 to
+  53.5%), floorplan targets (7 of 7), keep-out, pad order (49 of 49), scan flush (die 8 chains of 856 to 863 with
+  10 off chain and 86 spare flip-flops, bank 3 chains of 617 to 619 with 24 spare), two pulses (3 captures per
+  controller at slow and fast), IR drop (VDD 0.34%, VSS 0.30%) and the read-back of 25 hand-off views pass.
+- Exit criteria, as the record reads them: 1, 2 and 3 are met.
+- ``signoff run --release`` on this run's build, by hand after it, each with an ``--out`` of its own:
+  ``dft_bank`` SIGNOFF PASS (28 checks); ``bateleur_dcr`` SIGNOFF PASS (30 checks). Release 1.1 is made from this run.
+- Hold cells (flow/hold_count.tcl, run stage by stage on this build, die only): at 6_final 491 from the clock-tree
+  stage (8,018 um2), 367 from global route (5,993 um2), 120 from the ECO in func, 174 in shift and 24 after its
+  routing (318; 4,616 um2): 1,176 in all (18,627 um2) against 1,531 in 1.0 and 1,108 in the run of 1d3018f. By
+  endpoint: skew 1,044, port budget 34, short path 185, crossing 0. The trims' delay cells: 75 (1,188 um2).
+- Pictures: runs/pictures/bateleur_dcr_final.png and runs/pictures/run_df3bbd7_bateleur_dcr_final.png (the bank's
+  layout drawn inside, 86 spare clusters marked); runs/pictures/dft_bank_final.png (24).
 
 Full run of 1d3018f
 ===================

@@ -301,3 +301,39 @@ Runs
      - 0
      - 0 (sign-off DRC)
      - flat 53.45% (0.628 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
+   * - ECO trial j4 (commit 1dd491a; on the routed die of 1d3018f)
+     - bateleur_dcr
+     - final database (utilization 53.58% fails)
+     - +0.309 (flat, flow parasitics)
+     - 0.0
+     - +0.021 (flat, fast)
+     - 0
+     - 0 (flow DRC after routing)
+     - flat 53.58% (0.633 mm2 die cells)
+   * - ECO trial k3 (commit df3bbd7; on the routed die of 1d3018f)
+     - bateleur_dcr
+     - final database (the flat clock check passes)
+     - +0.184 (flat, flow parasitics)
+     - 0.0
+     - +0.021 (flat, fast)
+     - 0
+     - 0 (flow DRC after routing)
+     - flat 53.47% (0.629 mm2 die cells)
+   * - full run of df3bbd7 (release 1.1)
+     - dft_bank
+     - signed off (SIGNOFF PASS; --release PASS); the same DEF as in the runs of 74409ba and 1d3018f
+     - +0.278 (sign-off, kit Liberty)
+     - 0.0
+     - +0.031 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 0.368 mm2 cells
+   * - full run of df3bbd7 (release 1.1)
+     - bateleur_dcr
+     - signed off (SIGNOFF PASS); every own check passes
+     - +0.193 (sign-off, kit Liberty)
+     - 0.0
+     - +0.021 (fast, shift)
+     - 0
+     - 0 (sign-off DRC)
+     - flat 53.47% (0.629 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
