@@ -209,10 +209,10 @@ build/$(1)/6_final.odb: build/$(1)/.final.md5
 	  cat build/$(1)/reports/6_final_clocks_$$$$mode.txt; \
 	done
 endef
-# The database that each level's final stage takes. The bank's is its own ECO's. The die of release 1.2 is the
-# metal-only ECO on release 1.1's final die (6_2_metal, below); DIE_FINAL_IN=5_3_eco builds the die from its RTL
-# through every stage instead, with all layers new.
-DIE_FINAL_IN ?= 6_2_metal
+# The database that each level's final stage takes: each level's own ECO on its routed database. The die is built
+# from its RTL through every stage. DIE_FINAL_IN=6_2_metal takes the metal-only ECO of release 1.2 instead (below),
+# which runs as it did at commit 8c0c0d4 and is outside `make signoff` and CI.
+DIE_FINAL_IN ?= 5_3_eco
 FINAL_IN_bank := 5_3_eco
 FINAL_IN_die := $(DIE_FINAL_IN)
 $(eval $(call backend,bank,dft_bank,))
@@ -223,6 +223,7 @@ $(eval $(call backend,die,bateleur_dcr,build/bank/reports/clock_insertion.txt))
 .PHONY: bank-cts bank-groute bank-route bank-eco bank-final die-cts die-groute die-route die-eco die-final
 
 # RELEASE 1.2: METAL-ONLY ECO ON RELEASE 1.1'S DIE
+# Kept as release 1.2 was built (full run of commit 8c0c0d4); neither `make signoff` nor CI runs these targets.
 # 1_1_final  release 1.1's final die database, unpacked from release/1_1 (flow/archive_base.sh wrote the archive
 #            from the full run of the commit that its MANIFEST names). Its database, DEF and netlist must have the
 #            MD5 of that run: reports/1_1_base.txt says PASS or the step fails.
@@ -376,14 +377,13 @@ pictures: runs/pictures/dft_bank_place.png runs/pictures/bateleur_dcr_place.png 
 runs/pictures/dft_bank_final.png: build/bank/6_final.odb
 	@mkdir -p runs/pictures
 	klayout -zz -r flow/picture.py -rd def=build/bank/6_final.def -rd png=$@ -rd lefs="$(BANK_LEFS)"
-# The die's picture marks the spare cells that the metal-only ECO used (reports/6_1_patch_table.txt).
+# The routed die with the bank's layout drawn in it.
 .PHONY: die-picture
 die-picture: runs/pictures/bateleur_dcr_final.png
-runs/pictures/bateleur_dcr_final.png: build/die/6_final.odb build/die/reports/6_1_patch.txt
+runs/pictures/bateleur_dcr_final.png: build/die/6_final.odb
 	@mkdir -p runs/pictures
-	cut -f1 build/die/reports/6_1_patch_table.txt | grep '^spare_' | sort -u > build/die/reports/6_1_spares_used.txt
 	klayout -zz -r flow/picture.py -rd def=build/die/6_final.def -rd png=$@ -rd lefs="$(DIE_LEFS)" \
-	  -rd bank_def=build/bank/6_final.def -rd bank_lefs="$(BANK_LEFS)" -rd used=build/die/reports/6_1_spares_used.txt
+	  -rd bank_def=build/bank/6_final.def -rd bank_lefs="$(BANK_LEFS)"
 runs/pictures/dft_bank_place.png: build/bank/4_place.odb
 	@mkdir -p runs/pictures
 	LEVEL=dft_bank STAGE=4_place $(OPENROAD) flow/write_def.tcl > build/bank/4_place_def.log 2>&1
@@ -423,7 +423,7 @@ FORCE:
 # The README's test command. Each signoff run has its own output folder, since a run empties its folder.
 # The own checks' tests read the placed databases, so they run after the flow.
 .PHONY: ci ci-model ci-bench ci-checks ci-floorplan
-ci: ci-model ci-bench ci-unit ci-formal ci-flow early ci-floorplan ci-checks ci-eco
+ci: ci-model ci-bench ci-unit ci-formal ci-flow early ci-floorplan ci-checks
 	@echo "ci: every step passed"
 
 ci-model:
@@ -447,9 +447,8 @@ ci-floorplan: build/die/4_place.odb build/bank/4_place.odb
 	checks/pad_order.py build/die/4_place.odb
 	checks/keepout.py build/die/4_place.odb
 
-# The metal-only ECO of release 1.2 on release 1.1's die: the base against its MANIFEST, the patch and its proof,
-# the patch's check on bad copies, the ECO stage on the patch and on bad patches, and the mask comparison on
-# generated layouts. The full die's mask comparison and sign-off run in `make signoff`.
+# The metal-only ECO of release 1.2 on release 1.1's die, with its own tests (the base against its MANIFEST, the
+# patch and its proof, bad patches, the mask comparison). It ran in CI up to commit 6a85c01 and is not part of `ci`.
 .PHONY: ci-eco
 ci-eco: build/die/6_2_metal.odb
 	sh tests/cases/eco_patch/run.sh

@@ -130,8 +130,8 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-# The constraints are read again with the tree built, so that port budgets follow the tree (clocks propagated,
-# reference pins at the mean arrival).
+# The constraints are read again with the tree built: with ::clock_tree_built set they propagate the clocks, so
+# each port budget is counted from the clock's edge at its pad and includes the tree's insertion.
 set ::clock_tree_built 1
 read_sdc [sdc_file $level func]
 estimate_parasitics -placement

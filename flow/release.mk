@@ -18,13 +18,8 @@ export THREADS
 
 # The hand-off is written after both sign-off runs, because it takes sign-off's SPEF of each corner.
 # The bank's GDS fill reads its final abstract, so the views come before it.
-# Release 1.2: the bank is rebuilt and compared with release 1.1's files (bank-base-check); the die is release
-# 1.1's final database (die-base, checked against release/1_1/MANIFEST) with the metal-only ECO (die-patch,
-# die-metal), finished (die-final), its scan chains traced again (die-scan-chains) and streamed (die-gds);
-# release 1.1's die is streamed too (die-base-gds), so
-# that die-masks can list the masks that changed; the die's picture marks the spares used.
-RELEASE_BUILD := bank-final bank-views bank-gds bank-base-check die-base die-patch die-metal die-final die-scan-chains die-gds \
-	die-base-gds die-masks die-picture
+# Both levels are built from their RTL; the die's picture is drawn from the final DEF.
+RELEASE_BUILD := bank-final bank-views bank-gds die-final die-gds die-picture
 
 .PHONY: signoff release-record handoff-check release-test
 # Outputs of an earlier run are removed first, so that the record can read nothing stale.

@@ -447,6 +447,8 @@ def main():
     parser.add_argument("--release", default=os.path.join("build", "release"))
     parser.add_argument("--signoff", default=os.path.join("build", "signoff"))
     parser.add_argument("--out", default=os.path.join("runs", "release.rst"))
+    parser.add_argument("--metal-eco", action="store_true",
+                        help="add the section of release 1.2's metal-only ECO (make signoff at commit 8c0c0d4)")
     args = parser.parse_args()
 
     facts = run_facts(args.release)
@@ -486,8 +488,9 @@ def main():
             f"{'are met' if gating_met else 'are not all met'} in every mode and corner.", ""]
     section, met_three = clock_flat(args.release)
     out += section
-    section, eco_read = metal_eco(os.path.dirname(os.path.normpath(args.signoff)) or ".", args.signoff)
-    out += section
+    if args.metal_eco:
+        section, eco_read = metal_eco(os.path.dirname(os.path.normpath(args.signoff)) or ".", args.signoff)
+        out += section
 
     out += heading("Summary", "=")
     out += [f"* Criterion 1, signed off in every mode: {'met' if met_one else 'not met'}.",

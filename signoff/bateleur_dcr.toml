@@ -42,19 +42,6 @@ synth = "build/die/1_synth.v"
 odb = "build/die/6_final.odb"
 gds = "build/die/6_final.gds"
 
-# Release 1.2 is a metal-only ECO on release 1.1's final die (build/die/1_1_final.odb, unpacked from release/1_1 and
-# checked against its MANIFEST). files.synth is the synthesized netlist of the changed RTL, so that equiv and rtl
-# judge the change. The base layers (every cell and fill cell in its place), the ports, the pins and their order and
-# the outline are kept, and so are the wires, vias and fill of TopMetal1 and TopMetal2, which carry the power grid.
-# The clock tree keeps its cells and places; the new register, a spare scan flip-flop on the leaf net of IRQ_EN's
-# other bits, is its one new sink.
-[frozen]
-start = "build/die/1_1_final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_3_7_dff"]
-reason = "release 1.2 changes IRQ_EN[3] and the ID by metal only; spare_3_7_dff is the spare scan flip-flop that becomes IRQ_EN[3] (DROP_QUIET) and joins the clock tree as a sink"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/bateleur_dcr.func.sdc"]
