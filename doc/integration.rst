@@ -57,6 +57,7 @@ What the read-back accepts, and what it does not cover:
 * The kit's SRAM layouts draw on layer 235/4, which the kit's layer table does not name. The check accepts a layer outside the table only inside the kit's cells.
 * A driver without a load has no net in a SPEF: unused bank inputs (``smp_data[15:14]``, ``test_mode``) and unused SRAM outputs. Each of the die's 49 signal ports joins its bond pad to its pad cell with no wire, so these nets have no SPEF entry either.
 * The netlist of the die uses the supply nets ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` of the pad ring without declaring them. Yosys declares them as wires and warns.
+* The SDC files of both levels propagate their clocks only when the Tcl variable ``::clock_tree_built`` is 1. A reader sets ``set ::clock_tree_built 1`` before ``read_sdc``. A bare ``read_sdc`` on the hand-off netlist times with ideal clocks, and every port figure then moves by the clock insertion. The read-back above reads the SDC files without it: it checks that every object matches, not the timing.
 * The bank's SDC files source sign-off's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A reader without that file must replace the three port budget lines with fixed delays.
 * The die has no LEF abstract and no Liberty view of its own. The keep-out's abstract is ``doc/keepout.lef`` (section Keep-out), which ``make handoff`` does not copy and this read-back does not read.
 * The bank's views are read only against the bank's own data; whether the die's sign-off used the same LEF and Liberty is judged by sign-off (``macros``).
@@ -302,7 +303,7 @@ For example, at s_tgt - s_ref = 4,000 samples an error under 0.05 cycle needs M/
 These limits stand:
 
 * The float reference (``python3 -m model.floatref``, run on this checkout) gives 5.5e-4 carrier cycle of worst error against the true delay with no drift, and 0.085 cycle (0.050 rms) with a burst period that drifts by 0.5 sample per period. The float chain shows the same 0.085 cycle, so the drift error is the method's and not the fixed-point arithmetic's, which stays within 5.5e-5 cycle of float in every scene.
-* A pair contributes only when its REF window directly follows the previous processed one, both were timed, and TMIN <= T/64 <= TMAX. Other pairs count in NOPERIOD.
+* A pair contributes only when its REF window directly follows the previous processed one, the pair's REF and TGT windows and the previous REF window were all timed, and TMIN <= floor(T/64) <= TMAX. Other pairs count in NOPERIOD.
 * N is a 24-bit signed count of carrier cycles, truncated in the record, and a record averages at most 2^6 pairs.
 * A record written while the queue holds 256 is lost: ERR.QUEUE_FULL sets and SEQ shows the gap.
 

@@ -80,7 +80,7 @@ The trigger latency L is 5 CLK_SMP cycles from the input register edge to the tr
 A sample reaches the trigger register 6 CLK_SMP edges after it is at the pads (at most 7 are allowed).
 The stamp of a window is the sample count at the trigger edge, so it exceeds the index of the triggering sample by exactly L = 5.
 The window holds the 512 samples from stamp - 256 to stamp + 255.
-A trigger counts only after 256 + 5 samples have been written into the current buffer.
+A trigger counts only after 256 + 5 samples have been written into the current buffer: it counts only if the current buffer took its first sample at least 257 samples before the triggering sample, so after a window with stamp S closes, the next stamp that can count is S + 518.
 An event while the channel's window is in its tail, from its trigger to its close 255 samples later, is dropped and counted like an event with no buffer.
 
 The sample count is 48 bits.
@@ -211,12 +211,12 @@ Access types are R (read-only), RW, W1C (write one to clear) and RC (read side e
      - TMIN
      - RW
      - 0
-     - [23:0] shortest accepted period, samples
+     - [23:0] shortest accepted period, samples: a pair's period T (1/64 samples) is accepted if TMIN <= floor(T/64) <= TMAX
    * - 0x12
      - TMAX
      - RW
      - 0xFFFFFF
-     - [23:0] longest accepted period, samples
+     - [23:0] longest accepted period, samples: a pair's period T (1/64 samples) is accepted if TMIN <= floor(T/64) <= TMAX
    * - 0x14
      - SNAP_PATTERN
      - RW
@@ -236,7 +236,7 @@ Access types are R (read-only), RW, W1C (write one to clear) and RC (read side e
      - SNAP_READ
      - RW
      - 0
-     - W: [9] channel, [8:0] j fetches word j of the kept window of that channel. R: [15:0] the fetched word. A write while DONE = 0 is refused.
+     - W: [9] channel, [8:0] j fetches word j of the kept window of that channel. R: [15:0] the fetched word. A write while DONE = 0 is refused. Before the first fetch of a kept pair, a read returns the last fetched word (0 after reset or after a refused write).
    * - 0x18
      - LD_CTRL
      - RW
@@ -286,7 +286,7 @@ Access types are R (read-only), RW, W1C (write one to clear) and RC (read side e
      - T_LAST
      - R
      - 0
-     - [31:0] low 32 bits of the last measured T, 1/64 samples, written by every processed pair whose REF window and the previous REF window processed since CTRL.EN was set are both timed, also when the period is rejected
+     - [31:0] low 32 bits of the last measured T, 1/64 samples, written by every processed pair whose REF window and the previous REF window processed since CTRL.EN was set are both timed, also when the period is rejected. After CTRL.EN is written 0 and then 1 while a pair is in the bank, the first T_LAST written after the restart is undefined.
    * - 0x26
      - STAMP_REF
      - R
@@ -301,12 +301,12 @@ Access types are R (read-only), RW, W1C (write one to clear) and RC (read side e
      - CENT_REF
      - R
      - 0
-     - [14:0] last REF centroid c, 1/64 sample
+     - [14:0] last REF centroid c, 1/64 sample; 0 after an untimed window
    * - 0x29
      - CENT_TGT
      - R
      - 0
-     - [14:0] last TGT centroid c, 1/64 sample
+     - [14:0] last TGT centroid c, 1/64 sample; 0 after an untimed window
    * - 0x30 to 0x3F
      - BINS
      - R
@@ -392,9 +392,9 @@ Where requests meet
    * - DONE written with 1 after the match and before the pair is kept (ARM = 0, DONE = 0)
      - The snapshot is cancelled: no pair is kept, and the next pair is processed.
    * - ARM and DONE written with 1 in one frame
-     - DONE acts first. ARM is taken only if the snapshot was idle.
+     - DONE acts first. ARM is taken only if the snapshot was idle before the frame.
    * - SNAP_PATTERN, SNAP_MASK or SNAP_CTRL.CHAN written while the snapshot is not idle
-     - Ignored. The compare uses the values written before ARM.
+     - Ignored. The compare uses the values written before ARM. CHAN written in the same frame as ARM, from idle, applies to that arm.
    * - SNAP_READ written while DONE = 0
      - Refused: ERR.LD_REFUSED sets, and the next SNAP_READ read returns 0.
    * - both buffers of a channel busy (one in the bank or kept, one waiting)
@@ -426,7 +426,9 @@ Where requests meet
    * - CTRL.EN written to 0
      - Writing and triggers stop. The window being written is abandoned. Pending windows are freed, and the period flag clears. A pair in the bank completes, and its buffers are freed at ``pair_done``. A kept pair stays in its buffers, and ARM and DONE keep their state, until DONE is cleared.
    * - CTRL.EN written to 0 while a pair is in the bank
-     - The pair gives no contribution. NOPERIOD counts it, ERR.NOPERIOD sets, STATUS[11] reads 0 after it, and STAMP, CENT and BINS take its values. T_LAST is not written.
+     - The pair gives no contribution. NOPERIOD counts it, ERR.NOPERIOD sets, STATUS[11] reads 0 after it, and STAMP, CENT and BINS take its values. T_LAST is not written. NOPERIOD counts a pair, and ERR.NOPERIOD sets, 7 CLK_CORE cycles after its ``pair_done``, with STATUS[11].
+   * - CTRL.EN written to 0 between a pair's ``pair_done`` and its record write
+     - Whether the pair gives its contribution, and whether NOPERIOD counts it, is free.
    * - CTRL.EN written to 0 with AVG > 0 and a record not complete
      - The record's contributions are discarded. Averaging starts again with the first valid pair after EN is set, and SEQ continues.
    * - CTRL.EN written to 0 with the bank idle

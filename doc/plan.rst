@@ -187,7 +187,7 @@ This section fixes the CLK_SMP pipeline of each channel c (REF, TGT).
 The samples are ``ADC_c_D[13:0]`` in two's complement with the overrange bit ``ADC_c_OR``.
 The buffer word of a sample is ``{1'b0, OR, D[13:0]}``.
 
-The static settings come from CLK_CORE registers and are static while CTRL.EN = 0.
+The static settings come from CLK_CORE registers and are static while CTRL.EN = 1: their writes are ignored while EN = 1 and taken while EN = 0.
 They are offset_c (14-bit signed), thr_c (15-bit unsigned), env_shift (3-bit) and holdoff (16-bit, samples).
 
 Let k be the CLK_SMP edge at which a sample enters the input register.
@@ -278,11 +278,11 @@ The reference period is T = t_ref - t_ref_prev, in 1/64 samples.
 The period flag is valid for a pair only if all of the following hold:
 
 * the pair's REF window is the direct successor of the previous processed REF window (event counts differ by exactly 1),
-* both windows were timed (centroid sum S0 > 0),
+* the pair's REF and TGT windows and the previous REF window were all timed (centroid sum S0 > 0),
 * no REF window was dropped, freed unmatched or withheld for a snapshot in between,
-* TMIN <= T/64 <= TMAX (host settings, samples, 24-bit).
+* TMIN <= floor(T/64) <= TMAX (host settings, samples, 24-bit).
 
-Writing CTRL.EN clears the flag.
+Writing CTRL.EN = 0 clears the flag. A write of 1 while EN is 1 leaves it.
 A pair whose flag is not valid gives no record contribution and increments noperiod_cnt (16-bit).
 Its REF window still becomes the previous REF window for the next pair.
 TMIN and TMAX reject a period that spans two bursts after an undetected reference burst.
@@ -756,7 +756,7 @@ Paths into a qualified register are bounded at one receiving clock period with `
      - toggle through ``sync2``
    * - CLK_CORE to CLK_SMP
      - EN, offsets, thresholds, env_shift, holdoff
-     - EN through ``sync2``. The settings are static while EN = 0 (quasi-static).
+     - EN through ``sync2``. The settings are static while EN = 1 (quasi-static): their writes are ignored while EN = 1 and taken while EN = 0.
    * - CLK_CORE to CLK_SMP
      - ARM toggle, SNAP_PATTERN, SNAP_MASK, SNAP_CHAN
      - toggle through ``sync2``. The settings are written before ARM.
@@ -1092,7 +1092,7 @@ Sign-off's ``frozen`` check compares the final database with the base: ports, cl
 Port budgets
 ============
 
-The die's budgets are against the pad pin, counted from the mean clock arrival at the port registers.
+The die's budgets are against the pad pin, counted from the clock's edge at its pad. Every mode's constraints propagate the clocks, so each budget includes the clock tree's insertion (2.4 to 3.5 ns at slow).
 The first four rows are locked in the die's limits.
 
 .. list-table::
@@ -1122,7 +1122,7 @@ The first four rows are locked in the die's limits.
      - to SCAN_CLK rising: output delay max 10.0 ns, min 0. The tester strobes 40 ns after SCAN_CLK rises. A chain that ends on the MISO register launches at the falling edge (25 ns), and insertion, clock-to-output, route and the 16 mA pad into 10 pF take about 8.8 ns of its 15 ns. Load 10 pF.
    * - RST_N
      - every mode
-     - asynchronous: max delay 8.51 ns from the pad to every reset pin, no hold check. Recovery and removal are timed at the ``rst_sync`` outputs in func, and against SCAN_CLK in shift, where RST_N reaches every register directly.
+     - asynchronous: max delay 8.51 ns from the pad to every reset pin, no hold check. Recovery and removal are timed at the ``rst_sync`` outputs in func. In shift and capture RST_N reaches every register directly, and the max delay and the hold false path replace recovery and removal: no recovery or removal check is made against SCAN_CLK, because the tester holds RST_N high in the test modes.
    * - TEST_MODE
      - every mode
      - constant per mode (case analysis 0 in func, 1 in shift and capture). It changes only while RST_N is low and SCAN_CLK is stopped, 1 us before the first clock.
