@@ -91,7 +91,8 @@
       "+test=queue",
       "+test=iface",
       "+test=snap_hold",
-      "+test=drop_saturate"
+      "+test=drop_saturate",
+      "+test=quarter"
     ]
   },
   "spec": "doc/plan.rst",

@@ -267,8 +267,8 @@ The RTL pipeline of each channel, for a sample that enters the input register at
      - ``diff_q`` (``rtl/envelope.sv``)
      - sample less offset
    * - k+2
-     - ``mag_q`` (``rtl/envelope.sv``)
-     - magnitude
+     - ``pow_q`` (``rtl/envelope.sv``)
+     - power, floor(d*d / 8192)
    * - k+3
      - ``env_q`` (``rtl/envelope.sv``)
      - envelope
@@ -301,7 +301,8 @@ For example, at s_tgt - s_ref = 4,000 samples an error under 0.05 cycle needs M/
 
 These limits stand:
 
-* The float reference (``python3 -m model.floatref``, run on this checkout) gives 5.5e-4 carrier cycle of worst error against the true delay with no drift, and 0.085 cycle (0.050 rms) with a burst period that drifts by 0.5 sample per period. The float chain shows the same 0.085 cycle, so the drift error is the method's and not the fixed-point arithmetic's, which stays within 5.5e-5 cycle of float in every scene.
+* The float reference (``python3 -m model.floatref``, run on this checkout) gives 5.5e-4 carrier cycle of worst error against the true delay with no drift, and 0.085 cycle (0.050 rms) with a burst period that drifts by 0.5 sample per period. The float chain shows the same 0.085 cycle, so the drift error is the method's and not the fixed-point arithmetic's, which stays within 3.9e-5 cycle of float in every scene.
+* The burst times resolve N for carriers of k_c = 8 to 224, where their error is at most 0.15 carrier cycle; above k_c = 224 it grows to a whole cycle (specification, section Centroid timer, Burst-time error over the carrier).
 * A pair contributes only when its REF window directly follows the previous processed one, both were timed, and TMIN <= T/64 <= TMAX. Other pairs count in NOPERIOD.
 * N is a 24-bit signed count of carrier cycles, truncated in the record, and a record averages at most 2^6 pairs.
 * A record written while the queue holds 256 is lost: ERR.QUEUE_FULL sets and SEQ shows the gap.

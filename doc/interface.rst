@@ -181,12 +181,12 @@ Access types are R (read-only), RW, W1C (write one to clear) and RC (read side e
      - REF_THR
      - RW
      - 0
-     - [14:0] threshold
+     - [14:0] threshold on the envelope of the signal power d*d / 8192 (specification, section Capture); a burst of amplitude A counts peaks at about A*A / 16,384
    * - 0x0C
      - TGT_THR
      - RW
      - 0
-     - [14:0] threshold
+     - [14:0] threshold on the envelope of the signal power d*d / 8192 (specification, section Capture); a burst of amplitude A counts peaks at about A*A / 16,384
    * - 0x0D
      - HOLDOFF
      - RW

@@ -207,8 +207,8 @@ The 48-bit sample counter ``cnt`` holds n at the same edge, so the sample is cal
      - offset
      - ``d = D - offset_c``, 15-bit signed, no saturation
    * - k+2
-     - rectifier
-     - ``a = |d|``, 15-bit unsigned (0 to 16,384)
+     - power
+     - ``a = floor(d*d / 8192)``, 15-bit unsigned. Both operands of d are 14-bit signed, so ``|d| <= 16,383`` and ``a <= 32,764`` without saturation.
    * - k+3
      - envelope
      - ``e = e + ((a - e) >>> env_shift)``, e 15-bit unsigned, difference 16-bit signed, arithmetic (floor) shift. e is 0 while EN_smp = 0.
@@ -218,6 +218,10 @@ The 48-bit sample counter ``cnt`` holds n at the same edge, so the sample is cal
    * - k+5
      - trigger register
      - event and trigger decision
+
+thr_c is compared with e in the units of a, the signal power d*d / 8192.
+A burst of amplitude A counts and a Gaussian envelope gives a power envelope that peaks at about A*A / 16,384 (976 at A = 4,000), less a part that the low-pass takes off a short burst.
+A threshold at a fraction q of that peak triggers where the burst's amplitude envelope crosses sqrt(q) of its peak.
 
 The trigger latency L is 5 CLK_SMP cycles from the input register edge to the trigger register edge.
 From the pads it is 6 CLK_SMP edges, including the input register, within the required 7.
@@ -369,7 +373,7 @@ Centroid timer
 
 The centroid timer works on the first-pass stream of each channel, j = 0 to 511:
 
-* ``d = x - offset_c``, ``a = |d|``,
+* ``d = x - offset_c``, ``a = floor(d*d / 8192)``, as in capture,
 * ``e_j = e_{j-1} + ((a_j - e_{j-1}) >>> env_shift)``, with e_{-1} = 0,
 * ``wgt_j = (e_j > thr_c) ? e_j - thr_c : 0``,
 * ``S0 = sum(wgt_j)``, 24-bit, and ``S1 = sum(j * wgt_j)``, 33-bit.
@@ -377,6 +381,30 @@ The centroid timer works on the first-pass stream of each channel, j = 0 to 511:
 If S0 = 0 the window is untimed.
 Otherwise ``c = floor(64 * S1 / S0)``, 15-bit, in 1/64 sample (0 to 32,704).
 The burst time is ``t = 64*s + c``, 54-bit, in 1/64 samples.
+
+Burst-time error over the carrier
+---------------------------------
+
+The combiner resolves the integer carrier count N from the coarse delay, so the difference of the two burst times must lie within half a carrier cycle of the true delay, with margin for noise.
+The envelope is the low-passed signal power.
+For a carrier of f cycles per sample, d*d holds a term at DC and a term at 2f, which appears at min(2f, 1 - 2f) cycles per sample after sampling, and no other.
+Where that term lies far from DC the low-pass removes it, and the envelope follows the burst's envelope whatever the carrier's phase at the sampling instants.
+Where it lies near DC it passes the low-pass as a ripple whose phase follows the carrier's phase at the sampling instants.
+A target delayed by a fraction of a sample sees the ripple at another phase than its reference, and the two centroids move by different amounts.
+
+Bound.
+The model's float reference (``python3 -m model.floatref``) and the model's integer arithmetic time random burst pairs: Gaussian envelopes of sigma 12 to 24 samples and amplitude 4,000 counts, env_shift 2 to 4, thresholds at 0.2 of the peak power envelope, random carrier phases, delays of 20 to 200 samples with random fractions, no noise.
+For k_c = 8 to 224 (carrier 1/64 to 7/16 cycle per sample) the burst-time error ``(t_tgt - t_ref)/64 - d`` is at most 0.35 sample and at most 0.15 carrier cycle.
+The worst found is 0.27 sample and 0.12 carrier cycle in the integer arithmetic and 0.23 sample and 0.10 carrier cycle in float, both near k_c = 221 to 224.
+Near a quarter and a third of the sample rate (k_c = 120 to 132 and 168 to 172) it is at most 0.10 sample and 0.03 carrier cycle.
+
+Limit near half the sample rate.
+Above k_c = 224 the 2f term lies within 1/8 cycle per sample of DC, and the low-pass passes more of it the closer it comes.
+The worst error is 0.14 carrier cycle at k_c = 228, 0.27 at 236, 0.6 at 240 and about one cycle or more from 242 on, so N can be a whole cycle off there.
+
+Limit near 0.
+Below k_c = 8 the 2f term is within 1/32 cycle per sample of DC, and a burst of sigma 12 to 24 samples holds only a few carrier cycles, so the power follows the carrier rather than the envelope.
+The error stays under 0.3 sample, which is under 0.003 carrier cycle there, but at k_c = 2 to 4 some windows stay below threshold and are untimed, when the carrier's phase puts its peaks away from the envelope's centre.
 
 CORDIC
 ======
@@ -1416,6 +1444,7 @@ What was run and read
 This specification was written from the requirements, the implementation plan and its design review.
 The SRAM and pad sizes were read from the kit's LEF files, and the sheet resistances from the kit's technology LEF.
 The sign check was worked by hand and its integer steps recomputed.
+The burst-time bound of the centroid timer comes from the model's float reference and integer arithmetic (``python3 -m model.floatref``); the model tests ``test_burst_time`` check it over k_c = 8 to 224, and the die bench's ``quarter`` run checks three burst pairs at k_c = 126 on the RTL.
 The worked case of a fractional M and a target crossing the reference gives the model's values; the model tests ``test_crossing`` and the die bench's ``workload`` run (case ``crossing``, on the RTL) check it.
 The floorplan, clock and grid figures were first written as estimates; the sections on core size, clock budgets, the trim after routing and the hold step after the ECO's routing give the measured figures and name their runs.
 The run of record of release 1.0 is the full run of commit cd11bca (runs/full_run.rst, runs/release_1_0.rst).

@@ -47,13 +47,14 @@ def sample_fields(word):
 # ENVELOPE
 
 def envelope_step(e, data, offset, env_shift):
-    """One envelope update: d = D - offset, a = |d|, e += (a - e) >>> env_shift.
+    """One envelope update: d = D - offset, a = floor(d*d / 8192), e += (a - e) >>> env_shift.
 
     Used by the capture unit (per sample) and by the centroid timer (per window
-    sample), which share the arithmetic.
+    sample), which share the arithmetic. |d| <= 16,383, so a <= 32,764 fits 15
+    bits unsigned.
     """
     d = wrap_s(data - offset, 15)
-    a = wrap_u(abs(d), 15)
+    a = (d * d) >> 13
     diff = wrap_s(a - e, 16)
     return wrap_u(e + (diff >> env_shift), 15)
 

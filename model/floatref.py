@@ -5,6 +5,10 @@ processes them in float64: complex DFT with a float Hann window, atan2 phase,
 float envelope centroid, float coarse delay and phase difference, the same
 unwrapping and one rounding of N per record. The difference to the fixed-point
 records is the error of the fixed-point arithmetic alone.
+
+It also times random burst pairs over the carrier frequency, in float and in
+the model's integer arithmetic, for the burst-time bound of the specification
+(section Centroid timer).
 """
 
 import math
@@ -26,17 +30,128 @@ def phase_turns(words, k):
     return math.atan2(spectrum.imag, spectrum.real) / (2.0 * math.pi)
 
 
-def centroid(words, offset, thr, env_shift):
-    a = np.abs(signed_samples(words) - offset)
-    e = 0.0
-    s0 = 0.0
-    s1 = 0.0
+def power(d):
+    """Signal power in envelope units, d*d / 8192 (specification, section Capture)."""
+    return d * d / 8192.0
+
+
+def magnitude(d):
+    """|d|, a rectifier envelope, for comparison: its 4f and 6f terms pass the low-pass near a quarter and a
+    third of the sample rate."""
+    return np.abs(d)
+
+
+def envelope_centroids(d, thr, env_shift, detector=power):
+    """Float centroids of windows d (one window a row, 512 samples), in samples.
+
+    thr and env_shift are scalars or one value a row. Returns an array with NaN
+    for an untimed window.
+    """
+    d = np.atleast_2d(np.asarray(d, dtype=np.float64))
+    a = detector(d)
+    gain = 1.0 / (2.0 ** np.broadcast_to(np.asarray(env_shift, dtype=np.float64), (d.shape[0],)))
+    thr = np.broadcast_to(np.asarray(thr, dtype=np.float64), (d.shape[0],))
+    e = np.zeros(d.shape[0])
+    s0 = np.zeros(d.shape[0])
+    s1 = np.zeros(d.shape[0])
     for j in range(512):
-        e += (a[j] - e) / (1 << env_shift)
-        weight = max(e - thr, 0.0)
+        e += (a[:, j] - e) * gain
+        weight = np.maximum(e - thr, 0.0)
         s0 += weight
         s1 += j * weight
-    return s1 / s0 if s0 > 0 else None
+    with np.errstate(invalid="ignore", divide="ignore"):
+        return np.where(s0 > 0, s1 / s0, np.nan)
+
+
+def centroid(words, offset, thr, env_shift):
+    c = envelope_centroids(signed_samples(words) - offset, thr, env_shift)[0]
+    return None if np.isnan(c) else float(c)
+
+
+# BURST-TIME ERROR OVER THE CARRIER
+
+def burst_pairs(k_c, count, seed):
+    """Random burst pairs at carrier k_c/512 cycle per sample.
+
+    Each pair has a Gaussian envelope of sigma 12 to 24 samples, env_shift 2 to
+    4, a carrier phase of its own and a target delay of 20 to 200 samples with a
+    random fraction. The reference window starts 200 to 201 samples before the
+    reference burst's centre, the target window an integer 0 to 40 samples later
+    than its burst's centre minus 220. Returns a dict of arrays: x (the float
+    signal, one window a row, reference rows then target rows), start (each
+    row's first sample index), delay, sigma, env_shift.
+    """
+    rng = np.random.default_rng(seed)
+    sigma = rng.uniform(12.0, 24.0, count)
+    shift = rng.integers(2, 5, count)
+    delay = rng.uniform(20.0, 200.0, count)
+    phase = rng.uniform(0.0, 2.0 * np.pi, count)
+    centre = 1000.0 + rng.uniform(0.0, 1.0, count)
+    start_ref = np.floor(centre) - 200.0
+    start_tgt = np.floor(centre + delay) - 220.0 + rng.integers(0, 41, count)
+    start = np.concatenate([start_ref, start_tgt])
+    burst = np.concatenate([centre, centre + delay])
+    n = start[:, None] + np.arange(512)[None, :]
+    u = n - burst[:, None]
+    sig = np.concatenate([sigma, sigma])[:, None]
+    x = AMPLITUDE * np.exp(-0.5 * (u / sig) ** 2) * np.cos(2.0 * np.pi * k_c / 512.0 * u
+                                                            + np.concatenate([phase, phase])[:, None])
+    return {"x": x, "start": start, "delay": delay, "sigma": sigma, "env_shift": shift}
+
+
+AMPLITUDE = 4000.0                 # burst amplitude in the burst-time study, ADC counts
+THR_FRACTION = 0.2                 # threshold in the burst-time study, fraction of the envelope's peak
+
+
+def peak_envelope(detector):
+    """The envelope's peak for a burst of AMPLITUDE without low-pass: A*A/16384 for the power, 2A/pi for |d|."""
+    return AMPLITUDE ** 2 / 16384.0 if detector is power else 2.0 * AMPLITUDE / math.pi
+
+
+def burst_time_errors(k_c, count=200, seed=1, detector=power, integer=False):
+    """Burst-time errors (t_tgt - t_ref) - d, in samples, of count random burst pairs at carrier k_c/512.
+
+    The float path uses envelope_centroids on the float signal. The integer
+    path rounds the signal to ADC counts and uses the model's fixed-point
+    centroid, with c in 1/64 sample; it has only the power detector.
+    """
+    pairs = burst_pairs(k_c, count, seed)
+    shift = np.concatenate([pairs["env_shift"], pairs["env_shift"]])
+    if integer:
+        thr = int(round(THR_FRACTION * peak_envelope(power)))
+        words = np.rint(pairs["x"]).astype(np.int64) & 0x3FFF
+        cent = []
+        for row, env_shift in zip(words, shift):
+            c = fixed.centroid(row.tolist(), 0, thr, int(env_shift))[2]
+            cent.append(np.nan if c is None else c / 64.0)
+        cent = np.array(cent)
+    else:
+        thr = THR_FRACTION * peak_envelope(detector)
+        cent = envelope_centroids(pairs["x"], thr, shift, detector)
+    times = pairs["start"] + cent
+    return times[count:] - times[:count] - pairs["delay"]
+
+
+def burst_time_worst(k_values, count=200, seed=1, detector=power, integer=False):
+    """Worst burst-time error over k_values: (samples, k_c), (carrier cycles, k_c), untimed windows."""
+    worst_samples = (0.0, None)
+    worst_cycles = (0.0, None)
+    untimed = 0
+    for k_c in k_values:
+        errors = burst_time_errors(k_c, count, seed + k_c, detector, integer)
+        untimed += int(np.count_nonzero(np.isnan(errors)))
+        worst = float(np.nanmax(np.abs(errors)))
+        if worst > worst_samples[0]:
+            worst_samples = (worst, k_c)
+        if worst * k_c / 512.0 > worst_cycles[0]:
+            worst_cycles = (worst * k_c / 512.0, k_c)
+    return worst_samples, worst_cycles, untimed
+
+
+# k_c range of the burst-time bound (specification, section Centroid timer)
+BOUND_K = range(8, 225)
+BOUND_SAMPLES = 0.35
+BOUND_CYCLES = 0.15
 
 
 def wrap_turns(value):
@@ -147,6 +262,24 @@ def main():
         worst, rms = figures["fixed_vs_float"]
         print("%-34s %8s %24s" % ("  fixed-float in um", "", "%.2e/%.2e" % (worst * OPTICAL_WAVELENGTH_UM,
                                                                             rms * OPTICAL_WAVELENGTH_UM)))
+
+    print()
+    print("Burst-time error (t_tgt - t_ref) - d, worst of 300 random pairs per k_c: sigma 12 to 24 samples,")
+    print("env_shift 2 to 4, threshold %.1f of the peak envelope, no noise; float path" % THR_FRACTION)
+    print("%5s %10s %22s %22s" % ("k_c", "f", "power: samples cycles", "|d|: samples cycles"))
+    for k_c in (2, 4, 8, 16, 32, 64, 96, 120, 124, 125, 126, 127, 128, 129, 130, 131, 132, 160, 168, 169, 170, 171,
+                172, 192, 208, 216, 224, 228, 232, 236, 240, 244, 248):
+        cells = []
+        for detector in (power, magnitude):
+            (worst, _), (cycles, _), untimed = burst_time_worst([k_c], 300, 1, detector)
+            cells.append("%10.3f %7.3f%s" % (worst, cycles, "*" if untimed else " "))
+        print("%5d %10.4f %22s %22s" % (k_c, k_c / 512.0, *cells))
+    print("* some windows untimed")
+    for label, detector, integer in (("power, float", power, False), ("power, integer", power, True),
+                                     ("|d|, float", magnitude, False)):
+        (worst, k_w), (cycles, k_c), _ = burst_time_worst(BOUND_K, 100 if integer else 300, 1, detector, integer)
+        print("k_c %d to %d, %-15s worst %.3f sample (k_c %d), %.3f carrier cycle (k_c %d)"
+              % (BOUND_K[0], BOUND_K[-1], label, worst, k_w, cycles, k_c))
 
 
 if __name__ == "__main__":

@@ -16,16 +16,19 @@ COMMAND = "python3 -m model.gen_cases"
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# Register settings shared by the die cases. The thresholds sit at about a
-# quarter of the burst envelope's peak (about 2,500 counts) and far above the
-# noise envelope (about 15 counts). The hold-off of 1,000 samples is longer
-# than any burst's time above threshold and shorter than the smallest period.
+# Register settings shared by the die cases. The envelope is the low-passed
+# signal power d^2/8192: a burst of amplitude 4,000 (REF) peaks at about 1,000,
+# one of 3,200 (TGT) at about 650, and the noise of 12 counts rms gives about
+# 0.02. The thresholds, 57 and 39, are 0.056 and 0.060 of the peaks, the
+# squares of 0.24 and 0.25: a burst crosses them where its amplitude envelope
+# crosses a quarter of its peak. The hold-off of 1,000 samples is longer than
+# any burst's time above threshold and shorter than the smallest period.
 BASE_SETTINGS = [
     (D.ENV, 3),
     (D.REF_OFFSET, 37),
     (D.TGT_OFFSET, -25 & 0x3FFF),
-    (D.REF_THR, 600),
-    (D.TGT_THR, 500),
+    (D.REF_THR, 57),
+    (D.TGT_THR, 39),
     (D.HOLDOFF, 1000),
     (D.BIN, 60 | (4 << 16)),
 ]
@@ -42,6 +45,9 @@ LEAD_VARIANTS = [0, 3, 17]
 REGISTER_NAMES = {value: name for name, value in vars(D).items()
                   if name.isupper() and isinstance(value, int) and not name.startswith(("ERR_", "IRQ_EN_"))
                   and name not in ("REF", "TGT", "QUEUE_DEPTH")}
+
+
+QUARTER_DELAYS = (174.4, 109.3, 146.5)     # target delay of each burst of the quarter case, samples
 
 
 def case_definitions():
@@ -104,7 +110,7 @@ def case_definitions():
     # which lies in buffer 0.
     scene = synth.Scene(samples=19500, bursts=6, delay=-15.0, delay_step=-2.0, missing=((), (1,)), seed=18)
     cases.append(("negative", "negative coarse delay, AVG 1, target burst 1 missing", scene,
-                  [(D.TGT_THR, 2000), (D.AVG, 1), (D.TMIN, 2000), (D.TMAX, 4000)], []))
+                  [(D.TGT_THR, 629), (D.AVG, 1), (D.TMIN, 2000), (D.TMAX, 4000)], []))
 
     # A fractional M (T = 3,002 samples, k_c = 64: M = 375.25 cycles) and a
     # coherent carrier, which advances by M cycles per burst period. The target
@@ -133,33 +139,55 @@ def case_definitions():
                    (D.SNAP_PATTERN, 0), (D.SNAP_MASK, 0), (D.SNAP_CTRL, 0x1)],
                   [(OP_READ, D.SNAP_CTRL, 0x2, 0x7), (OP_WRITE, D.SNAP_CTRL, 0x2, 0), (OP_READ, D.SNAP_CTRL, 0, 0x7)]))
 
+    # Bursts with a carrier near a quarter cycle per sample (k_c = 126, reached
+    # with BIN k0 120 and kc_sel 6), sigma 15 samples, the target a delayed copy
+    # of the reference with three fractional delays, no noise. The power
+    # envelope of these bursts peaks at 840 to 880 (mean 870), and the
+    # thresholds, 182, are 0.21 of it. Each pair's burst time difference must be
+    # within 0.5 sample of its delay, which QUARTER_DELAYS gives to the bench.
+    scene = synth.Scene(samples=10500, bursts=3, period=3072.0, k_c=126, sigma=15.0, target_gain=1.0,
+                        offset=(0, 0), noise=0.0, delays=QUARTER_DELAYS, seed=24)
+    cases.append(("quarter", "carrier 126/512 cycle per sample, sigma 15, delays 174.4, 109.3 and 146.5 samples",
+                  scene,
+                  [(D.BIN, 120 | (6 << 16)), (D.REF_OFFSET, 0), (D.TGT_OFFSET, 0), (D.REF_THR, 182),
+                   (D.TGT_THR, 182), (D.HOLDOFF, 400), (D.AVG, 0), (D.TMIN, 2000), (D.TMAX, 4000)], []))
+
     cases.append(holdoff_case())
     return cases
 
 
-# Single-sample pulses with ENV = 0 (the envelope equals |D - offset|), so the
-# detector's threshold and hold-off act on exact samples. HOLDOFF = 300: two
-# events are at least 301 samples apart.
+# Single-sample pulses with ENV = 0 (the envelope equals the power
+# floor((D - offset)^2 / 8192)), so the detector's threshold and hold-off act on
+# exact samples. HOLDOFF = 300: two events are at least 301 samples apart.
 HOLDOFF_PULSES = [
-    # (first sample of the pattern, offsets of the pulses, |d| of each pulse over the threshold, sign)
+    # (first sample of the pattern, offsets of the pulses, power of each pulse over the threshold, sign of d)
     (1500, (0, 300), (1, 1), (1, 1)),          # the second pulse falls in the hold-off: one event
     (3000, (0, 301), (1, 1), (1, -1)),         # the second pulse is just after it: two events
-    (4700, (0, 200), (0, 1), (1, -1)),         # |d| = thr is not above it; thr + 1 is
+    (4700, (0, 200), (0, 1), (1, -1)),         # power = thr is not above it; thr + 1 is
 ]
 HOLDOFF_SETTING = 300
 TGT_LAG = 10                                   # target pulses follow the reference pulses by 10 samples
 
 
+def magnitude_for_power(power):
+    """The smallest |d| whose power floor(d^2 / 8192) equals power."""
+    d = math.isqrt(power * 8192 - 1) + 1
+    if (d * d) >> 13 != power:
+        raise AssertionError("no |d| gives the power %d" % power)
+    return d
+
+
 def holdoff_case():
     """Single-sample pulses that probe the threshold compare and the hold-off count to the sample."""
     scene = synth.Scene(samples=8300, bursts=0, noise=0.0, seed=20)
-    offsets = (37, -25)
-    thresholds = (600, 500)
+    base = dict(BASE_SETTINGS)
+    offsets = (base[D.REF_OFFSET], fixed.wrap_s(base[D.TGT_OFFSET], 14))
+    thresholds = (base[D.REF_THR], base[D.TGT_THR])
     markers = []
     for start, positions, excess, signs in HOLDOFF_PULSES:
         for position, extra, sign in zip(positions, excess, signs):
             for chan in (0, 1):
-                data = offsets[chan] + sign * (thresholds[chan] + extra)
+                data = offsets[chan] + sign * magnitude_for_power(thresholds[chan] + extra)
                 markers.append((chan, start + position + chan * TGT_LAG, data & 0x3FFF))
     scene.markers = tuple(markers)
     return ("holdoff", "single-sample pulses with ENV 0 at the threshold and at the hold-off's end", scene,
@@ -271,6 +299,13 @@ def die_case_files(name, what, settings, samples, ops, records):
     }
 
 
+def delay_file(name, scene):
+    """The true delay of each target burst, in 1/1024 sample, for the bench's burst-time check."""
+    return {name + "/delay.hex": file_text("%s: true delay of each target burst, 1/1024 sample" % name,
+                                           ["%x" % len(scene.truth)]
+                                           + ["%05x" % int(round(t["delay"] * 1024)) for t in scene.truth])}
+
+
 def table_files(win, car):
     return {
         "tables/win.hex": file_text("WIN table, periodic Hann, unsigned 16-bit", ["%04x" % word for word in win]),
@@ -317,6 +352,8 @@ def generate(check_timing=True):
         summary.append((name, len(samples), len(model.pairs), len(records)))
         if name == "workload":
             bank_source = model.pairs[1]
+        if name == "quarter":
+            files.update(delay_file(name, scene))
     files.update(bank_case_files("bank", "windows of the workload case's pair 1, k0 = 60", 60,
                                  bank_source.ref.words, bank_source.tgt.words, win, car))
     ref, tgt = bank_wrap_windows()

@@ -31,8 +31,16 @@ module centroid (
   logic       first3;
 
   // DATAPATH
-  logic signed [13:0] x0;
-  logic signed [14:0] d1;
+  logic signed [13:0] x;
+  logic signed [14:0] d;
+  logic [13:0]        m0;
+  logic [13:0]        sq_hi1;
+  logic [13:0]        cross1;
+  logic [13:0]        sq_lo1;
+  // The low 13 bits of d*d are dropped by the floor division by 8192.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0]        p2;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [14:0]        a2;
   logic [14:0]        e3;
   logic [14:0]        w4;
@@ -85,21 +93,31 @@ module centroid (
     first3 <= (j_pipe[1] == 9'd0);
   end
 
-  // STAGE 0: SAMPLE
+  // STAGE 0: OFFSET AND MAGNITUDE
+  // The square is split over stages 0 to 2 so that each stage fits the CLK_CORE period.
+  assign x = signed'(tap_data[13:0]);
+  assign offset = tap_chan ? signed'(tgt_offset) : signed'(ref_offset);
+  assign d = 15'(x) - 15'(offset);
+
+  // |d| <= 16,383 fits 14 bits unsigned.
   always_ff @(posedge gclk) begin
-    x0 <= signed'(tap_data[13:0]);
+    m0 <= d[14] ? 14'(-d) : d[13:0];
   end
 
-  // STAGE 1: OFFSET
-  assign offset = chan[0] ? signed'(tgt_offset) : signed'(ref_offset);
-
+  // STAGE 1: PARTIAL SQUARES
+  // With m = 128*h + l (h, l 7-bit): m*m = h*h * 2^14 + h*l * 2^8 + l*l.
   always_ff @(posedge gclk) begin
-    d1 <= 15'(x0) - 15'(offset);
+    sq_hi1 <= 14'(m0[13:7]) * 14'(m0[13:7]);
+    cross1 <= 14'(m0[13:7]) * 14'(m0[6:0]);
+    sq_lo1 <= 14'(m0[6:0]) * 14'(m0[6:0]);
   end
 
-  // STAGE 2: RECTIFY
+  // STAGE 2: POWER
+  // m*m <= 16,383^2 < 2^28, and a = floor(m*m / 8192) <= 32,764 fits 15 bits.
+  assign p2 = {sq_hi1, 14'd0} + {6'd0, cross1, 8'd0} + {14'd0, sq_lo1};
+
   always_ff @(posedge gclk) begin
-    a2 <= d1[14] ? 15'(-d1) : 15'(d1);
+    a2 <= p2[27:13];
   end
 
   // STAGE 3: ENVELOPE

@@ -1,4 +1,4 @@
-// Offset removal, rectification and first-order low-pass envelope of one ADC channel.
+// Offset removal, signal power and first-order low-pass envelope of one ADC channel.
 module envelope (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +10,11 @@ module envelope (
 );
 
   logic signed [14:0] diff_q;
-  logic        [14:0] mag_q;
+  // The low 13 bits of d*d are dropped by the floor division by 8192.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [27:0] power;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [14:0] pow_q;
   logic        [14:0] env_q;
   logic signed [15:0] step;
   logic        [14:0] step_shifted;
@@ -21,15 +25,18 @@ module envelope (
     diff_q <= 15'($signed(sample)) - 15'($signed(offset));
   end
 
-  // STAGE K+2: RECTIFY
+  // STAGE K+2: POWER
+  // |d| <= 16,383, so d*d < 2**28 fits 28 bits unsigned and a = floor(d*d / 8192) <= 32,764 fits 15 bits.
+  assign power = 28'(diff_q * diff_q);
+
   always_ff @(posedge clk) begin
-    mag_q <= diff_q[14] ? 15'(-diff_q) : diff_q;
+    pow_q <= power[27:13];
   end
 
   // STAGE K+3: LOW-PASS
-  // Floor shift keeps e between its old value and the new magnitude, so the sum
+  // Floor shift keeps e between its old value and the new power, so the sum
   // taken modulo 2**15 is exact.
-  assign step = $signed({1'b0, mag_q}) - $signed({1'b0, env_q});
+  assign step = $signed({1'b0, pow_q}) - $signed({1'b0, env_q});
   assign step_shifted = 15'(step >>> env_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin

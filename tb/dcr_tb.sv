@@ -378,7 +378,7 @@ module dcr_tb;
 
   // TRIGGER PREDICTION
   // The bench applies the specification's detector to the stream (offset,
-  // magnitude, envelope, threshold, hold-off) to find each channel's triggering
+  // power, envelope, threshold, hold-off) to find each channel's triggering
   // sample n. The window then closes with sample n + L + 255 (L = 5). Only used
   // to place the figure measurements; the design's results are checked against
   // the model's expected values.
@@ -403,7 +403,7 @@ module dcr_tb;
         raw = (chan == 0) ? adc_mem[1 + n][29:16] : adc_mem[1 + n][13:0];
         d = int'($signed(raw)) - set_offset[chan];
         d = int'($signed(15'(d)));
-        a = (d < 0) ? -d : d;
+        a = (d * d) >>> 13;
         diff = a - e;
         e = e + (diff >>> set_env_shift);
         if (e > set_thr[chan] && hold == 0) begin
@@ -1361,6 +1361,70 @@ module dcr_tb;
     check_expect("workload", CHECK_NO_TABLES, 32'd0);
   endtask
 
+  // quarter: bursts with a carrier of 126/512 cycle per sample, sigma 15
+  // samples, and three target delays with fractions of a sample. After each
+  // pair, the bench reads STAMP_REF, STAMP_TGT, CENT_REF and CENT_TGT and checks
+  // that the burst time difference (STAMP_TGT - STAMP_REF) + (CENT_TGT -
+  // CENT_REF)/64 lies within 0.5 sample of the case's true delay. The reads
+  // start 2,400 samples after the pair's later closing sample, after the pair
+  // has finished (at most 2,213 samples and the crossings), and read the stamps
+  // first: they last until the next pair_start, at least 3,006 samples after
+  // that close, and the centroids until that pair's first pass has divided,
+  // 512 CLK_CORE cycles later. Then the model's read-backs and records.
+  localparam int QUARTER_READ = 2400;
+  logic [31:0] delay_mem [0:15];
+
+  task automatic test_quarter();
+    int pairs;
+    int later;
+    realtime first_capture;
+    realtime read_time;
+    logic [31:0] stamp_ref;
+    logic [31:0] stamp_tgt;
+    logic [31:0] cent_ref;
+    logic [31:0] cent_tgt;
+    longint dt64;
+    real dt;
+    real truth;
+    load_tables();
+    write_settings("quarter");
+    load_stream("quarter");
+    predict_closes();
+    $readmemh("tests/cases/quarter/delay.hex", delay_mem);
+    pairs = int'(delay_mem[0]);
+    if (close_count[0] < pairs || close_count[1] < pairs) begin
+      fail($sformatf("quarter: %0d and %0d windows predicted, %0d pairs expected", close_count[0], close_count[1],
+                     pairs));
+      pairs = (close_count[0] < close_count[1]) ? close_count[0] : close_count[1];
+    end
+    start_stream();
+    while (stream_pos < 1) begin
+      @(posedge CLK_SMP);
+    end
+    first_capture = sample_capture_time[0];
+    for (int p = 0; p < pairs; p++) begin
+      later = (close_idx[0][p] > close_idx[1][p]) ? close_idx[0][p] : close_idx[1][p];
+      read_time = first_capture + (later + QUARTER_READ) * SMP_PERIOD;
+      if (read_time > $realtime) begin
+        #(read_time - $realtime);
+      end
+      spi_read(7'h26, stamp_ref);
+      spi_read(7'h27, stamp_tgt);
+      spi_read(7'h28, cent_ref);
+      spi_read(7'h29, cent_tgt);
+      dt64 = 64 * longint'(int'(stamp_tgt - stamp_ref)) + longint'(cent_tgt[14:0]) - longint'(cent_ref[14:0]);
+      dt = real'(dt64) / 64.0;
+      truth = real'(delay_mem[1 + p]) / 1024.0;
+      $display("quarter pair %0d: burst time difference %.3f samples, true delay %.3f samples", p, dt, truth);
+      if (dt - truth > 0.5 || truth - dt > 0.5) begin
+        fail($sformatf("quarter pair %0d: burst time difference %.3f samples, %.3f from the true delay %.3f",
+                       p, dt, dt - truth, truth));
+      end
+    end
+    wait_stream_end();
+    check_expect("quarter", CHECK_ALL, 32'd0);
+  endtask
+
   // reset_close: RST_N at its minimum length in the transfer of the first REF
   // window's close from CLK_SMP to CLK_CORE (window writer, toggle, 2-flop
   // synchronizer, pair controller), at 8 points 7.5 ns apart from the CLK_SMP
@@ -1581,7 +1645,7 @@ module dcr_tb;
         raw = (chan == 0) ? adc_mem[1 + n][29:16] : adc_mem[1 + n][13:0];
         d = int'($signed(raw)) - set_offset[chan];
         d = int'($signed(15'(d)));
-        a = (d < 0) ? -d : d;
+        a = (d * d) >>> 13;
         diff = a - e;
         e = e + (diff >>> set_env_shift);
         if (e > set_thr[chan] && hold == 0) begin
@@ -1985,6 +2049,7 @@ module dcr_tb;
       "iface": test_iface();
       "snap_hold": test_snap_hold();
       "drop_saturate": test_drop_saturate();
+      "quarter": test_quarter();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: done at %0t, %0d CLK_CORE cycles", test_name, $realtime, core_cyc);

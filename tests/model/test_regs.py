@@ -71,13 +71,13 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual((all_ones, self.model.read(D.IRQ_EN)), want((0xF, 0x8)))
 
     def drop(self, model=None):
-        """20 REF samples above REF_THR with HOLDOFF = 4: events at samples 0, 5, 10 and 15. The three
-        whose trigger (5 samples later) falls within the 20 samples come before 256 + 5 samples are in the
-        buffer and are dropped; TGT stays below TGT_THR."""
+        """20 REF samples of 1,000 (power 122) above REF_THR = 100 with HOLDOFF = 4: events at samples 0, 5,
+        10 and 15. The three whose trigger (5 samples later) falls within the 20 samples come before 256 + 5
+        samples are in the buffer and are dropped; TGT stays below TGT_THR."""
         model = model or self.model
         for addr, value in ((D.ENV, 0), (D.REF_THR, 100), (D.TGT_THR, 0x7FFF), (D.HOLDOFF, 4), (D.CTRL, 1)):
             model.write(addr, value)
-        model.run([(500, 0)] * 20)
+        model.run([(1000, 0)] * 20)
 
     def test_drop_quiet_0(self):
         # IRQ_EN = 0x4: ERR.DROP alone raises IRQ, and the W1C of ERR.DROP lowers it.

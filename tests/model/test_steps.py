@@ -11,14 +11,21 @@ def word(value, over=0):
 
 class EnvelopeTest(unittest.TestCase):
     def test_rise(self):
-        self.assertEqual(fixed.envelope_step(0, 100, 0, 3), want(12))
+        # a = floor(1000 * 1000 / 8192) = 122, e = 122 >>> 3
+        self.assertEqual(fixed.envelope_step(0, 1000, 0, 3), want(15))
+
+    def test_power_floor(self):
+        # 90 * 90 = 8100 is below 8192; 91 * 91 = 8281 is not
+        self.assertEqual(fixed.envelope_step(0, 90, 0, 0), want(0))
+        self.assertEqual(fixed.envelope_step(0, -91, 0, 0), want(1))
 
     def test_fall_is_floor_shift(self):
         # (0 - 100) >>> 3 is -13, not the truncated -12
         self.assertEqual(fixed.envelope_step(100, 0, 0, 3), want(87))
 
     def test_offset_and_extremes(self):
-        self.assertEqual(fixed.envelope_step(0, -8192, 8191, 0), want(16383))
+        # d = -16,383 gives the largest a, floor(268,402,689 / 8192) = 32,764
+        self.assertEqual(fixed.envelope_step(0, -8192, 8191, 0), want(32764))
         self.assertEqual(fixed.envelope_step(0, -8192, 0, 0), want(8192))
 
 
@@ -26,7 +33,8 @@ class CentroidTest(unittest.TestCase):
     def test_rectangle(self):
         words = [word(1000) if 100 <= j < 200 else 0 for j in range(512)]
         s0, s1, c = fixed.centroid(words, 0, 0, 0)
-        self.assertEqual((s0, s1, c), want((100000, 14950000, 9568)))
+        # a = floor(1000 * 1000 / 8192) = 122
+        self.assertEqual((s0, s1, c), want((12200, 1823900, 9568)))
 
     def test_untimed(self):
         s0, _, c = fixed.centroid([word(50)] * 512, 0, 100, 3)

@@ -34,7 +34,7 @@ def centroid(samples, offset, thr, shift):
     s0 = 0
     s1 = 0
     for j, x in enumerate(samples):
-        a = abs(x - offset)
+        a = ((x - offset) * (x - offset)) >> 13
         e = e + ((a - e) >> shift)
         w = e - thr if e > thr else 0
         s0 += w
@@ -129,10 +129,15 @@ def burst(center, width, amplitude, period, seed):
 
 def write_centroid(out):
     shift = 3
+    # Thresholds near a quarter of the burst's peak power envelope (2,197 and 549); the third burst stays
+    # below its threshold. The fourth window has d = -16,383 for j = 200..263, so a reaches its largest
+    # value, 32,764, and d = 0 elsewhere.
+    full = [-8192 if 200 <= j < 264 else 8191 for j in range(512)]
     windows = [
-        (burst(300.3, 40.0, 6000, 8.0, 1), 25, 900, 0),
-        (burst(190.7, 25.0, 3000, 8.0, 2), -40, 500, 1),
+        (burst(300.3, 40.0, 6000, 8.0, 1), 25, 500, 0),
+        (burst(190.7, 25.0, 3000, 8.0, 2), -40, 150, 1),
         (burst(256.0, 30.0, 200, 8.0, 3), 0, 4000, 0),
+        (full, 8191, 0, 1),
     ]
     text = f"localparam int NW = {len(windows)};\nlocalparam logic [2:0] W_SHIFT = 3'd{shift};\n"
     samples = []

@@ -14,8 +14,8 @@ module tb_capture;
   logic [2:0]  env_shift = 3'd0;
   logic [13:0] ref_offset = 14'd0;
   logic [13:0] tgt_offset = 14'd0;
-  logic [14:0] ref_thr = 15'd4000;
-  logic [14:0] tgt_thr = 15'd4000;
+  logic [14:0] ref_thr = 15'd2000;
+  logic [14:0] tgt_thr = 15'd2000;
   logic [15:0] holdoff = 16'd100;
 
   // DUT WIRING
@@ -251,7 +251,7 @@ module tb_capture;
           env_model[c] = dut_env;
         end else begin
           d = int'($signed(hist[c][i][13:0])) - int'($signed((c == 0) ? ref_offset : tgt_offset));
-          a = (d < 0) ? -d : d;
+          a = (d * d) >>> 13;
           step = a - env_model[c];
           env_model[c] = env_model[c] + (step >>> env_shift);
           env_checks++;
@@ -378,7 +378,8 @@ module tb_capture;
     repeat (5) @(posedge clk_smp);
 
     // PHASE 1: fill rule, trigger latency, window contents, both buffers busy
-    // env_shift = 0 makes the envelope equal |D|, so a burst sample triggers on itself.
+    // env_shift = 0 makes the envelope equal floor(D*D / 8192): a burst sample (5,000 to 6,023, power 3,051
+    // to 4,428) triggers on itself, a sample between bursts (power 32 at most) does not.
     // The first written sample after enable is index 1, so the first accepted burst sample is 258.
     set_burst(0, 257, 4);      // REF: one sample too early, dropped
     set_burst(1, 258, 4);      // TGT: first accepted index
@@ -462,8 +463,8 @@ module tb_capture;
     env_shift = 3'd0;
     ref_offset = 14'd0;
     tgt_offset = 14'd0;
-    ref_thr = 15'd4000;
-    tgt_thr = 15'd4000;
+    ref_thr = 15'd2000;
+    tgt_thr = 15'd2000;
     holdoff = 16'd100;
     set_burst(0, 600, 4);      // REF window into A, s = 349
     enable();
