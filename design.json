@@ -33,6 +33,7 @@
     "rtl/seq_mul.sv",
     "rtl/combiner.sv",
     "rtl/smp_reader.sv",
+    "rtl/squarer.sv",
     "rtl/envelope.sv",
     "rtl/window_writer.sv",
     "rtl/detector.sv",

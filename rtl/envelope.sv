@@ -10,6 +10,7 @@ module envelope (
 );
 
   logic signed [14:0] diff_q;
+  logic        [13:0] mag;
   // The low 13 bits of d*d are dropped by the floor division by 8192.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        [27:0] power;
@@ -26,8 +27,13 @@ module envelope (
   end
 
   // STAGE K+2: POWER
-  // |d| <= 16,383, so d*d < 2**28 fits 28 bits unsigned and a = floor(d*d / 8192) <= 32,764 fits 15 bits.
-  assign power = 28'(diff_q * diff_q);
+  // |d| <= 16,383 fits 14 bits, so d*d < 2**28 fits 28 bits and a = floor(d*d / 8192) <= 32,764 fits 15 bits.
+  assign mag = diff_q[14] ? 14'(-diff_q) : diff_q[13:0];
+
+  squarer u_square (
+    .m (mag),
+    .p (power)
+  );
 
   always_ff @(posedge clk) begin
     pow_q <= power[27:13];

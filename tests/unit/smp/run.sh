@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 # LINT
 verilator --lint-only -Wall --top-module capture \
-  "$root/rtl/sync2.sv" "$root/rtl/envelope.sv" "$root/rtl/detector.sv" \
+  "$root/rtl/sync2.sv" "$root/rtl/squarer.sv" "$root/rtl/envelope.sv" "$root/rtl/detector.sv" \
   "$root/rtl/window_writer.sv" "$root/rtl/capture.sv"
 verilator --lint-only -Wall --top-module pair_sync "$root/rtl/sync2.sv" "$root/rtl/pair_sync.sv"
 # Port A's read data is not used: the macro has it, the buffer only writes on port A.
@@ -26,6 +26,7 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
   "$root/rtl/sync2.sv" \
+  "$root/rtl/squarer.sv" \
   "$root/rtl/envelope.sv" \
   "$root/rtl/detector.sv" \
   "$root/rtl/window_writer.sv" \

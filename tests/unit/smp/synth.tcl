@@ -8,7 +8,7 @@ file mkdir $out
 set lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 
-set rtl {sync2 envelope detector window_writer capture pair_sync pp_buffer}
+set rtl {sync2 squarer envelope detector window_writer capture pair_sync pp_buffer}
 
 foreach top {capture pair_sync pp_buffer} {
   design -reset
