@@ -33,6 +33,7 @@
     "rtl/seq_mul.sv",
     "rtl/combiner.sv",
     "rtl/smp_reader.sv",
+    "rtl/squarer.sv",
     "rtl/envelope.sv",
     "rtl/window_writer.sv",
     "rtl/detector.sv",
@@ -91,7 +92,8 @@
       "+test=queue",
       "+test=iface",
       "+test=snap_hold",
-      "+test=drop_saturate"
+      "+test=drop_saturate",
+      "+test=quarter"
     ]
   },
   "spec": "doc/plan.rst",
