@@ -11,7 +11,7 @@ Severity is high for a wrong result or a missed requirement, medium for a lost o
 
 Runs are named as they are run.
 The die testbench (``tb/dcr_tb.sv``) has nine runs, one for each ``+test=NAME`` of the design description.
-The ``workload`` run also runs the cases ``average``, ``missed_tgt``, ``missed_ref``, ``overrange``, ``snapshot``, ``unwrap``, ``negative`` and ``crossing``, each after RST_N.
+The ``workload`` run also runs the cases ``average``, ``missed_tgt``, ``missed_ref``, ``overrange``, ``snapshot``, ``unwrap``, ``negative``, ``crossing`` and ``moving``, each after RST_N.
 The ``snap`` run also runs the cases ``busy`` and ``holdoff``.
 The bank testbench (``tb/bank_tb.sv``) has the runs ``case``, ``random``, ``extremes``, ``host`` and ``reset``.
 Model tests are named by module and class in ``tests/model``.

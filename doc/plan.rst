@@ -411,25 +411,35 @@ All phases are in turns, Q0.16.
 * ``dphi = (phi_tgt - phi_ref - ((k_c * ((s_tgt - s_ref) mod 512)) mod 512) * 128) mod 65536``, taken as signed 16-bit (-0.5 to 0.5 turn). phi is the phase of ``sum(x * exp(-j*2*pi*k_c*n/512))`` over the window, and the third term refers both phases to a common time origin.
 
 A record averages 2^A pairs, i = 0 to 2^A - 1.
-Pair 0 is taken as it is.
-Later pairs are unwrapped against pair 0:
+Pair 0 is taken as it is: ``coarse_0' = coarse_0``, ``dphi_0' = dphi_0``.
+Each pair gives:
 
-* ``coarse_i' = coarse_i - round(coarse_i - coarse_0) * 2^20``, whole periods, round half up on Q.20,
-* ``dphi_i' = dphi_0 + wrap16(dphi_i - dphi_0)``, whole turns, wrap16 taking the 16-bit signed value.
-
-Each pair adds to two sums:
-
+* ``coarse_i' = coarse_i - round(coarse_i - coarse_0) * 2^20`` for a later pair, whole periods, round half up on Q.20,
 * ``mc_i = (M * coarse_i') >>> 12``, M in Q16.8 times Q3.20 gives carrier cycles in Q.16, 48-bit signed, floor,
-* ``sum_mc += mc_i``, ``sum_dphi += dphi_i'``.
+* ``x_i = mc_i + dphi_i``, carrier cycles in Q.16,
+* ``k_i = (x_0 - x_i + 0x8000) >>> 16`` and ``dphi_i' = dphi_i + k_i * 65536`` for a later pair, whole turns, round half up.
+
+The coarse delay resolves the whole turns of each later dphi as it resolves N: k_i brings ``mc_i + dphi_i'`` nearest to ``mc_0 + dphi_0``.
+A target that moves by more than half a carrier cycle within a record therefore keeps its distance: its phase takes the whole turns that its coarse delay shows.
+
+Each pair adds to two sums: ``sum_mc += mc_i``, ``sum_dphi += dphi_i'``.
 
 After 2^A pairs:
 
 * ``mean_mc = sum_mc >>> A``, ``mean_dphi = sum_dphi >>> A`` (floor),
 * ``N = (mean_mc + mean_dphi + 0x8000) >>> 16``, rounded half up, once per record,
-* distance in carrier cycles = ``N - mean_dphi / 65536``.
+* ``W = (mean_dphi + 0x8000) >>> 16``, the whole turns of mean_dphi, rounded half up,
+* the record holds ``N - W`` and ``mean_dphi - W * 65536``, which lies in -32,768 to 32,767 (-0.5 to 0.5 turn),
+* distance in carrier cycles = ``N - mean_dphi / 65536``, which equals ``(N - W) - (mean_dphi - W * 65536) / 65536``.
 
 N is rounded once per record, after averaging, so that pairs on either side of a half cycle do not mix two carrier counts.
-The unwrap moves coarse by whole periods and leaves dphi as it is; a fractional M and a target that crosses the reference are treated in the subsection below.
+The unwrap moves coarse by whole periods and dphi by whole turns; a fractional M and a target that crosses the reference are treated in the subsection below.
+
+The widths follow from the range of coarse_i'.
+coarse_i' lies within half a period of coarse_0, and M is below 65,536 cycles (CARRIERS, 24-bit Q16.8), so ``mc_i - mc_0`` is within M/2 cycles plus one Q.16 step, and ``abs(x_0 - x_i) < M/2 + 1`` cycles.
+Then ``abs(k_i) <= 32,769``, dphi_i' fits 33 bits signed, sum_dphi 39 bits (2^6 pairs) and mean_dphi 33 bits.
+The record depends on mean_dphi only modulo one turn, since ``N - W = (mean_mc + (mean_dphi - W * 65536) + 0x8000) >>> 16``, and so on sum_dphi only modulo 2^(16 + A).
+The die therefore holds x_i, k_i, dphi_i' and sum_dphi modulo 2^22 (64 turns, for A up to 6), and computes ``N - W`` in this second form.
 
 The stamp correction assumes that the carrier lies on bin k_c, that is k_c/512 cycles per sample.
 The carrier of the interferogram runs at M/T cycles per sample.
@@ -444,9 +454,9 @@ The 64-bit record is:
    * - bits
      - field
    * - [63:40]
-     - N, 24-bit signed (truncated)
+     - N - W, 24-bit signed (truncated)
    * - [39:22]
-     - mean_dphi, 18-bit signed Q2.16
+     - mean_dphi - W * 65536, 18-bit signed Q2.16, -0.5 to 0.5 turn
    * - [21]
      - OVR: a window of the record held an overrange sample
    * - [20:18]
@@ -489,7 +499,7 @@ The die then computes:
 
 * dphi = -d * k_c/512 turns, mod 1, for both values of b. The carrier of a dual-comb interferogram runs on from one burst to the next: it advances by M cycles per burst period, x(n + T) = x(n) * exp(j*2*pi*M). The stamp correction counts k_c/512 cycles per sample over s_tgt - s_ref, the whole period included when b = 1.
 * M * coarse = d * k_c/512 + b * M carrier cycles. So M * coarse + dphi is b * M plus a whole number, which is not whole when b = 1 and M is fractional.
-* The unwrap moves each later pair of a record to the b of its first pair, b0: coarse by whole periods, M * coarse by M cycles. dphi is left as it is, which is right, because dphi does not depend on b. A record that mixes pairs with b = 0 and b = 1 equals the record of the same pairs at b0.
+* The unwrap moves each later pair of a record to the b of its first pair, b0: coarse by whole periods, M * coarse by M cycles. M * coarse_i' + dphi_i is then b0 * M plus a whole number for every pair, and k_i moves dphi_i by the whole turns between the pair's distance and pair 0's. dphi does not depend on b, so a record that mixes pairs with b = 0 and b = 1 equals the record of the same pairs at b0.
 * N = round(b0 * M) + a whole number, and the record's distance N - mean_dphi/65,536 is the mean true distance plus round(b0 * M) whole cycles. Its fraction is the measured phase.
 
 This is right for b0 = 0 whatever M is: the record is the true distance.
@@ -508,11 +518,28 @@ The target is 27 samples behind the reference at burst 0 and moves 17 samples (2
 * Burst 1, d = 10 samples (1.25 cycles), pairs with its own REF window: coarse = 3,492 (0.00333 period), M * coarse = 1.2497 cycles, dphi = -16,396 (-0.2502 turn).
 * Burst 2, d = -7 samples, is freed unmatched.
 * Burst 3, d = -24 samples (-3.0 cycles), pairs with the REF window of burst 2: s_tgt - s_ref = 2,980, coarse = 1,040,220 (0.99203 period), dphi = -18 (-0.0003 turn).
-* Record 0 holds bursts 1 and 3. The coarse values differ by 0.98870 period, so one period is removed: coarse' = -8,356 (-0.00797 period), M * coarse' = -2.9903 cycles. dphi' = -18, within half a turn of pair 0. mean_mc = -0.8703 cycle, mean_dphi = -8,207 (-0.1252 turn), N = -1, distance -0.8748 cycle. The mean true distance is -0.875 cycle.
-* Record 1 holds bursts 4 and 5, d = -41 and -58 samples (-5.125 and -7.25 cycles), each with the REF window of the burst before: M * coarse = 370.1307 and 368.0018 cycles, dphi = 8,196 and 16,382 (0.1251 and 0.2500 turn). mean_mc + mean_dphi = 369.2538 cycles, N = 369, distance 368.8125 cycles: the mean true distance, -6.1875 cycles, plus 375. The true distance plus M would be 369.0625 cycles.
+* Record 0 holds bursts 1 and 3. The coarse values differ by 0.98870 period, so one period is removed: coarse' = -8,356 (-0.00797 period), M * coarse' = -2.9903 cycles. x = 0.9995 and -2.9906 cycles, so k = 4 and dphi' = 262,126 (3.9997 turns): the target moved 4.25 cycles between the two bursts. mean_mc = -0.8703 cycle, mean_dphi = 122,865 (1.8748 turns), N = 1 and W = 2. The record holds N = -1 and mean_dphi = -8,207 (-0.1252 turn), distance -0.8748 cycle. The mean true distance is -0.875 cycle.
+* Record 1 holds bursts 4 and 5, d = -41 and -58 samples (-5.125 and -7.25 cycles), each with the REF window of the burst before: M * coarse = 370.1307 and 368.0018 cycles, dphi = 8,196 and 16,382 (0.1251 and 0.2500 turn). x = 370.2558 and 368.2517 cycles, so k = 2 and dphi' = 147,454 (2.2500 turns). mean_mc + mean_dphi = 370.2538 cycles, N = 370 and W = 1. The record holds N = 369 and mean_dphi = 12,289 (0.1875 turn), distance 368.8125 cycles: the mean true distance, -6.1875 cycles, plus 375. The true distance plus M would be 369.0625 cycles.
 
 The model tests ``test_crossing`` check these records, a crossed pair at M = 375.0, 375.25, 375.5 and 375.75 (375, 375, 375 or 376, and 376 whole cycles added), and a phase step of M + 0.05 cycles per burst (-0.05 cycle on crossed pairs only).
 The die bench's ``workload`` run checks the case's records and read-backs on the RTL.
+
+A target moving within a record
+-------------------------------
+
+Worked case: the die case ``moving`` (``tests/cases/moving``), with the model's values.
+T = 2,400 samples, k_c = 64, M = 300.0, A = 1, a coherent carrier and no noise.
+The target is its reference burst delayed by 242.0, 242.0 and 247.6 samples at bursts 0, 1 and 2: it moves 0.70 carrier cycle between bursts 1 and 2.
+Pair 0 has no period; pairs 1 and 2 form the record.
+
+* Pair 1, d = 242.0 samples (30.25 cycles): coarse = 105,745, M * coarse = 30.2539 cycles, dphi = -16,382 (-0.2500 turn), x = 30.0039 cycles.
+* Pair 2, d = 247.6 samples (30.95 cycles): coarse = 108,182, M * coarse = 30.9511 cycles, dphi = 3,280 (+0.0500 turn), x = 31.0012 cycles.
+* k = -1, so dphi' = -62,256 (-0.9500 turn). mean_mc = 30.6025 cycles, mean_dphi = -39,319 (-0.6000 turn), N = 30 and W = -1.
+* The record holds N = 31 and mean_dphi = 26,217 (0.4000 turn), distance 30.6000 cycles, the mean true distance.
+
+dphi_2 lies within half a turn of dphi_1, but the two distances differ by 0.70 cycle: the whole turn comes from the coarse delay.
+The model tests ``test_moving`` and ``test_steps`` check this record, a record of 2^6 pairs over which the target moves 0.63 cycle, and the bounds above.
+The die bench's ``workload`` run checks the case's record and read-backs on the RTL, and that the record's distance is within 0.05 cycle of 30.60 cycles.
 
 Throughput
 ==========

@@ -160,23 +160,30 @@ class Averager:
     def clear(self):
         self.count = 0
         self.coarse0 = 0
-        self.dphi0 = 0
+        self.x0 = 0
         self.sum_mc = 0
         self.sum_dphi = 0
         self.ovr = 0
 
     def add(self, coarse, dphi, carriers, ovr):
-        """Add one pair. Returns (n, mean_dphi, ovr) when the record is complete, else None."""
+        """Add one pair. Returns (n, mean_dphi, ovr) of the record when it is complete, else None.
+
+        n and mean_dphi are the record's fields: mean_dphi within [-0.5, 0.5) turn.
+        """
         if self.count == 0:
             self.coarse0 = coarse
-            self.dphi0 = dphi
             coarse_u = coarse
-            dphi_u = dphi
         else:
             periods = (coarse - self.coarse0 + (1 << 19)) >> 20
             coarse_u = coarse - (periods << 20)
-            dphi_u = self.dphi0 + wrap_s(dphi - self.dphi0, 16)
         mc = wrap_s((carriers * coarse_u) >> 12, 48)
+        x = mc + dphi
+        if self.count == 0:
+            self.x0 = x
+            dphi_u = dphi
+        else:
+            turns = (self.x0 - x + 0x8000) >> 16
+            dphi_u = dphi + (turns << 16)
         self.sum_mc += mc
         self.sum_dphi += dphi_u
         self.ovr |= ovr
@@ -186,9 +193,10 @@ class Averager:
         mean_mc = self.sum_mc >> self.avg
         mean_dphi = self.sum_dphi >> self.avg
         n = (mean_mc + mean_dphi + 0x8000) >> 16
+        whole = (mean_dphi + 0x8000) >> 16
         ovr_out = self.ovr
         self.clear()
-        return n, mean_dphi, ovr_out
+        return n - whole, mean_dphi - (whole << 16), ovr_out
 
 
 def pack_record(n, mean_dphi, ovr, avg, seq):

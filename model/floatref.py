@@ -81,7 +81,7 @@ def process(model):
         sum_dphi = 0.0
         for coarse_i, dphi_i in group:
             coarse_u = coarse_i - math.floor(coarse_i - coarse0 + 0.5)
-            dphi_u = dphi0 + wrap_turns(dphi_i - dphi0)
+            dphi_u = dphi_i + math.floor(carriers * (coarse0 - coarse_u) + dphi0 - dphi_i + 0.5)
             sum_mc += carriers * coarse_u
             sum_dphi += dphi_u
         mean_mc = sum_mc / len(group)

@@ -133,8 +133,34 @@ def case_definitions():
                    (D.SNAP_PATTERN, 0), (D.SNAP_MASK, 0), (D.SNAP_CTRL, 0x1)],
                   [(OP_READ, D.SNAP_CTRL, 0x2, 0x7), (OP_WRITE, D.SNAP_CTRL, 0x2, 0), (OP_READ, D.SNAP_CTRL, 0, 0x7)]))
 
+    cases.append(moving_case())
     cases.append(holdoff_case())
     return cases
+
+
+# The moving case's thresholds, REF and TGT (REF_THR, TGT_THR). The target
+# burst has half the reference's amplitude.
+MOVING_THRESHOLDS = (468, 224)
+
+
+def moving_case():
+    """A target that moves 0.70 carrier cycle between the two pairs of one record.
+
+    M = 300.0 (T = 2,400 samples, k_c = 64), a coherent carrier of 1/8 cycle
+    per sample, no noise and no ADC offset. The target is the reference delayed
+    by 242.0, 242.0 and 247.6 samples at bursts 0, 1 and 2: true distances of
+    30.25 and 30.95 cycles for pairs 1 and 2, whose dphi are -0.25 and +0.05
+    turn. Pair 0 has no period. The record averages pairs 1 and 2 and gives
+    their mean true distance, 30.60 cycles, only if pair 2's dphi is unwrapped
+    by the whole turn that its coarse delay resolves (-0.95 turn).
+    """
+    scene = synth.Scene(samples=9500, bursts=3, period=2400.0, first=1200.0, sigma=24.0,
+                        delays=(242.0, 242.0, 247.6), coherent=True, amplitude=4000.0, target_gain=0.5,
+                        offset=(0, 0), noise=0.0, seed=25)
+    ref_thr, tgt_thr = MOVING_THRESHOLDS
+    return ("moving", "target moving 0.70 carrier cycle inside a record of two pairs, M 300.0, AVG 1", scene,
+            [(D.REF_OFFSET, 0), (D.TGT_OFFSET, 0), (D.ENV, 4), (D.REF_THR, ref_thr), (D.TGT_THR, tgt_thr),
+             (D.HOLDOFF, 346), (D.AVG, 1), (D.TMIN, 2360), (D.TMAX, 2440)], [])
 
 
 # Single-sample pulses with ENV = 0 (the envelope equals |D - offset|), so the

@@ -44,6 +44,7 @@ class Scene:
     noise: float = 12.0             # Gaussian noise rms, counts
     delay: float = 102.0            # target delay at T = period, samples
     delay_step: float = 0.0         # change of the delay per burst, samples (target motion)
+    delays: tuple = ()              # delay of each burst at T = period, samples; replaces delay and delay_step
     coherent: bool = False          # carrier phase advances by M cycles per burst, else random per burst
     slip: float = 0.0               # coherent scenes: carrier phase beyond M per burst, cycles
     missing: tuple = ((), ())       # burst indices below threshold, per channel
@@ -75,7 +76,10 @@ def synthesize(scene):
         scale = period / scene.period
         frequency = scene.k_c / 512.0 / scale
         sigma = scene.sigma * scale
-        delay = (scene.delay + scene.delay_step * m) * scale
+        if scene.delays:
+            delay = scene.delays[m] * scale
+        else:
+            delay = (scene.delay + scene.delay_step * m) * scale
         phase = rng.uniform(0.0, 2.0 * np.pi)
         if scene.coherent:
             # The draw above is kept so that the noise of a scene does not depend on this choice.

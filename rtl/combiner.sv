@@ -62,10 +62,10 @@ module combiner (
     S_DPHI,
     S_UNWP1,
     S_UNWP2,
+    S_UNWP3,
     S_SUM_LO,
     S_SUM_HI,
     S_MEAN1,
-    S_MEAN2,
     S_N_LO,
     S_N_HI,
     S_REC
@@ -150,6 +150,9 @@ module combiner (
   logic signed [47:0] mc;
 
   // PHASE
+  // The record depends on the unwrapped phases only through mean_dphi modulo one turn, because the whole turns
+  // of mean_dphi move into N. That is sum_dphi modulo 2^(16+A), A <= 6. So x, x0r, xd, dphi_u and sum_dphi
+  // hold their values modulo 2^22 (64 turns), and xd[21:16] holds k_i modulo 64.
   logic [8:0]         kc;
   logic               kmul_start;
   logic               kmul_busy;
@@ -159,21 +162,20 @@ module combiner (
   logic [15:0]        ph_tgt;
   logic               ph_tgt_new;
   logic [15:0]        dphi;
-  logic [15:0]        dphi0;
-  logic [15:0]        dphi_wrap;
-  logic signed [17:0] dphi_u;
+  logic [21:0]        x;
+  logic [21:0]        x0r;
+  logic [21:0]        xd;
+  logic [21:0]        dphi_u;
 
   // RECORD
-  // sum_mc holds the sum, then the mean (S_MEAN1), then N before the final shift (S_N_HI).
+  // sum_mc holds the sum, then the mean (S_MEAN1), then the record's N, N - W, before the final shift (S_N_HI).
   logic [6:0]         rec_count;
   logic [6:0]         rec_next;
   logic [2:0]         a_lat;
   logic signed [47:0] sum_mc;
-  logic signed [23:0] sum_dphi;
+  logic [21:0]        sum_dphi;
   logic               rec_ovr;
-  logic signed [17:0] mean_dphi;
-  logic signed [24:0] dphi_rnd;
-  logic signed [47:0] rnd_ext;
+  logic [15:0]        mean_dphi;
   logic [24:0]        n_lo;
   logic [15:0]        seq;
   logic               cy_n;
@@ -306,10 +308,11 @@ module combiner (
   assign mc = 48'(signed'(mul_prod[48:12]));
 
   // MEAN AND ROUNDING
+  // mean_dphi lies in -32,768 to 32,767, so mean_dphi + 0x8000 is mean_dphi with its sign bit inverted,
+  // 0 to 65,535.
   assign rec_next = rec_count + 7'd1;
-  assign rnd_ext = 48'(dphi_rnd);
   assign acc_lo = {1'b0, sum_mc[23:0]} + {1'b0, mc[23:0]};
-  assign n_lo = {1'b0, sum_mc[23:0]} + {1'b0, rnd_ext[23:0]};
+  assign n_lo = {1'b0, sum_mc[23:0]} + {9'd0, ~mean_dphi[15], mean_dphi[14:0]};
 
   // SEQUENCE
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -446,6 +449,9 @@ module combiner (
           state <= S_UNWP2;
         end
         S_UNWP2: begin
+          state <= S_UNWP3;
+        end
+        S_UNWP3: begin
           state <= S_SUM_LO;
         end
         S_SUM_LO: begin
@@ -463,9 +469,6 @@ module combiner (
           end
         end
         S_MEAN1: begin
-          state <= S_MEAN2;
-        end
-        S_MEAN2: begin
           state <= S_N_LO;
         end
         S_N_LO: begin
@@ -476,7 +479,7 @@ module combiner (
         end
         S_REC: begin
           rec_valid <= 1'b1;
-          rec_data <= {sum_mc[39:16], mean_dphi, rec_ovr, a_lat, 2'b00, seq};
+          rec_data <= {sum_mc[39:16], {2{mean_dphi[15]}}, mean_dphi, rec_ovr, a_lat, 2'b00, seq};
           seq <= seq + 1'b1;
           rec_count <= 7'd0;
           state <= S_IDLE;
@@ -594,27 +597,35 @@ module combiner (
       S_DPHI: begin
         dphi <= ph_tgt - ph_ref - {kmul_prod[8:0], 7'd0};
       end
+      // UNWRAP DPHI BY WHOLE TURNS
+      // x = mc + dphi. A later pair takes k_i = (x_0 - x_i + 0x8000) >>> 16 whole turns, round half up, and
+      // dphi_i' = dphi_i + k_i * 65536. x0r holds x_0 + 0x8000, so xd[21:16] is k_i modulo 64.
       S_UNWP1: begin
-        if (first) begin
-          dphi0 <= dphi;
-        end
-        dphi_wrap <= dphi - dphi0;
+        x <= mc[21:0] + 22'(signed'(dphi));
       end
       S_UNWP2: begin
         if (first) begin
-          dphi_u <= 18'(signed'(dphi));
+          x0r[21:15] <= x[21:15] + 7'd1;
+          x0r[14:0] <= x[14:0];
+        end
+        xd <= x0r - x;
+      end
+      S_UNWP3: begin
+        if (first) begin
+          dphi_u <= 22'(signed'(dphi));
         end else begin
-          dphi_u <= 18'(signed'(dphi0)) + 18'(signed'(dphi_wrap));
+          dphi_u[21:16] <= xd[21:16] + {6{dphi[15]}};
+          dphi_u[15:0] <= dphi;
         end
       end
       S_SUM_LO: begin
         if (first) begin
           sum_mc[23:0] <= mc[23:0];
-          sum_dphi <= 24'(dphi_u);
+          sum_dphi <= dphi_u;
           rec_ovr <= ctx_ovr;
         end else begin
           sum_mc[23:0] <= acc_lo[23:0];
-          sum_dphi <= sum_dphi + 24'(dphi_u);
+          sum_dphi <= sum_dphi + dphi_u;
           rec_ovr <= rec_ovr | ctx_ovr;
         end
         cy_sum <= acc_lo[24];
@@ -626,19 +637,17 @@ module combiner (
           sum_mc[47:24] <= sum_mc[47:24] + mc[47:24] + {23'd0, cy_sum};
         end
       end
+      // mean_dphi is the mean of the dphi_i' modulo one turn: the record's mean_dphi, -0.5 to 0.5 turn.
       S_MEAN1: begin
         sum_mc <= sum_mc >>> a_lat;
-        mean_dphi <= 18'(sum_dphi >>> a_lat);
-      end
-      S_MEAN2: begin
-        dphi_rnd <= 25'(mean_dphi) + 25'sd32768;
+        mean_dphi <= 16'(sum_dphi >> a_lat);
       end
       S_N_LO: begin
         sum_mc[23:0] <= n_lo[23:0];
         cy_n <= n_lo[24];
       end
       S_N_HI: begin
-        sum_mc[47:24] <= sum_mc[47:24] + rnd_ext[47:24] + {23'd0, cy_n};
+        sum_mc[47:24] <= sum_mc[47:24] + {23'd0, cy_n};
       end
       default: begin
       end

@@ -606,6 +606,9 @@ module dcr_tb;
     core_wait(20);
   endtask
 
+  // The records that check_expect popped, for checks of their fields.
+  logic [63:0] case_records [0:63];
+
   task automatic check_expect(input string name, input check_t mode, input logic [31:0] err_ignore);
     int ops;
     int pos;
@@ -647,6 +650,7 @@ module dcr_tb;
       spi_read(7'h1A, hi);
       spi_read(7'h1B, lo);
       got = {hi, lo};
+      case_records[r] = got;
       if ((got & rec_mask) !== (exp_mem[pos + r] & rec_mask)) begin
         fail($sformatf("%s: record %0d = %h, expected %h (mask %h)", name, r, got, exp_mem[pos + r], rec_mask));
       end
@@ -662,6 +666,16 @@ module dcr_tb;
     start_stream();
     wait_stream_end();
     check_expect(name, mode, 32'd0);
+  endtask
+
+  // The distance of record r of the last case checked, N - mean_dphi / 65,536 carrier cycles, within tol of want.
+  task automatic check_distance(input string name, input int r, input real want, input real tol);
+    real distance;
+    distance = real'($signed(case_records[r][63:40])) - real'($signed(case_records[r][39:22])) / 65536.0;
+    if (distance < want - tol || distance > want + tol) begin
+      fail($sformatf("%s: record %0d distance %0.5f cycles, expected %0.2f +- %0.2f", name, r, distance, want, tol));
+    end
+    $display("%s: record %0d distance %0.5f cycles (expected %0.2f +- %0.2f)", name, r, distance, want, tol);
   endtask
 
   // Queue empty after the pops: STATUS level 0, Q_LO reads 0 and sets EMPTY_READ.
@@ -698,7 +712,10 @@ module dcr_tb;
   // crossing: fractional M (375.25) and a target that moves ahead of its
   // reference burst: one target window unmatched, then target windows paired
   // with the previous reference window, a record that unwraps one of its pairs
-  // by one whole period, and a record of crossed pairs only.
+  // by one whole period, and a record of crossed pairs only;
+  // moving: a target that moves 0.70 carrier cycle between the two pairs of a
+  // record (M = 300.0): the coarse delay unwraps the second dphi by a whole
+  // turn, and the record's distance is the mean true distance, 30.60 cycles.
   // After the pops of the first cases, Q_LO on the empty queue reads 0 and sets EMPTY_READ.
   task automatic test_workload();
     logic [31:0] rdata;
@@ -748,6 +765,10 @@ module dcr_tb;
 
     reset_die();
     run_case("crossing", CHECK_ALL);
+
+    reset_die();
+    run_case("moving", CHECK_ALL);
+    check_distance("moving", 0, 30.60, 0.05);
   endtask
 
   // drop: the workload stream entered 60 samples before its first REF trigger,

@@ -41,14 +41,15 @@ class CommittedCasesTest(unittest.TestCase):
     def test_case_sizes(self):
         # Each die case must fit the bench's budget of about 30,000 CLK_SMP cycles.
         sizes = {name: samples for name, samples, _, _ in self.summary}
-        self.assertEqual(len(sizes), want(11))
+        self.assertEqual(len(sizes), want(12))
         self.assertLessEqual(max(sizes.values()), 21000)
 
     def test_record_counts(self):
         counts = {name: records for name, _, _, records in self.summary}
         self.assertEqual(counts, want({"workload": 5, "average": 1, "missed_tgt": 3, "missed_ref": 3,
                                        "overrange": 5, "snapshot": 2, "unwrap": 1, "negative": 1,
-                                       "crossing": 2, "busy": 0, "holdoff": 1}))
+                                       "crossing": 2, "busy": 0, "moving": 1,
+                                       "holdoff": 1}))
 
 
 if __name__ == "__main__":

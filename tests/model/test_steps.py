@@ -114,10 +114,61 @@ class CombinerTest(unittest.TestCase):
         averager = fixed.Averager(1)
         self.assertIsNone(averager.add((1 << 20) - 100, 32000, 256, 0))
         n, mean_dphi, ovr = averager.add(50, -32000, 256, 1)
-        # pair 1: coarse 50 + 2^20, dphi 32000 + wrap16(-64000) = 33536
+        # pair 1: coarse 50 + 2^20, x_1 = 65,539 - 32,000 against x_0 = 65,529 + 32,000: one turn, dphi' = 33,536.
+        # mean_dphi = 32,768 is 0.5 turn: its whole turn moves into N, and the record holds -0.5 turn.
         mean_mc = ((((1 << 20) - 100) * 256 >> 12) + (((1 << 20) + 50) * 256 >> 12)) >> 1
-        self.assertEqual((mean_dphi, ovr), want((32768, 1)))
-        self.assertEqual(n, want((mean_mc + 32768 + 0x8000) >> 16))
+        self.assertEqual((mean_dphi, ovr), want((-32768, 1)))
+        self.assertEqual(n, want(((mean_mc + 32768 + 0x8000) >> 16) - 1))
+
+    def test_unwrap_turn_from_coarse(self):
+        # M = 300.0. Pair 0: M * coarse = 30.2507 cycles, dphi = -0.25 turn. Pair 1: 30.9505 cycles, dphi =
+        # +0.05 turn. x_0 - x_1 = -65,524, so dphi' = 3,277 - 65,536 = -0.95 turn, although dphi_1 lies within
+        # half a turn of dphi_0. mean_dphi = -39,322, N = 30, one whole turn moves into N: N = 31 and
+        # mean_dphi = 26,214, a distance of 30.60 cycles.
+        averager = fixed.Averager(1)
+        self.assertIsNone(averager.add(105734, -16384, 76800, 0))
+        n, mean_dphi, _ = averager.add(108180, 3277, 76800, 0)
+        self.assertEqual((n, mean_dphi), want((31, 26214)))
+
+    def test_moving_target_a6(self):
+        # A = 6, M = 300.0: the true distance moves from 30.20 to 30.83 cycles over the record, 0.01 cycle per
+        # pair. Each pair's coarse and dphi are the exact values of its distance. The record is the mean
+        # distance, 30.515 cycles, within the rounding of coarse (2.9e-4 cycle).
+        averager = fixed.Averager(6)
+        distances = [30.2 + 0.01 * i for i in range(64)]
+        for distance in distances:
+            coarse = round(distance / 300.0 * (1 << 20))
+            dphi = round(-(distance - round(distance)) * 65536)
+            done = averager.add(coarse, dphi, 76800, 0)
+        n, mean_dphi, _ = done
+        record = n - mean_dphi / 65536.0
+        self.assertLess(abs(record - sum(distances) / 64), limit(1e-3))
+
+    def test_unwrap_bound(self):
+        # The largest M (CARRIERS = 0xFFFFFF, 65,536 cycles) and coarse values half a period apart give
+        # |k_i| near 32,768 turns. The record's mean_dphi stays within [-0.5, 0.5) turn and its distance
+        # equals N - mean_dphi / 65,536 before the whole turns move into N. Every coarse lies within half a
+        # period of pair 0's, so no period is removed.
+        carriers = 0xFFFFFF
+        for avg, coarses, dphis in ((1, (0, (1 << 19) - 1), (32767, -32768)),
+                                    (1, (0, -(1 << 19)), (-32768, 32767)),
+                                    (6, [0] + [(i * 16411) % (1 << 20) - (1 << 19) for i in range(1, 64)],
+                                     [(i * 7919) % 65536 - 32768 for i in range(64)])):
+            averager = fixed.Averager(avg)
+            mc = []
+            for coarse, dphi in zip(coarses, dphis):
+                done = averager.add(coarse, dphi, carriers, 0)
+                mc.append((carriers * coarse) >> 12)
+            n, mean_dphi, _ = done
+            self.assertGreaterEqual(mean_dphi, want(-32768))
+            self.assertLess(mean_dphi, 32768)
+            # The same sums, unwrapped turn by turn, without the move into N.
+            x0 = mc[0] + dphis[0]
+            total = sum(dphi + (((x0 - m - dphi + 0x8000) >> 16) << 16) for m, dphi in zip(mc, dphis))
+            full_dphi = total >> avg
+            full_n = ((sum(mc) >> avg) + full_dphi + 0x8000) >> 16
+            self.assertEqual(n * 65536 - mean_dphi, want(full_n * 65536 - full_dphi))
+            self.assertLess(abs(full_dphi), 32770 * 65536)
 
     def test_record_fields(self):
         record = fixed.pack_record(-3, -32761, 1, 2, 0x1_0005)

@@ -65,17 +65,20 @@ class Combiner:
         dphi = wrap(ph_tgt - ph_ref - corr, 16)
         if self.count == 0:
             self.coarse0 = coarse
-            self.dphi0 = dphi
             coarse_u = coarse
-            dphi_u = dphi
             self.sum_mc = 0
             self.sum_dphi = 0
             self.ovr = 0
         else:
             periods = (coarse - self.coarse0 + (1 << 19)) >> 20
             coarse_u = coarse - periods * (1 << 20)
-            dphi_u = self.dphi0 + wrap(dphi - self.dphi0, 16)
         mc = (self.m_car * coarse_u) >> 12
+        x = mc + dphi
+        if self.count == 0:
+            self.x0 = x
+            dphi_u = dphi
+        else:
+            dphi_u = dphi + ((self.x0 - x + 0x8000) >> 16) * 65536
         self.sum_mc += mc
         self.sum_dphi += dphi_u
         self.ovr |= ovr
@@ -84,6 +87,10 @@ class Combiner:
             mean_mc = self.sum_mc >> self.a
             mean_dphi = self.sum_dphi >> self.a
             n = (mean_mc + mean_dphi + 0x8000) >> 16
+            # The whole turns of mean_dphi move into N: the record holds -0.5 to 0.5 turn.
+            whole = (mean_dphi + 0x8000) >> 16
+            n -= whole
+            mean_dphi -= whole * 65536
             rec = ((n & 0xFFFFFF) << 40) | ((mean_dphi & 0x3FFFF) << 22) | (self.ovr << 21) \
                 | (self.a << 18) | (self.seq & 0xFFFF)
             self.records.append((rec, n, mean_dphi))
@@ -162,9 +169,9 @@ def write_combiner(out):
     c_ref = 64 * 100 + 17
     ph = 12345
     pairs.append(dict(s_ref=base, s_tgt=base + 102, c_ref=c_ref, c_tgt=c_ref, ev=10,
-                      ph_ref=ph, ph_tgt=ph, ovr=0, a=0, valid=0))
+                      ph_ref=ph, ph_tgt=ph, ovr=0, a=0, valid=0, m=m_car))
     pairs.append(dict(s_ref=base + 1000, s_tgt=base + 1102, c_ref=c_ref, c_tgt=c_ref, ev=11,
-                      ph_ref=ph, ph_tgt=ph, ovr=0, a=0, valid=1))
+                      ph_ref=ph, ph_tgt=ph, ovr=0, a=0, valid=1, m=m_car))
     # Case 2: four pairs averaged (A = 2), period drifting, delay near 0.47 periods,
     # dphi near half a turn: pair 2 gives -0.497 turn and is unwrapped to +0.503 turn.
     # The stamp correction is 0.75 turn (k_c * 470 mod 512 = 384), added back below.
@@ -178,7 +185,16 @@ def write_combiner(out):
         ev += 1
         pairs.append(dict(s_ref=s, s_tgt=s + delays[i][0], c_ref=c_ref, c_tgt=c_ref + delays[i][1],
                           ev=ev, ph_ref=1000, ph_tgt=(1000 + tgt_ph[i]) & 0xFFFF,
-                          ovr=1 if i == 2 else 0, a=2, valid=1))
+                          ovr=1 if i == 2 else 0, a=2, valid=1, m=m_car))
+    # Case 3: two pairs averaged (A = 1), period 2,400 samples, M = 300 carrier cycles (CARRIERS 76,800 is
+    # written with the pairs below). The target moves from 242 to 247.6 samples, 30.25 to 30.95 cycles:
+    # dphi = -0.25 and +0.05 turn, and the coarse delay unwraps pair 2 to -0.95 turn. The record gives
+    # 30.60 cycles: N = 31, mean_dphi = +0.40 turn.
+    for i, (delay, c_off, ph_tgt) in enumerate(((242, 0, 0), (247, 38, 60621))):
+        s += 2400
+        ev += 1
+        pairs.append(dict(s_ref=s, s_tgt=s + delay, c_ref=c_ref, c_tgt=c_ref + c_off, ev=ev, ph_ref=0,
+                          ph_tgt=ph_tgt, ovr=0, a=1, valid=1, m=300 * 256))
     model = Combiner(k0, kc_sel, m_car, 0)
     prev = None
     dphis = []
@@ -186,16 +202,17 @@ def write_combiner(out):
         t_ref = 64 * p["s_ref"] + p["c_ref"]
         if p["valid"]:
             model.a = p["a"]
+            model.m_car = p["m"]
             _, dphi = model.pair(t_ref - prev, p["s_ref"], p["c_ref"], p["s_tgt"], p["c_tgt"],
                                  p["ph_ref"], p["ph_tgt"], p["ovr"])
             dphis.append(dphi)
         prev = t_ref
     text = f"localparam int NP = {len(pairs)};\n"
     text += f"localparam logic [8:0] P_K0 = 9'd{k0};\nlocalparam logic [2:0] P_KCSEL = 3'd{kc_sel};\n"
-    text += f"localparam logic [23:0] P_M = 24'd{m_car};\n"
     for key, width in (("s_ref", 48), ("s_tgt", 48), ("c_ref", 15), ("c_tgt", 15), ("ev", 16),
-                       ("ph_ref", 16), ("ph_tgt", 16), ("ovr", 1), ("a", 3), ("valid", 1)):
+                       ("ph_ref", 16), ("ph_tgt", 16), ("ovr", 1), ("a", 3), ("valid", 1), ("m", 24)):
         text += sv_array("P_" + key.upper(), width, [p[key] for p in pairs])
+    text += f"localparam logic [31:0] P_T_LAST = 32'd{64 * (pairs[-1]['s_ref'] - pairs[-2]['s_ref'])};\n"
     text += f"localparam int NR = {len(model.records)};\n"
     text += sv_array("R_DATA", 64, [r[0] for r in model.records])
     (out / "combiner_cases.svh").write_text(text)

@@ -1,4 +1,5 @@
-// Unit bench for combiner: the sign check of the specification and a 4-pair record with a phase wrap.
+// Unit bench for combiner: the sign check of the specification, a 4-pair record with a phase wrap, and a
+// 2-pair record of a moving target whose dphi the coarse delay unwraps by a whole turn.
 `timescale 1ns/1ps
 module tb_combiner;
 
@@ -11,6 +12,7 @@ module tb_combiner;
   logic        rst_n = 1'b0;
   logic        cap_en = 1'b0;
   logic [2:0]  avg_a = 3'd0;
+  logic [23:0] m_car = 24'd0;
   logic        pair_done = 1'b0;
   logic [47:0] pair_s_ref = 48'd0;
   logic [47:0] pair_s_tgt = 48'd0;
@@ -40,7 +42,7 @@ module tb_combiner;
     .cap_en       (cap_en),
     .k0           (P_K0),
     .kc_sel       (P_KCSEL),
-    .m_car        (P_M),
+    .m_car        (m_car),
     .avg_a        (avg_a),
     .tmin         (24'd0),
     .tmax         (24'hFFFFFF),
@@ -116,6 +118,7 @@ module tb_combiner;
       phase(1'b1, P_KCSEL + 3'd1, 16'hBEEF);
       repeat (5) @(negedge clk);
       avg_a = P_A[p];
+      m_car = P_M[p];
       pair_s_ref = P_S_REF[p];
       pair_s_tgt = P_S_TGT[p];
       pair_ev_ref = P_EV[p];
@@ -149,7 +152,7 @@ module tb_combiner;
       $display("FAIL combiner: noperiod %0d, expected %0d", noperiod_cnt, invalid);
       errors++;
     end
-    if (t_last != 32'(64 * 1002)) begin
+    if (t_last != P_T_LAST) begin
       $display("FAIL combiner: T_LAST %0d", t_last);
       errors++;
     end
