@@ -41,7 +41,7 @@ class CommittedCasesTest(unittest.TestCase):
     def test_case_sizes(self):
         # Each die case must fit the bench's budget of about 30,000 CLK_SMP cycles.
         sizes = {name: samples for name, samples, _, _ in self.summary}
-        self.assertEqual(len(sizes), want(12))
+        self.assertEqual(len(sizes), want(13))
         self.assertLessEqual(max(sizes.values()), 21000)
 
     def test_record_counts(self):
