@@ -82,10 +82,6 @@ registers = ["u_combiner.contrib"]
 reason = "merged with t_valid: both reset to 0 and load per_ok && seq_ok in S_CHECK only"
 
 [[retimed]]
-registers = ["u_combiner.dphi_rnd[19]", "u_combiner.dphi_rnd[20]", "u_combiner.dphi_rnd[21]", "u_combiner.dphi_rnd[22]", "u_combiner.dphi_rnd[23]", "u_combiner.dphi_rnd[24]", "u_combiner.dphi_u[17]"]
-reason = "sign bits merged with dphi_rnd[18] and dphi_u[16]: mean_dphi + 32768 lies in -98,304 to 163,839 (19 bits), and dphi0 + dphi_wrap, two 16-bit values, in 17 bits"
-
-[[retimed]]
 registers = ["u_cordic.b_cz", "u_cordic.b_y[26]", "u_cordic.b_dz[15]"]
 reason = "merged with b_cx: each takes y_neg (a_y[26]) on every edge of the CORDIC's clock; bit 15 of every arctangent is 0"
 

@@ -1,11 +1,14 @@
 # OUTLINE
-# The core is sized for 53% flat utilization on the final databases: the final cells of both levels (0.987 mm2 at
-# the first full pass) and 0.811 mm2 of SRAM over the core less the keep-out (0.96 C^2) give C = 1,880 um.
-# The pads need 24 slots a side; with the seal ring and bond pad (140 um), the pad cells (180 um) and 40 um for the
-# core ring between pads and core, the die is 1,880 + 2 x 360 = 2,600 um square, the largest that the die-area goal
-# (6,760,000 um2) allows.
+# The core is sized for 53% flat utilization on the final databases: the final cells of both levels and 0.811 mm2 of
+# SRAM over the core less the keep-out (0.96 C^2). Release 1.1's final cells were 0.998 mm2 (die 0.629, bank 0.368).
+# The power envelope's squarers and the combiner's unwrap add 0.015 mm2 at synthesis (1.846 to 1.861 mm2 with the
+# SRAMs and pads), about 0.018 mm2 after repair, so (0.998 + 0.018 + 0.811) / 0.53 = 3.447 mm2 = 0.96 C^2 gives
+# C = 1,895 um, taken as 1,896 um (3,950 sites).
+# The pads need 24 slots a side; with the seal ring and bond pad (140 um) and the pad cells (180 um) the die is
+# 2,600 um square, the largest that the die-area goal (6,760,000 um2) allows. That leaves 32 um between pads and core
+# on each side for the core ring, which takes 26.5 um (4.5 um offset, two 10 um rings 2 um apart; flow/die/grid.tcl).
 set die 2600.0
-set core_size 1880.0
+set core_size 1896.0
 set core_origin [expr {($die - $core_size) / 2}]
 initialize_floorplan -die_area [list 0 0 $die $die] \
     -core_area [list $core_origin $core_origin [expr {$core_origin + $core_size}] [expr {$core_origin + $core_size}]] \
