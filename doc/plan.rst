@@ -575,40 +575,27 @@ Throughput
 With four lanes, the DFT takes 8,192 / 4 = 2,048 accumulate cycles per pair (``dft_cycles``).
 ``pair_cycles`` counts from the later of the two windows' ``win_closed`` pulses in CLK_CORE to the record write, with A = 0.
 It must be at most 2,600 cycles, which leaves 552 cycles beside the DFT.
+The figures below are read from the RTL, with the bank idle when the later window closes.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - ``win_closed`` to ``pair_start`` (pair controller, registered)
-     - 3
-   * - ``pair_start`` to the first request in the bank's output register
-     - 2
-   * - sample latency SMP_LAT
-     - 5
-   * - window multiply
-     - 2
-   * - carrier multiply
-     - 2
-   * - accumulate
-     - 1
-   * - four bins out of pass 3, and the die's input register
-     - 5
-   * - CORDIC on the four bins of pass 3, 18 cycles each (load, 16 iterations, output), k_c bin last in the worst case
-     - 72
-   * - dphi, unwrap, sums, means, N
-     - 10
+   * - ``win_closed`` to ``pair_start`` (pair controller: a TGT window waits 3 cycles, so that a REF window closed in the same CLK_SMP cycle, which can cross up to two cycles later, is compared; then pairing and the registered start)
+     - 6
+   * - ``pair_start`` to ``pair_done`` (bank: 2,048 request cycles and 16 pipeline cycles)
+     - 2,064
+   * - ``pair_done`` to the record (combiner: divide for coarse, 24 quotient bits at 2 cycles each, done at 62; multiply by M done at 117; unwrap, sums, means and N; ``rec_valid`` at 129)
+     - 129
    * - record write into RESQ
-     - 2
-   * - total beside the DFT
-     - 104
+     - 1
+   * - total
+     - 2,200
 
-The divide for coarse (about 30 cycles) starts when the target centroid is known, during pass 3.
-The multiply by M (about 30 cycles) follows it, and both end before the last bin leaves the bank.
-The CORDIC runs on the bins of passes 0 to 2 during the following pass, so only the last four bins add latency.
-The expected pair_cycles is 2,048 + 104 = 2,152, which leaves 448 cycles of the 552.
-The die testbench measures it in its workload run (``FIGURE pair_cycles``).
+The CORDIC takes the bins of passes 0 to 2 during the following pass; the last four bins are done 64 cycles after ``pair_done``, within the divide.
+The total leaves 400 cycles of the 2,600.
+The die testbench measures ``pair_cycles`` in its workload run (``FIGURE pair_cycles``, an upper bound: 2,205 cycles).
 
 Snapshot
 ========
