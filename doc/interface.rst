@@ -346,6 +346,35 @@ Settings are static while CTRL.EN = 1.
 The capture settings ignore writes while EN = 1 (Register map).
 BIN, CARRIERS, AVG, TMIN or TMAX written while EN = 1 apply from an undefined pair, which is not supported.
 
+Latencies
+=========
+
+Bounds from the RTL, at 117.5 MHz (CLK_CORE) and 100 MHz (CLK_SMP), counted in cycles of the receiving clock.
+A change that crosses through a ``sync2`` is taken by its first flip-flop within one receiving cycle; if that capture resolves late, one receiving cycle more (in brackets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - from, to
+     - bound
+   * - a window's close in CLK_SMP (its closed toggle) to ``win_closed`` in CLK_CORE
+     - 2 to 3 CLK_CORE cycles (4), 17.0 to 25.5 ns (34.0 ns). The pair controller holds the window one cycle later.
+   * - a buffer freed by CLK_CORE (its free toggle) to writable in CLK_SMP
+     - 2 to 3 CLK_SMP cycles (4), 20 to 30 ns (40 ns)
+   * - a snapshot match in CLK_SMP to CLK_CORE (the keep request)
+     - 2 to 3 CLK_CORE cycles (4), 17.0 to 25.5 ns (34.0 ns)
+   * - ARM (the CLK_CORE edge that takes the SNAP_CTRL write) to the CLK_SMP compare armed
+     - 1 CLK_CORE cycle, then 2 to 3 CLK_SMP cycles (4): 28.5 to 38.5 ns (48.5 ns)
+   * - ``pair_done`` to the ``pair_start`` of a waiting pair
+     - 2 CLK_CORE cycles
+   * - ``pair_done`` to the record write, A = 0
+     - 130 CLK_CORE cycles (1.11 us); 79 cycles when the divide for coarse is skipped (abs(dt) at least 16 T)
+   * - SCLK rising edge 8 of an LD_DATA read to its request at the bank's SRAM port, where its refusal is decided
+     - 4 to 5 CLK_CORE cycles (6), 34.0 to 42.6 ns (51.1 ns)
+   * - the CLK_CORE edge that takes a SNAP_READ write to its fetched word
+     - 5 CLK_CORE cycles (42.6 ns)
+
 Where requests meet
 ===================
 
@@ -356,7 +385,7 @@ Where requests meet
    * - case
      - outcome
    * - buffer port B: bank read and snapshot read-out in one cycle
-     - The bank's read wins. The host read is retried the next cycle. The order is free to the host, and the data is the same, because the kept buffers are never written while kept. The bank never reads a kept buffer.
+     - The bank's read wins. The host read is retried the next cycle. The order is free to the host, and the data is the same, because the kept buffers are never written while kept. The bank never reads a kept buffer, so a fetch is never held back in the die: from the CLK_CORE edge that takes a SNAP_READ write to its fetched word is 5 CLK_CORE cycles (42.6 ns) at most. The word is there at least 292 ns before the next frame's read takes SNAP_READ.
    * - WIN or CAR host access while a pair is in the bank
      - Refused. The decision is taken at the SRAM port inside the bank. A request that reaches the port in a cycle with ``pair_busy`` or ``pair_start`` high is refused, so ``pair_start`` wins a tie. A refused write changes nothing, a refused read returns 0, and both set ERR.LD_REFUSED. The host may check STATUS[9] first, but a pair can start between that read and the access.
    * - WIN or CAR host access with no pair
