@@ -412,7 +412,7 @@ Where requests meet
    * - CS_N rises inside the setup or hold window of the last data bit
      - outside the frame rules. The frame either commits once or has no effect, never partly.
    * - RST_N low during an SPI frame
-     - The frame has no effect, and every register takes its reset value. The next frame may start with CS_N falling 10 ns after RST_N rises.
+     - The frame has no effect, and every register takes its reset value. If RST_N rises while CS_N is low, the rest of the frame is ignored. The next frame works once CS_N has been high with RST_N high: it may start with CS_N falling 10 ns after RST_N rises, or after CS_N has risen and stayed high for 40 ns.
    * - SPI write to a register that CLK_CORE updates in the same cycle (ERR W1C against a new error event)
      - The event wins: an ERR bit that sets in the cycle it is cleared stays set.
    * - SPI read of a register that CLK_CORE updates during the frame
@@ -530,6 +530,7 @@ What was run
 The die bench (``tb/dcr_tb.sv``) checks this document at the pads.
 Its ``iface`` run covers the register write rules, the snapshot cancel and its settings while armed, a SNAP_READ write with no kept pair, the queue reads across a record write, CTRL.EN = 0 with a pair in the bank and with an average part-way, and events in a window's tail.
 The ``regs``, ``reset``, ``drop``, ``snap``, ``ld_busy``, ``queue`` and ``reset_close`` runs cover the other rows, and the bank's bench covers the ``ld_*`` port cycle by cycle.
+The ``reset`` run starts with RST_N inside two write frames at 5 MHz, after rising edge 20 of an LD_DATA write and before edge 1 of a CTRL write, and checks that ERR and CTRL read 0 and that the next frames work.
 
 Four statements were not met by the RTL when this document was completed, and their runs failed: ARM written while DONE = 1 (``snap_hold``), DONE written after the match and before the keep (``snap_hold``), a SNAP_READ read while DONE = 0 (``snap_hold``), and ERR.DROP on a drop while DROP_REF or DROP_TGT is at 65,535 (``drop_saturate``).
 The RTL was changed for each (``snapshot``, ``pair_ctl``, ``regfile``, and a drop event carried from ``detector`` through ``capture`` and ``pair_sync``; each change names this document and the run), and all eighteen bench runs pass.

@@ -671,9 +671,9 @@ Wide datapath registers may have none, and then they never drive an output befor
      - every CLK_SMP register
      - the second or third CLK_SMP edge after RST_N rises (at most 30 ns)
    * - ``sclk_rst_n``
-     - ``TEST_MODE ? RST_N : (RST_N & ~CS_N)``
+     - ``TEST_MODE ? RST_N : (RST_N & ~CS_N & frame_ok)``
      - SPI bit counter, frame state, MISO register
-     - asynchronous, while SCLK is low
+     - asynchronous, by CS_N falling, while SCLK is low
    * - SPI request
      - RST_N alone
      - SPI request toggle and the held rw, address and data
@@ -683,7 +683,12 @@ Wide datapath registers may have none, and then they never drive an output befor
      - capture counters, the window in progress, pending windows, period flag. Closed buffers stay busy until CLK_CORE frees them.
      - EN_smp follows CTRL.EN after 3 CLK_SMP edges
 
-With TEST_MODE = 1 the two ``rst_sync`` outputs follow RST_N directly, and RST_N is held high by the tester in shift and capture.
+``frame_ok`` is the output of the frame latch (``frame_latch``, the kit's ``sg13g2_dlhrq_1`` with D = 1, GATE = CS_N and RESET_B = RST_N).
+It is 0 from RST_N low until CS_N has been high with RST_N high, so after RST_N inside a frame the rest of that frame has no effect, and the next frame after CS_N has risen and fallen works.
+At power-up with CS_N high the latch opens as RST_N rises, so the first frame works.
+``frame_ok`` rises only while CS_N is high, when ``~CS_N`` already holds ``sclk_rst_n`` low, and falls only with RST_N, which holds it low too, so the release of ``sclk_rst_n`` is always made by CS_N falling.
+
+With TEST_MODE = 1 the two ``rst_sync`` outputs follow RST_N directly, the frame latch is bypassed, and RST_N is held high by the tester in shift and capture.
 
 A reset of one domain alone
 ---------------------------
@@ -699,7 +704,7 @@ This is what each of them does while the others run.
 No port accepts a transfer while the logic behind it is in reset:
 
 * the ADC inputs are not written into a buffer while CLK_SMP is in reset or EN_smp = 0,
-* the SPI slave ignores SCLK while RST_N is low or CS_N is high, and a request reaches the register file only after CLK_CORE has left reset,
+* the SPI slave ignores SCLK while RST_N is low or CS_N is high, and for the rest of a frame in which RST_N was low, and a request reaches the register file only after CLK_CORE has left reset,
 * the bank's ``ld_*`` port and ``pair_start`` are driven only by CLK_CORE registers, which are in reset together with the bank (the bank's ``rst_n`` is the CLK_CORE ``rst_n``),
 * the result queue accepts no record while CLK_CORE is in reset.
 
@@ -718,7 +723,7 @@ Minimum lengths
      - The pad and reset tree take about 4 ns to reach every reset pin (bounded at 8.51 ns in the constraints). An SRAM access cut by the reset must end: its enable registers clear at once, and two edges of the slower SRAM clock (CLK_SMP, 2 x 10 ns) with the enable low leave every macro idle. 4 + 20 = 24 ns, and we double it. No handshake needs a clock edge to clear, because both ends of every toggle clear asynchronously from the same RST_N.
    * - RST_N rising
      - CS_N high or SCLK low for 10 ns before the next SCLK rise
-     - The SCLK domain has no synchronizer. Its release must come while SCLK is idle.
+     - The SCLK domain has no synchronizer. RST_N releases the request toggle, the held request and the acknowledge synchronizer itself, so that release must come while SCLK is idle. The bit counter, frame state and MISO register are released later, by CS_N falling (frame latch).
    * - CS_N high between frames
      - 40 ns (one SCLK period)
      - The bit counter clears asynchronously in under 3 ns. The previous request is held until CLK_CORE acknowledges, which takes at most 12 CLK_CORE cycles (102 ns). The next request is launched no earlier than 8 SCLK periods (320 ns) into the next frame, so the high time itself need not cover the handshake.

@@ -26,6 +26,7 @@ module spi_slave (
   localparam logic [5:0] LastDataBit    = 6'd47;
   localparam logic [5:0] FrameBits      = 6'd48;
 
+  logic        frame_ok;
   logic        sclk_rst_n;
   logic        sclk_n;
   logic [5:0]  bit_count;
@@ -50,8 +51,18 @@ module spi_slave (
   logic [31:0] read_hold;
 
   // SCLK DOMAIN RESET
-  // Frame state clears while CS_N is high; in test mode only RST_N clears it.
-  assign sclk_rst_n = test_mode ? rst_in_n : (rst_in_n & ~cs_n);
+  // Frame state clears while CS_N is high; in test mode only RST_N clears it, and the frame
+  // latch is bypassed. frame_ok is 0 from RST_N low until CS_N has been high with RST_N high,
+  // so the rest of a frame in which RST_N was low does nothing. frame_ok rises only while CS_N
+  // is high, when ~cs_n holds the reset, and falls only with RST_N, which holds it too, so the
+  // release is still made by CS_N falling.
+  frame_latch u_frame_latch (
+    .cs_n     (cs_n),
+    .rst_in_n (rst_in_n),
+    .frame_ok (frame_ok)
+  );
+
+  assign sclk_rst_n = test_mode ? rst_in_n : (rst_in_n & ~cs_n & frame_ok);
 
   // BIT COUNTER AND COMMAND
   always_ff @(posedge sclk or negedge sclk_rst_n) begin

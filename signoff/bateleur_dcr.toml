@@ -182,6 +182,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) between scan-chain segments of different clock trees; open in shift only"
 
+# The SPI slave's frame latch, behind the frame_latch wrapper.
+[[allow]]
+what = "latch"
+names = ["u_spi.u_frame_latch.u_latch"]
+reason = "frame latch (sg13g2_dlhrq_1, D = 1, GATE = CS_N, RESET_B = RST_N): 0 from RST_N low until CS_N has been high, so a frame in which RST_N was low has no effect; it gates the SCLK domain's reset only while CS_N is low and is bypassed in test mode"
+
 # CROSSINGS (the specification's clocking; each scheme is the plan's)
 [[crossing]]
 scheme = "synchroniser"
@@ -214,9 +220,9 @@ reason = "settings, static while CTRL.EN = 1 (the interface specification, secti
 [[crossing]]
 scheme = "other"
 from = ["RST_N"]
-to = ["miso_c2p", "u_spi.ack_sync", "u_spi.bit_count", "u_spi.command_shift", "u_spi.held_addr", "u_spi.held_commit", "u_spi.held_rw", "u_spi.held_wdata", "u_spi.read_shift", "u_spi.req_toggle", "u_spi.u_ack_sync.meta"]
+to = ["miso_c2p", "u_spi.ack_sync", "u_spi.bit_count", "u_spi.command_shift", "u_spi.held_addr", "u_spi.held_commit", "u_spi.held_rw", "u_spi.held_wdata", "u_spi.read_shift", "u_spi.req_toggle", "u_spi.u_ack_sync.meta", "u_spi.u_frame_latch.u_latch"]
 modes = ["func"]
-reason = "RST_N clears the SPI's SCLK-domain registers directly, since SCLK runs only while CS_N is low; the release is not synchronized to SCLK, so no frame may begin during it (not tested by the bench)"
+reason = "RST_N clears the SPI's SCLK-domain registers and the frame latch directly, since SCLK runs only while CS_N is low; the frame latch keeps the bit counter, frame state and MISO register in reset after RST_N until CS_N has been high, so their release is made by CS_N falling while SCLK is idle (die bench run rst_in_frame), and the request toggle and held request change only at the eighth and last bit of a frame, which the bit counter reaches only after that release"
 
 [[crossing]]
 scheme = "reset"

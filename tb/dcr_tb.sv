@@ -1232,8 +1232,63 @@ module dcr_tb;
     check_reg(7'h03, 32'h0, 32'h3F, "ERR at the end");
   endtask
 
-  // reset: RST_N in mid-traffic, with a pair in the bank (CLK_CORE), a window
-  // being written (CLK_SMP) and an SPI write frame in its data bits (SCLK).
+  // RST_N inside a frame (interface specification, row "RST_N low during an SPI frame"): a write frame at
+  // 5 MHz (SCLK period 200 ns, high for 20 ns) with RST_N low for 50 ns in the SCLK low time after rising edge
+  // rst_edge (0: between CS_N falling and edge 1). RST_N rises while CS_N is low, and SCLK stays low for 110 ns
+  // after it.
+  task automatic slow_frame_rst(input logic [6:0] addr, input logic [31:0] wdata, input int rst_edge);
+    logic [47:0] out_bits;
+    while (spi_busy) begin
+      #(SCLK_PERIOD);
+    end
+    spi_busy = 1'b1;
+    out_bits = {1'b1, addr, 8'h00, wdata};
+    CS_N = 1'b0;
+    MOSI = out_bits[47];
+    for (int i = 0; i <= 48; i++) begin
+      if (i == rst_edge) begin
+        #(20.0);
+        in_reset = 1'b1;
+        RST_N = 1'b0;
+        #(RST_MIN);
+        RST_N = 1'b1;
+        #(110.0);
+      end else begin
+        #(180.0);
+      end
+      if (i < 48) begin
+        SCLK = 1'b1;
+        #(20.0);
+        SCLK = 1'b0;
+        MOSI = (i < 47) ? out_bits[46 - i] : 1'b0;
+      end
+    end
+    CS_N = 1'b1;
+    MOSI = 1'b0;
+    #(frame_gap_ns);
+    in_reset = 1'b0;
+    spi_busy = 1'b0;
+  endtask
+
+  // rst_in_frame: RST_N after rising edge 20 of a write of LD_DATA = 0x01700000, whose edges 21 to 28 carry
+  // 0x17 (a SNAP_READ read that DONE = 0 refuses), and RST_N before edge 1 of a write of CTRL = 1. Each frame
+  // has no effect: ERR and CTRL read 0, and the next frame works.
+  task automatic rst_in_frame();
+    logic [31:0] rdata;
+    slow_frame_rst(7'h19, 32'h0170_0000, 20);
+    check_reg(7'h03, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: ERR after RST_N at edge 20 of an LD_DATA write");
+    check_reg(7'h01, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: CTRL after RST_N at edge 20 of an LD_DATA write");
+    check_reg(7'h00, ID_VALUE, 32'hFFFF_FFFF, "rst_in_frame: ID read by the next frame");
+    slow_frame_rst(7'h01, 32'h1, 0);
+    check_reg(7'h01, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: CTRL after RST_N before edge 1 of a CTRL write");
+    check_reg(7'h03, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: ERR after RST_N before edge 1 of a CTRL write");
+    spi_write(7'h05, 32'h0000_0033);
+    check_reg(7'h05, 32'h33, 32'hFFFF_FFFF, "rst_in_frame: IRQ_LEVEL written and read by the next frames");
+    reset_die();
+  endtask
+
+  // reset: RST_N inside a frame at 5 MHz (rst_in_frame); then RST_N in mid-traffic, with a pair in the bank
+  // (CLK_CORE), a window being written (CLK_SMP) and an SPI write frame in its data bits (SCLK).
   // After RST_N rises: CS_N falls 10 ns later and the first frame reads ID; every
   // count and STATUS is back at its reset value; the cut write had no effect.
   // Then CTRL.EN is cleared during capture and set again (test_enable_cycle), and
@@ -1242,6 +1297,7 @@ module dcr_tb;
     logic [31:0] rdata;
     logic busy;
     int polls;
+    rst_in_frame();
     write_settings("workload");
     load_stream("workload");
     start_stream();
