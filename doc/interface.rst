@@ -316,7 +316,10 @@ Access types are R (read-only), RW, W1C (write one to clear) and RC (read side e
 A write to an R or RC register is ignored, and a write to Q_LO pops nothing.
 While CTRL.EN = 1, writes to ENV, REF_OFFSET, TGT_OFFSET, REF_THR, TGT_THR and HOLDOFF are ignored and the register keeps its value.
 BIN, CARRIERS, AVG, TMIN, TMAX, IRQ_EN and IRQ_LEVEL take a write at once, whatever EN is.
-While a snapshot is not idle (armed, matched and waiting for its pair, or done), writes to SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN are ignored.
+While a snapshot is not idle (armed, matched and waiting for its pair, done, or disarming after a DONE write), writes to SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN are ignored.
+A DONE write disarms the compare in CLK_SMP first: the snapshot is idle again, or armed again after an ARM written while DONE = 1, within 6 CLK_CORE cycles and 4 CLK_SMP cycles (92 ns) of the CLK_CORE edge that takes the write.
+Writes to ARM and DONE in that time are ignored too.
+The next SPI write commits at least 48 SCLK periods later (1.92 us), so no write falls in that time.
 
 The 16-bit counters (DROP_REF, DROP_TGT, the two halves of UNMATCHED, NOPERIOD and the two halves of OVR) saturate at 65,535.
 DROP_REF, DROP_TGT and OVR count on CLK_SMP, and the value read lags the count by at most 200 ns.
@@ -385,16 +388,16 @@ Where requests meet
      - The compare runs on the raw ADC words whatever EN is. After a match, the kept pair is the first pair that forms after EN is set. ARM and DONE read 0 from the match until the pair is kept.
    * - snapshot armed again while DONE = 1
      - ARM is taken and the compare runs, but no pair is kept until DONE is cleared. The first match after DONE clears keeps the next pair.
-   * - ARM written while ARM = 1, or after the match and before the pair is kept
+   * - ARM written while ARM = 1, or after the match and before the pair is kept, or while the snapshot is disarming after a DONE write
      - Ignored.
    * - DONE written with 1 while ARM = 1
-     - The arm is cancelled: ARM reads 0 and no pair is kept.
+     - The arm is cancelled: ARM reads 0 and no pair is kept. The compare in CLK_SMP is disarmed before the snapshot is idle again (section Register map). A match that CLK_SMP found before the cancel reached it is not taken, and never counts for a later ARM.
    * - DONE written with 1 after the match and before the pair is kept (ARM = 0, DONE = 0)
      - The snapshot is cancelled: no pair is kept, and the next pair is processed.
    * - ARM and DONE written with 1 in one frame
      - DONE acts first. ARM is taken only if the snapshot was idle.
    * - SNAP_PATTERN, SNAP_MASK or SNAP_CTRL.CHAN written while the snapshot is not idle
-     - Ignored. The compare uses the values written before ARM.
+     - Ignored. The compare uses the values written before ARM. The values reach the compare in CLK_SMP only while it is disarmed.
    * - SNAP_READ written while DONE = 0
      - Refused: ERR.LD_REFUSED sets, and the next SNAP_READ read returns 0.
    * - both buffers of a channel busy (one in the bank or kept, one waiting)
@@ -531,6 +534,7 @@ The die bench (``tb/dcr_tb.sv``) checks this document at the pads.
 Its ``iface`` run covers the register write rules, the snapshot cancel and its settings while armed, a SNAP_READ write with no kept pair, the queue reads across a record write, CTRL.EN = 0 with a pair in the bank and with an average part-way, and events in a window's tail.
 The ``regs``, ``reset``, ``drop``, ``snap``, ``ld_busy``, ``queue`` and ``reset_close`` runs cover the other rows, and the bank's bench covers the ``ld_*`` port cycle by cycle.
 The ``reset`` run starts with RST_N inside two write frames at 5 MHz, after rising edge 20 of an LD_DATA write and before edge 1 of a CTRL write, and checks that ERR and CTRL read 0 and that the next frames work.
+The ``snap_hold`` run ends with the cancel of an arm: eight times, SNAP_PATTERN is written after the cancel and the pattern word shows on REF for one sample just before the next ARM takes effect, and ARM must still read 1; then a later ARM keeps the first pair after CTRL.EN is set.
 
 Four statements were not met by the RTL when this document was completed, and their runs failed: ARM written while DONE = 1 (``snap_hold``), DONE written after the match and before the keep (``snap_hold``), a SNAP_READ read while DONE = 0 (``snap_hold``), and ERR.DROP on a drop while DROP_REF or DROP_TGT is at 65,535 (``drop_saturate``).
 The RTL was changed for each (``snapshot``, ``pair_ctl``, ``regfile``, and a drop event carried from ``detector`` through ``capture`` and ``pair_sync``; each change names this document and the run), and all eighteen bench runs pass.

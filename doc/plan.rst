@@ -559,9 +559,24 @@ Snapshot
 ========
 
 The host writes SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN, then sets ARM.
-ARM crosses to CLK_SMP by a toggle.
+ARM crosses to CLK_SMP as a level, ``arm_level``, through a ``sync2``.
 In CLK_SMP the raw word ``{OR, D}`` of the chosen channel is registered twice and compared: ``((word ^ pattern) & mask) == 0``.
-On the first match while armed, a "matched" toggle goes back to CLK_CORE.
+CLK_SMP returns two levels, each through a ``sync2``: ``smp_ack``, its registered copy of ``arm_level``, and ``smp_matched``.
+The compare is armed from the CLK_SMP edge that sees ``arm_level`` rise until its first match, which sets ``smp_matched``, or until the edge that sees ``arm_level`` fall.
+That edge clears ``smp_ack`` and ``smp_matched`` together.
+CLK_CORE lowers ``arm_level`` once ``smp_ack`` has risen and the snapshot no longer waits for a match: after the match, or when DONE is written.
+The snapshot is idle only when ``arm_level``, ``smp_ack`` and ``smp_matched`` all read 0 in CLK_CORE, and ``arm_level`` rises again only then.
+The register file takes SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN only while the snapshot is idle, so they change only while the compare in CLK_SMP is disarmed and CLK_CORE knows it.
+After a DONE write the snapshot is idle again (armed again after an ARM written while DONE = 1) within 6 CLK_CORE cycles and 4 CLK_SMP cycles (92 ns) of the CLK_CORE edge that takes it: one CLK_CORE edge to lower ``arm_level``, 3 or 4 CLK_SMP edges to clear ``smp_ack``, 2 or 3 CLK_CORE edges to see it, one more if ``smp_matched`` falls with it, and one to leave the wait.
+ARM and DONE written in that time are ignored; no SPI write commits in it.
+
+A match that CLK_SMP finds before it sees ``arm_level`` fall is never taken for a later ARM.
+CLK_CORE takes a match only in the armed state, and it enters that state only from idle, with ``arm_level`` rising then.
+Idle needs ``smp_ack`` and ``smp_matched`` to read 0 in the same CLK_CORE cycle.
+``smp_matched`` can rise only while CLK_SMP sees ``arm_level`` high, so before the edge that clears ``smp_ack``, and it falls on that same edge.
+The first CLK_CORE edge that samples the fall of ``smp_ack`` therefore samples ``smp_matched`` at or after its fall, and the second synchronizer stage shows 0 for it one edge later at the latest.
+From then until ``arm_level`` rises again, both levels are 0 in CLK_SMP, so no stale match is in either synchronizer when the next ARM is taken.
+The argument holds for any ratio of the two clocks.
 The next whole pair is kept: the first REF window that closes after the match, and the TGT window that pairs with it.
 The kept pair is not processed by the bank, is readable through SNAP_READ, and stays in its buffers until the host clears DONE.
 DONE sets when the pair is kept.
@@ -763,11 +778,14 @@ Paths into a qualified register are bounded at one receiving clock period with `
      - EN, offsets, thresholds, env_shift, holdoff
      - EN through ``sync2``. The settings are static while EN = 0 (quasi-static).
    * - CLK_CORE to CLK_SMP
-     - ARM toggle, SNAP_PATTERN, SNAP_MASK, SNAP_CHAN
-     - toggle through ``sync2``. The settings are written before ARM.
+     - ``arm_level``
+     - level through ``sync2``, four-phase handshake with ``smp_ack`` (section Snapshot)
    * - CLK_SMP to CLK_CORE
-     - matched toggle
-     - toggle through ``sync2``
+     - ``smp_ack``, ``smp_matched``
+     - levels through ``sync2``
+   * - CLK_CORE to CLK_SMP
+     - SNAP_PATTERN, SNAP_MASK, SNAP_CTRL.CHAN
+     - static: the register file takes them only while the snapshot is idle, which the handshake allows only after CLK_SMP has acknowledged that its compare is disarmed. They are stable from before ``arm_level`` rises until the compare is disarmed again.
    * - CLK_SMP to CLK_CORE
      - drop counts of both channels
      - held copy with a "stable" toggle through ``sync2``. CLK_CORE copies the held values after the toggle.

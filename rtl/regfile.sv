@@ -166,7 +166,8 @@ module regfile (
 
   // SETTINGS
   // Capture settings cross to CLK_SMP as quasi-static values, so they only change while cfg_en = 0.
-  // Snapshot compare settings likewise only change while the snapshot is not armed.
+  // Snapshot compare settings only change while the snapshot is idle (snap_armed = 0), which
+  // snapshot holds only while the CLK_SMP compare is disarmed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_en <= 1'b0;

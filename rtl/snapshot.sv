@@ -24,38 +24,46 @@ module snapshot (
 
   // interface specification, section Where requests meet; bench run snap_hold
   // StateRearm: DONE = 1 with a pair kept, and ARM written since.
+  // StateDisarm: DONE cleared; waits until CLK_SMP is disarmed, then idle.
+  // StateRestart: DONE cleared in StateRearm; waits until CLK_SMP is disarmed, then arms it.
+  // specification, section Snapshot; bench run snap_hold (snap_cancel)
   typedef enum logic [2:0] {
-    StateIdle  = 3'd0,
-    StateArmed = 3'd1,
-    StateKeep  = 3'd2,
-    StateDone  = 3'd3,
-    StateRearm = 3'd4
+    StateIdle    = 3'd0,
+    StateArmed   = 3'd1,
+    StateKeep    = 3'd2,
+    StateDone    = 3'd3,
+    StateRearm   = 3'd4,
+    StateDisarm  = 3'd5,
+    StateRestart = 3'd6
   } state_t;
 
   state_t      state;
-  logic        arm_toggle;
+  logic        arm_level;
+  logic        arm_start;
+  logic        ack_sync;
   logic        match_sync;
-  logic        match_seen;
-  logic        match_new;
+  logic        smp_quiet;
   logic        arm_sync;
-  logic        arm_seen;
-  logic        arm_new;
+  logic        smp_ack;
+  logic        smp_matched;
   logic        smp_armed;
-  logic        match_toggle;
   logic [14:0] word_stage1;
   logic [14:0] word_stage2;
   logic        match;
 
   // CORE STATE
-  // ARM is taken when idle or done; ARM written while armed or matched is ignored.
+  // ARM is taken when idle or done; ARM written while armed, matched or disarming is ignored.
   // keep asks pair_ctl for the next whole pair.
   // A clear acts before an ARM of the same write. It cancels an arm or a match that waits for
   // its pair, and it frees a kept pair. A clear in StateRearm frees the kept pair and starts the
-  // compare, so only a match after DONE clears keeps a pair.
+  // compare once CLK_SMP is disarmed, so only a match after DONE clears keeps a pair.
+  // StateDisarm and StateRestart ignore ARM and clear; they last at most 92 ns, less than one
+  // SPI frame, so no SPI write arrives in them.
+  // The state is idle only while CLK_SMP is disarmed and CLK_CORE knows it (smp_quiet), so the
+  // register file changes pattern, mask and chan only then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= StateIdle;
-      arm_toggle <= 1'b0;
       keep <= 1'b0;
       release_pair <= 1'b0;
     end else begin
@@ -65,20 +73,19 @@ module snapshot (
         StateIdle: begin
           if (arm) begin
             state <= StateArmed;
-            arm_toggle <= ~arm_toggle;
           end
         end
         StateArmed: begin
           if (clear) begin
-            state <= StateIdle;
-          end else if (match_new) begin
+            state <= StateDisarm;
+          end else if (match_sync) begin
             state <= StateKeep;
             keep <= 1'b1;
           end
         end
         StateKeep: begin
           if (clear) begin
-            state <= StateIdle;
+            state <= StateDisarm;
             release_pair <= 1'b1;
           end else if (kept) begin
             state <= StateDone;
@@ -86,19 +93,28 @@ module snapshot (
         end
         StateDone: begin
           if (clear) begin
-            state <= StateIdle;
+            state <= StateDisarm;
             release_pair <= 1'b1;
           end else if (arm) begin
             // interface specification, section Where requests meet; bench run snap_hold
             state <= StateRearm;
           end
         end
-        default: begin
+        StateRearm: begin
           if (clear) begin
             // interface specification, section Where requests meet; bench run snap_hold
-            state <= StateArmed;
-            arm_toggle <= ~arm_toggle;
+            state <= StateRestart;
             release_pair <= 1'b1;
+          end
+        end
+        StateDisarm: begin
+          if (smp_quiet) begin
+            state <= StateIdle;
+          end
+        end
+        default: begin
+          if (smp_quiet) begin
+            state <= StateArmed;
           end
         end
       endcase
@@ -107,48 +123,51 @@ module snapshot (
 
   // interface specification, section Where requests meet; bench run snap_hold
   assign armed = (state != StateIdle);
-  assign waiting = (state == StateArmed) | (state == StateRearm);
+  assign waiting = (state == StateArmed) | (state == StateRearm) | (state == StateRestart);
   assign done = (state == StateDone) | (state == StateRearm);
 
-  // MATCH FROM CLK_SMP
-  sync2 u_match_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (match_toggle),
-    .q     (match_sync)
-  );
+  // ARM LEVEL TO CLK_SMP
+  // Four-phase handshake: arm_level rises with the arm, and falls only after CLK_SMP has
+  // acknowledged the rise (ack_sync) and the core no longer waits for a match. It rises
+  // again only after CLK_SMP has acknowledged the fall and cleared its match (smp_quiet).
+  assign arm_start = ((state == StateIdle) & arm) | ((state == StateRestart) & smp_quiet);
+  assign smp_quiet = ~arm_level & ~ack_sync & ~match_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_seen <= 1'b0;
-    end else begin
-      match_seen <= match_sync;
+      arm_level <= 1'b0;
+    end else if (arm_start) begin
+      arm_level <= 1'b1;
+    end else if (ack_sync && (state != StateArmed)) begin
+      arm_level <= 1'b0;
     end
   end
 
-  assign match_new = match_sync ^ match_seen;
-
-  // ARM TO CLK_SMP
   sync2 u_arm_sync (
     .clk   (clk_smp),
     .rst_n (smp_rst_n),
-    .d     (arm_toggle),
+    .d     (arm_level),
     .q     (arm_sync)
   );
 
-  always_ff @(posedge clk_smp or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      arm_seen <= 1'b0;
-    end else begin
-      arm_seen <= arm_sync;
-    end
-  end
+  // ACKNOWLEDGE AND MATCH FROM CLK_SMP
+  sync2 u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (smp_ack),
+    .q     (ack_sync)
+  );
 
-  assign arm_new = arm_sync ^ arm_seen;
+  sync2 u_match_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (smp_matched),
+    .q     (match_sync)
+  );
 
   // RAW WORD
-  // pattern, mask and chan are held by the register file while armed, so they are
-  // stable here from before the arm toggle arrives.
+  // pattern, mask and chan change only while the core state is idle, when arm_level, arm_sync,
+  // smp_ack and smp_matched are all 0, so they are stable here from before the arm level arrives.
   always_ff @(posedge clk_smp) begin
     word_stage1 <= chan ? tgt_word : ref_word;
     word_stage2 <= word_stage1;
@@ -157,15 +176,22 @@ module snapshot (
   assign match = (((word_stage2 ^ pattern) & mask) == 15'd0);
 
   // COMPARE
+  // smp_ack follows arm_sync one edge later. The compare is armed from the edge that sees the
+  // arm level rise until the first match (smp_matched) or the edge that sees it fall.
+  // smp_ack and smp_matched fall on the same edge, so no match is sent after the fall is.
+  assign smp_armed = smp_ack & ~smp_matched;
+
   always_ff @(posedge clk_smp or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      smp_armed <= 1'b0;
-      match_toggle <= 1'b0;
-    end else if (arm_new) begin
-      smp_armed <= 1'b1;
-    end else if (smp_armed && match) begin
-      smp_armed <= 1'b0;
-      match_toggle <= ~match_toggle;
+      smp_ack <= 1'b0;
+      smp_matched <= 1'b0;
+    end else begin
+      smp_ack <= arm_sync;
+      if (!arm_sync) begin
+        smp_matched <= 1'b0;
+      end else if (smp_armed && match) begin
+        smp_matched <= 1'b1;
+      end
     end
   end
 

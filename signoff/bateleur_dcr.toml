@@ -191,8 +191,8 @@ reason = "frame latch (sg13g2_dlhrq_1, D = 1, GATE = CS_N, RESET_B = RST_N): 0 f
 # CROSSINGS (the specification's clocking; each scheme is the plan's)
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_en", "cfg_snap_chan", "u_pair_sync_ref.count_tgl_q", "u_pair_sync_ref.u_closed_sync_a.d", "u_pair_sync_ref.u_closed_sync_b.d", "u_pair_sync_ref.u_free_sync_a.d", "u_pair_sync_ref.u_free_sync_b.d", "u_pair_sync_tgt.count_tgl_q", "u_pair_sync_tgt.u_closed_sync_a.d", "u_pair_sync_tgt.u_closed_sync_b.d", "u_pair_sync_tgt.u_free_sync_a.d", "u_pair_sync_tgt.u_free_sync_b.d", "u_snapshot.arm_toggle", "u_snapshot.match_toggle", "u_spi.ack_toggle", "u_spi.req_toggle"]
-reason = "toggles and levels into a sync2 of the receiving domain: window closed and buffer free per channel, the sample count, EN, snapshot arm and match, SPI request and acknowledge"
+from = ["cfg_en", "u_pair_sync_ref.count_tgl_q", "u_pair_sync_ref.u_closed_sync_a.d", "u_pair_sync_ref.u_closed_sync_b.d", "u_pair_sync_ref.u_free_sync_a.d", "u_pair_sync_ref.u_free_sync_b.d", "u_pair_sync_tgt.count_tgl_q", "u_pair_sync_tgt.u_closed_sync_a.d", "u_pair_sync_tgt.u_closed_sync_b.d", "u_pair_sync_tgt.u_free_sync_a.d", "u_pair_sync_tgt.u_free_sync_b.d", "u_snapshot.arm_level", "u_snapshot.smp_ack", "u_snapshot.smp_matched", "u_spi.ack_toggle", "u_spi.req_toggle"]
+reason = "toggles and levels into a sync2 of the receiving domain: window closed and buffer free per channel, the sample count, EN, the snapshot's arm level with its acknowledge and match, SPI request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -214,8 +214,13 @@ reason = "read data held in CLK_CORE until the acknowledge toggle, which SCLK sy
 
 [[crossing]]
 scheme = "static"
-from = ["cfg_snap_mask", "cfg_snap_pattern", "cfg_tgt_offset", "cfg_tgt_thr", "cfg_ref_offset", "cfg_ref_thr", "cfg_holdoff", "cfg_env_shift"]
+from = ["cfg_tgt_offset", "cfg_tgt_thr", "cfg_ref_offset", "cfg_ref_thr", "cfg_holdoff", "cfg_env_shift"]
 reason = "settings, static while CTRL.EN = 1 (the interface specification, section Normal operation); CLK_SMP uses them only while EN is 1"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_snap_chan", "cfg_snap_mask", "cfg_snap_pattern"]
+reason = "snapshot compare settings: the register file takes them only while the snapshot is idle, and the snapshot is idle only after CLK_SMP has acknowledged the fall of the arm level and cleared its match (four-phase handshake through sync2, specification, section Crossings); they are stable from before the arm level reaches CLK_SMP until its compare is disarmed"
 
 [[crossing]]
 scheme = "other"

@@ -264,7 +264,9 @@ module dcr_tb;
 
   // ADC STREAM
   // One sample per CLK_SMP cycle on both channels, changing ADC_DELAY after the
-  // rising edge; D = 0 and OR = 0 outside a stream.
+  // rising edge. Outside a stream TGT reads 0 and REF reads ref_idle ({OR, D}, 0
+  // except in the snap_hold run), or ref_flash_word for the one sample after
+  // ref_flash is set.
   logic [31:0] adc_mem [0:65535];
   int          stream_len = 0;
   int          stream_end = 0;
@@ -276,6 +278,9 @@ module dcr_tb;
   // replay_start + replay_len - 1 (the queue run).
   int          replay_start = 0;
   int          replay_len = 0;
+  logic [14:0] ref_idle = 15'd0;
+  logic        ref_flash = 1'b0;
+  logic [14:0] ref_flash_word = 15'd0;
 
   always @(posedge CLK_SMP) begin
     int idx;
@@ -291,8 +296,9 @@ module dcr_tb;
       end
       stream_pos = stream_pos + 1;
     end else begin
-      ADC_REF_OR = 1'b0;
-      ADC_REF_D = 14'd0;
+      ADC_REF_OR = ref_flash ? ref_flash_word[14] : ref_idle[14];
+      ADC_REF_D = ref_flash ? ref_flash_word[13:0] : ref_idle[13:0];
+      ref_flash = 1'b0;
       ADC_TGT_OR = 1'b0;
       ADC_TGT_D = 14'd0;
       if (streaming) begin
@@ -1887,13 +1893,14 @@ module dcr_tb;
     iface_tail_events();
   endtask
 
-  // snap_hold: three snapshot outcomes that the interface specification states
-  // and the RTL does not give (each after RST_N):
+  // snap_hold: four snapshot outcomes that the interface specification states
+  // (each after RST_N):
   // ARM written while DONE = 1 is taken, and the first match after DONE is
   // cleared keeps the next pair;
   // DONE written 1 after the match and before the keep cancels the snapshot, so
   // no pair is kept;
-  // a SNAP_READ read while DONE = 0 is refused: it reads 0 and sets LD_REFUSED.
+  // a SNAP_READ read while DONE = 0 is refused: it reads 0 and sets LD_REFUSED;
+  // the cancel of an arm, with the settings written after it (snap_cancel).
   task automatic snap_first_pair();
     workload_settings_idle();
     spi_write(7'h14, 32'h0);
@@ -1951,12 +1958,65 @@ module dcr_tb;
     check_reg(7'h03, 32'h1, 32'h1, "snap_hold: SNAP_READ read while DONE = 0 sets LD_REFUSED");
   endtask
 
+  // The cancel of an arm (interface specification, rows "DONE written with 1 while ARM = 1" and "SNAP_PATTERN,
+  // SNAP_MASK or SNAP_CTRL.CHAN written while the snapshot is not idle"), with the ADC inputs steady: REF at
+  // SNAP_IDLE_WORD, TGT at 0. Eight times: ARM with a pattern that the ADC does not show, DONE = 1, and
+  // SNAP_PATTERN written again; then ARM, with that word shown on REF for one sample from 20 ns before to
+  // 8 ns after the frame's last SCLK edge, before the ARM's compare can start. No compare may be armed then,
+  // so ARM still reads 1. Last, after a cancel SNAP_PATTERN is written with the REF word, and a later ARM
+  // matches and keeps the first pair after EN is set.
+  localparam logic [14:0] SNAP_IDLE_WORD = 15'h0123;
+  localparam logic [14:0] SNAP_FLASH_WORD = 15'h2A5C;
+
+  task automatic snap_cancel();
+    workload_settings_idle();
+    ref_idle = SNAP_IDLE_WORD;
+    spi_write(7'h15, 32'h7FFF);
+    spi_write(7'h14, {17'd0, SNAP_FLASH_WORD});
+    spi_write(7'h16, 32'h0);
+    for (int step = 0; step < 8; step++) begin
+      spi_write(7'h16, 32'h1);
+      check_reg(7'h16, 32'h1, 32'h7, $sformatf("snap_cancel %0d: ARM reads 1", step));
+      spi_write(7'h16, 32'h2);
+      check_reg(7'h16, 32'h0, 32'h7, $sformatf("snap_cancel %0d: SNAP_CTRL after the cancel", step));
+      spi_write(7'h14, {17'd0, SNAP_FLASH_WORD});
+      fork
+        spi_write(7'h16, 32'h1);
+        begin
+          // The frame's last SCLK rising edge comes 20 + 47 x 40 = 1,900 ns after CS_N falls.
+          wait (CS_N === 1'b0);
+          #(1880.0 + 4.0 * step);
+          ref_flash_word = SNAP_FLASH_WORD;
+          ref_flash = 1'b1;
+        end
+      join
+      core_wait(100);
+      check_reg(7'h16, 32'h1, 32'h7,
+                $sformatf("snap_cancel %0d: ARM reads 1 after the word shown %0d ns from the ARM's last edge",
+                          step, 4 * step - 20));
+      spi_write(7'h16, 32'h2);
+    end
+    spi_write(7'h14, {17'd0, SNAP_IDLE_WORD});
+    core_wait(100);
+    check_reg(7'h16, 32'h0, 32'h7, "snap_cancel: SNAP_CTRL after the pattern is set to the REF word");
+    spi_write(7'h16, 32'h1);
+    core_wait(100);
+    check_reg(7'h16, 32'h0, 32'h7, "snap_cancel: ARM and DONE 0 after the match, before the keep");
+    ref_idle = 15'd0;
+    spi_write(7'h01, 32'h1);
+    stream_workload();
+    check_reg(7'h16, 32'h2, 32'h7, "snap_cancel: DONE after the stream");
+    check_reg(7'h02, 32'h400 | 32'(close_count[1] - 2), 32'h5FF, "snap_cancel: STATUS with the first pair kept");
+  endtask
+
   task automatic test_snap_hold();
     snap_rearm();
     reset_die();
     snap_cancel_keep();
     reset_die();
     snap_read_idle();
+    reset_die();
+    snap_cancel();
   endtask
 
   // drop_saturate: the REF input held at the workload's largest sample with

@@ -269,7 +269,7 @@ expect_fail tb_spi +cut=drop_tgt_event \
 expect_fail tb_spi +cut=drop_tgt_event \
   "FAIL ERR.DROP set in the cycle of its W1C stays set: 00000000, expected 00000008" "FAIL tb_spi: "
 
-# tb_snapshot: the checks of the ARM bit (waiting) and of an ARM written while DONE = 1.
+# tb_snapshot: the checks of the ARM bit (waiting), of an ARM written while DONE = 1, and of the cancel.
 ONE_SNAP="FAIL tb_snapshot: 1 of "
 expect_fail tb_snapshot +bad=waiting_after_arm "FAIL ARM reads 1 after ARM: 1, expected -2" "$ONE_SNAP"
 expect_fail tb_snapshot +bad=waiting_after_match \
@@ -291,6 +291,26 @@ expect_fail tb_snapshot +bad=cancel_waiting "FAIL clear while armed: ARM reads 0
 expect_fail tb_snapshot +bad=cancel_no_keep "FAIL clear before the match: no keep: 0, expected -1" "$ONE_SNAP"
 expect_fail tb_snapshot +bad=cancel_no_release \
   "FAIL clear before the match: no release: 0, expected -1" "$ONE_SNAP"
+# The cancel: CLK_SMP disarmed before idle, settings after it, and a match in flight at it.
+expect_fail tb_snapshot +bad=cancel_time \
+  "FAIL cancel: idle within 11 CLK_CORE cycles of the clear: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_smp_disarmed \
+  "FAIL cancel: CLK_SMP compare disarmed when the snapshot reads idle: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_settings_quiet \
+  "FAIL settings after the cancel: no CLK_SMP compare armed while idle: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_settings_keep \
+  "FAIL ARM after the settings: one keep from a match after the ARM: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_no_keep \
+  "FAIL match in flight at the cancel, ARM one cycle later: no keep: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_no_release "FAIL match in flight at the cancel: no release: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_arm_ignored \
+  "FAIL ARM written during the disarm is ignored: ARM reads 0: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_idle "FAIL match in flight at the cancel: idle afterwards: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_rearm_no_keep \
+  "FAIL ARM after the race: no keep before a new match: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_rearm_waiting "FAIL ARM after the race: ARM reads 1: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_rearm_keep \
+  "FAIL ARM after the race: one keep after the new match: 1, expected -2" "$ONE_SNAP"
 expect_fail tb_snapshot +bad=no_such_check "FAIL +bad=no_such_check names no check" "$ONE_SNAP"
 echo "bad inputs: $bad_ok of $bad_total fail as expected"
 

@@ -1,6 +1,7 @@
 // Unit test of snapshot and rst_sync.
 // Expected values follow the interface specification (doc/interface.rst), section "Where requests meet",
 // and the register map's SNAP_CTRL row; waiting is the ARM bit that SNAP_CTRL reads.
+// The bench changes chan only while armed = 0, as the register file does with SNAP_CTRL.CHAN.
 // +bad=TAG inverts the expected value of the check with that tag, so that the check must fail (run.sh).
 `timescale 1ns / 10ps
 module tb_snapshot;
@@ -25,6 +26,7 @@ module tb_snapshot;
   logic release_pair;
   logic [14:0] ref_word = 15'd0;
   logic [14:0] tgt_word = 15'd0;
+  logic        snap_chan = 1'b1;
 
   int keeps = 0;
   int releases = 0;
@@ -57,7 +59,7 @@ module tb_snapshot;
     .clear        (clear),
     .pattern      (15'h4234),
     .mask         (15'h7FFF),
-    .chan         (1'b1),
+    .chan         (snap_chan),
     .armed        (armed),
     .waiting      (waiting),
     .done         (done),
@@ -81,6 +83,13 @@ module tb_snapshot;
   always @(posedge clk) begin
     if (keep) keeps++;
     if (release_pair) releases++;
+  end
+
+  // CLK_SMP compare armed while the snapshot reads idle (armed = 0), when the settings may change.
+  int smp_armed_idle = 0;
+
+  always @(posedge clk_smp) begin
+    if (!armed && dut.smp_armed) smp_armed_idle++;
   end
 
   // tag: names the check for +bad; a check with an empty tag cannot be inverted.
@@ -121,6 +130,18 @@ module tb_snapshot;
   int release_cycles;
   int keeps_before;
   int releases_before;
+  int idle_before;
+  int cancel_cycles;
+
+  // CLK_CORE edges from now until armed reads 0, at most 100.
+  task automatic wait_idle(output int cycles);
+    cycles = 0;
+    while (armed && cycles < 100) begin
+      @(posedge clk);
+      #1;
+      cycles++;
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("bad=%s", bad_tag)) begin
@@ -220,6 +241,73 @@ module tb_snapshot;
     #(20 * CorePeriod);
     expect_eq("clear before the match: no keep", keeps - keeps_before, 0, "cancel_no_keep");
     expect_eq("clear before the match: no release", releases - releases_before, 0, "cancel_no_release");
+
+    // CANCEL: THE CLK_SMP COMPARE IS DISARMED BEFORE THE SNAPSHOT IS IDLE
+    // Row "DONE written with 1 while ARM = 1": the snapshot is idle, and the settings are taken, only after
+    // CLK_SMP has disarmed its compare, within 11 CLK_CORE cycles of the edge that takes the clear.
+    pulse(0);
+    #(10 * CorePeriod);
+    expect_eq("CLK_SMP compare armed before the cancel", dut.smp_armed, 1);
+    idle_before = smp_armed_idle;
+    pulse(1);
+    wait_idle(cancel_cycles);
+    $display("cancel: idle %0d CLK_CORE edges after the edge that takes the clear", cancel_cycles);
+    expect_eq("cancel: idle within 11 CLK_CORE cycles of the clear", cancel_cycles < 12, 1, "cancel_time");
+    expect_eq("cancel: CLK_SMP compare disarmed when the snapshot reads idle", dut.smp_armed, 0,
+              "cancel_smp_disarmed");
+    // Settings written after the cancel: CHAN to REF, whose word equals the pattern.
+    @(negedge clk);
+    snap_chan = 1'b0;
+    #(30 * CorePeriod);
+    expect_eq("settings after the cancel: no CLK_SMP compare armed while idle", smp_armed_idle - idle_before, 0,
+              "cancel_settings_quiet");
+    // A later ARM compares with the new settings: REF matches at once and keeps a pair.
+    keeps_before = keeps;
+    pulse(0);
+    #(30 * CorePeriod);
+    expect_eq("ARM after the settings: one keep from a match after the ARM", keeps - keeps_before, 1,
+              "cancel_settings_keep");
+    pulse(1);
+    wait_idle(cancel_cycles);
+    @(negedge clk);
+    snap_chan = 1'b1;
+
+    // MATCH IN FLIGHT AT THE CANCEL
+    // The TGT match reaches the CLK_SMP compare register, and the clear reaches the core state 1 or 2
+    // CLK_CORE edges later, before the match has passed its synchronizer. An ARM one cycle after the clear
+    // comes while CLK_SMP is being disarmed and is ignored; the match is never taken for it.
+    pulse(0);
+    #(10 * CorePeriod);
+    keeps_before = keeps;
+    releases_before = releases;
+    // The compare register takes the match at the third CLK_SMP edge after match_burst returns; the clear
+    // is taken at the next CLK_CORE edge and the ARM at the one after it.
+    match_burst();
+    repeat (3) @(posedge clk_smp);
+    #1;
+    clear = 1'b1;
+    @(posedge clk);
+    #1;
+    clear = 1'b0;
+    arm = 1'b1;
+    @(posedge clk);
+    #1;
+    arm = 1'b0;
+    #(30 * CorePeriod);
+    expect_eq("match in flight at the cancel, ARM one cycle later: no keep", keeps - keeps_before, 0,
+              "race_no_keep");
+    expect_eq("match in flight at the cancel: no release", releases - releases_before, 0, "race_no_release");
+    expect_eq("ARM written during the disarm is ignored: ARM reads 0", waiting, 0, "race_arm_ignored");
+    expect_eq("match in flight at the cancel: idle afterwards", armed, 0, "race_idle");
+    // An ARM taken once the snapshot is idle keeps a pair only after a match that follows it.
+    pulse(0);
+    #(30 * CorePeriod);
+    expect_eq("ARM after the race: no keep before a new match", keeps - keeps_before, 0, "race_rearm_no_keep");
+    expect_eq("ARM after the race: ARM reads 1", waiting, 1, "race_rearm_waiting");
+    match_burst();
+    #(20 * CorePeriod);
+    expect_eq("ARM after the race: one keep after the new match", keeps - keeps_before, 1, "race_rearm_keep");
+    expect_eq("no CLK_SMP compare armed while the snapshot read idle, whole run", smp_armed_idle, 0);
 
     if (bad_tag != "" && bad_hits == 0) begin
       $display("FAIL +bad=%s names no check", bad_tag);
