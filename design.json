@@ -29,7 +29,6 @@
     "rtl/snapshot.sv",
     "rtl/clk_inv.sv",
     "rtl/spi_slave.sv",
-    "rtl/frame_latch.sv",
     "rtl/pair_sync.sv",
     "rtl/seq_mul.sv",
     "rtl/combiner.sv",

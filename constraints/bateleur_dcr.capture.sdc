@@ -50,6 +50,13 @@ set_max_delay 50.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_cl
 set_false_path -hold -from [get_clocks SCAN_CLK] -to [get_clocks CLK_CORE]
 # Asynchronous crossings have no hold relation.
 set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks SCAN_CLK]
+# CS_N into the SPI slave's sync2 on CLK_CORE (u_cs_sync): its input delay is 20.0 ns to SCAN_CLK, so the bound is
+# that delay plus one CLK_CORE period for the pad-to-synchronizer path, as in functional mode; it overrides the
+# SCAN_CLK to CLK_CORE bound above for this port. CS_N keeps its last shift value through capture, and SCAN_CLK is
+# low from 25 ns, so SCAN_EN falls and the first CLK_CORE pulse comes no earlier than 25 + 17.0 = 42 ns.
+set_max_delay 28.51 -ignore_clock_latency -from [get_ports CS_N] -to [get_clocks CLK_CORE]
+# CS_N is held through the capture pulses: no hold relation to the synchronizer.
+set_false_path -hold -from [get_ports CS_N] -to [get_clocks CLK_CORE]
 
 # SCAN ENABLE
 # SCAN_EN falls at least two CLK_CORE periods (17.0 ns) before the first launch pulse leaves a controller:

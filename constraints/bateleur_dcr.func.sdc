@@ -49,6 +49,14 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_cl
 set_false_path -hold -from [get_clocks SCLK] -to [get_clocks CLK_CORE]
 # Asynchronous crossings have no hold relation.
 set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks SCLK]
+# CS_N into the SPI slave's sync2 on CLK_CORE (u_cs_sync, which sets frame_ok): asynchronous. Its input delay is
+# 30.0 ns to SCLK, so the bound is that delay plus one CLK_CORE period for the pad-to-synchronizer path; it
+# overrides the SCLK to CLK_CORE bound above for this port.
+set_max_delay 38.51 -ignore_clock_latency -from [get_ports CS_N] -to [get_clocks CLK_CORE]
+# The synchronizer has no hold relation to CS_N.
+set_false_path -hold -from [get_ports CS_N] -to [get_clocks CLK_CORE]
+# frame_ok (CLK_CORE) to the reset pins of the SPI bit counter, frame state and MISO register (SCLK) needs no
+# exception of its own: the CLK_CORE to SCLK bound of 40.0 ns above covers it.
 
 # HOST READ
 # regfile loads the read address (bin_rd_addr[3:0] and u_regfile.read_addr[6:4]) at the edge that takes a read

@@ -147,14 +147,14 @@ It asserts asynchronously, and the domains leave reset in this order:
 #. RST_N is held low for at least 50 ns with CLK_CORE and CLK_SMP running. This lets two CLK_SMP edges pass with every SRAM enable low, so that an SRAM access cut by the reset ends. The SPI domain is held in reset while RST_N is low.
 #. RST_N rises while CS_N is high, or while SCLK stays low for at least 10 ns after it. The SPI domain has no synchronizer, so its release must come while SCLK is idle. If RST_N rises while CS_N is low, the rest of that frame has no effect.
 #. The CLK_CORE domain, and the bank with it, leaves reset on the second or third CLK_CORE edge after RST_N rises, at most 25.5 ns later. The CLK_SMP domain leaves reset on the second or third CLK_SMP edge, at most 30 ns later. The two are not ordered against each other.
-#. The SPI domain leaves reset when CS_N falls for the first frame after CS_N has been high with RST_N high. A frame may start at once: its command byte takes 8 SCLK periods (320 ns at 25 MHz), and its request reaches CLK_CORE only after that domain has left reset.
+#. The SPI domain leaves reset when CS_N falls for the first frame after CLK_CORE has seen CS_N high with RST_N high, which takes at most 4 CLK_CORE periods (34.04 ns). The first frame may start with CS_N falling 40 ns after RST_N rises, and the next frame after RST_N inside a frame may start after CS_N has been high for 40 ns. CLK_CORE must run for the SPI. The command byte takes 8 SCLK periods (320 ns at 25 MHz), and its request reaches CLK_CORE only after that domain has left reset.
 #. The host loads WIN and CAR0 to CAR3, whose contents are undefined after every reset, writes the settings, and sets CTRL.EN last. CTRL.EN reaches CLK_SMP after 3 CLK_SMP edges, and the sample counter then counts from 0. A burst is accepted only after 261 samples (256 + L, see Trigger latency) are in the buffer.
 
 IRQ is 0 from RST_N low until the host enables a cause, since IRQ_EN resets to 0.
 Between frames CS_N high clears the SPI bit counter and frame state, so a frame cut by CS_N has no effect.
-With TEST_MODE = 1 both reset synchronizers and the SPI frame latch are bypassed, RST_N reaches every reset pin directly, and CS_N resets nothing.
+With TEST_MODE = 1 both reset synchronizers and the SPI slave's ``frame_ok`` are bypassed, RST_N reaches every reset pin directly, and CS_N resets nothing.
 These rules are the specification's (section Resets).
-The die bench's ``reset`` run applies RST_N in mid-traffic and starts a frame 10 ns after RST_N rises, and its ``reset_close`` run applies RST_N at its minimum length at eight points of a window's transfer from CLK_SMP to CLK_CORE.
+The die bench's ``reset`` run applies RST_N inside two frames at 5 MHz and in mid-traffic, and starts a frame 40 ns after RST_N rises, and its ``reset_close`` run applies RST_N at its minimum length at eight points of a window's transfer from CLK_SMP to CLK_CORE.
 
 SPI and IRQ
 ===========

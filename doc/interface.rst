@@ -415,7 +415,7 @@ Where requests meet
    * - CS_N rises inside the setup or hold window of the last data bit
      - outside the frame rules. The frame either commits once or has no effect, never partly.
    * - RST_N low during an SPI frame
-     - The frame has no effect, and every register takes its reset value. If RST_N rises while CS_N is low, the rest of the frame is ignored. The next frame works once CS_N has been high with RST_N high: if RST_N rose while CS_N was high, CS_N may fall 10 ns after RST_N rises; otherwise CS_N rises at the end of the frame and stays high for 40 ns, as between frames.
+     - The frame has no effect, and every register takes its reset value. If RST_N rises while CS_N is low, the rest of the frame is ignored. The next frame works once the die has seen CS_N high with RST_N high: if RST_N rose while CS_N was high, CS_N may fall 40 ns after RST_N rises; otherwise CS_N rises at the end of the frame and stays high for 40 ns, as between frames. CLK_CORE must run.
    * - SPI write to a register that CLK_CORE updates in the same cycle (ERR W1C against a new error event)
      - The event wins: an ERR bit that sets in the cycle it is cleared stays set.
    * - SPI read of a register that CLK_CORE updates during the frame

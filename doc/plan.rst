@@ -679,7 +679,7 @@ Wide datapath registers may have none, and then they never drive an output befor
      - release
    * - ``rst_n`` of CLK_CORE
      - ``rst_sync`` on CLK_CORE
-     - every CLK_CORE register except the held SPI request
+     - every CLK_CORE register except ``frame_ok`` and its ``sync2``
      - the second or third CLK_CORE edge after RST_N rises (at most 25.5 ns)
    * - ``rst_n`` of CLK_SMP
      - ``rst_sync`` on CLK_SMP
@@ -689,6 +689,10 @@ Wide datapath registers may have none, and then they never drive an output befor
      - ``TEST_MODE ? RST_N : (RST_N & ~CS_N & frame_ok)``
      - SPI bit counter, frame state, MISO register
      - asynchronous, by CS_N falling, while SCLK is low
+   * - ``frame_ok``
+     - RST_N alone
+     - ``frame_ok`` and the ``sync2`` of CS_N, on CLK_CORE
+     - asynchronous; ``frame_ok`` is set once CLK_CORE has seen CS_N high
    * - SPI request
      - RST_N alone
      - SPI request toggle and the held rw, address and data
@@ -698,12 +702,18 @@ Wide datapath registers may have none, and then they never drive an output befor
      - capture counters, the window in progress, pending windows, period flag. Closed buffers stay busy until CLK_CORE frees them.
      - EN_smp follows CTRL.EN after 3 CLK_SMP edges
 
-``frame_ok`` is the output of the frame latch (``frame_latch``, the kit's ``sg13g2_dlhrq_1`` with D = 1, GATE = CS_N and RESET_B = RST_N).
-It is 0 from RST_N low until CS_N has been high with RST_N high, so after RST_N inside a frame the rest of that frame has no effect, and the next frame after CS_N has risen and fallen works.
-At power-up with CS_N high the latch opens as RST_N rises, so the first frame works.
-``frame_ok`` rises only while CS_N is high, when ``~CS_N`` already holds ``sclk_rst_n`` low, and falls only with RST_N, which holds it low too, so the release of ``sclk_rst_n`` is always made by CS_N falling.
+``frame_ok`` is a CLK_CORE register in the SPI slave.
+CS_N enters CLK_CORE through a ``sync2``, whose reset is RST_N; ``frame_ok`` is set when the synchronized CS_N is 1 and is cleared only by RST_N.
+So ``frame_ok`` is 0 from RST_N low until CLK_CORE has seen CS_N high with RST_N high, and the rest of a frame in which RST_N was low has no effect.
+``frame_ok`` falls only with RST_N, which holds ``sclk_rst_n`` low itself.
+It rises on the third CLK_CORE edge after CS_N reaches the ``sync2``, or on the fourth if the first edge misses it: at most 4 x 8.51 = 34.04 ns at 117.5 MHz.
+CS_N takes about 1.0 ns from its pad to the ``sync2`` (slow corner).
+CS_N is high for at least 40 ns between frames (interface specification, section SPI frames), so ``frame_ok`` rises while CS_N is still high, when ``~CS_N`` holds ``sclk_rst_n`` low, and the release of ``sclk_rst_n`` is still made by CS_N falling.
+The ``sync2`` resets to 0 (CS_N taken as low), so after RST_N the SCLK domain stays in reset until CLK_CORE has seen CS_N high.
+After RST_N rises with CS_N high, ``frame_ok`` rises within 34.04 ns of RST_N reaching its reset pins (about 1 ns after the pad), so the first frame may start with CS_N falling 40 ns after RST_N rises.
+CLK_CORE must run for the SPI, as it must for every register access.
 
-With TEST_MODE = 1 the two ``rst_sync`` outputs follow RST_N directly, the frame latch is bypassed, and RST_N is held high by the tester in shift and capture.
+With TEST_MODE = 1 the two ``rst_sync`` outputs follow RST_N directly, ``frame_ok`` is bypassed, and RST_N is held high by the tester in shift and capture.
 
 A reset of one domain alone
 ---------------------------
@@ -738,7 +748,10 @@ Minimum lengths
      - The pad and reset tree take about 4 ns to reach every reset pin (bounded at 8.51 ns in the constraints). An SRAM access cut by the reset must end: its enable registers clear at once, and two edges of the slower SRAM clock (CLK_SMP, 2 x 10 ns) with the enable low leave every macro idle. 4 + 20 = 24 ns, and we double it. No handshake needs a clock edge to clear, because both ends of every toggle clear asynchronously from the same RST_N.
    * - RST_N rising
      - CS_N high or SCLK low for 10 ns before the next SCLK rise
-     - The SCLK domain has no synchronizer. RST_N releases the request toggle, the held request and the acknowledge synchronizer itself, so that release must come while SCLK is idle. The bit counter, frame state and MISO register are released later, by CS_N falling (frame latch).
+     - The SCLK domain has no synchronizer. RST_N releases the request toggle, the held request and the acknowledge synchronizer itself, so that release must come while SCLK is idle. The bit counter, frame state and MISO register are released later, by CS_N falling once ``frame_ok`` is 1.
+   * - RST_N rising to the first frame
+     - 40 ns with CS_N high
+     - ``frame_ok`` rises within 4 CLK_CORE periods (34.04 ns) of RST_N reaching its reset pins.
    * - CS_N high between frames
      - 40 ns (one SCLK period)
      - The bit counter clears asynchronously in under 3 ns. The previous request is held until CLK_CORE acknowledges, which takes at most 12 CLK_CORE cycles (102 ns). The next request is launched no earlier than 8 SCLK periods (320 ns) into the next frame, so the high time itself need not cover the handshake.

@@ -43,8 +43,7 @@ synth -top $level -run fine:check
 # CLOCK GATES
 # Registers that share an enable get an sg13g2_slgcp_1, eight at least, so that a gate saves more than it costs.
 # Its SCE pin is tied low here; the floorplan stage joins it to the level's scan enable so that shift clocks every register.
-# The clock controllers, synchronizers, the frame latch and existing gates are left alone: their registers must see
-# every clock edge.
+# The clock controllers, synchronizers and existing gates are left alone: their registers must see every clock edge.
 # Units that already sit behind a clock gate of the RTL are left alone too (the bank's lanes; the centroid, combiner
 # and CORDIC with their divider and multiplier): a second gate in series added 0.6 ns to the bank's clock insertion
 # and 1 ns to the die's gated registers (clock-tree stage, slow corner), more than the 3.5 ns insertion and 0.6 ns
@@ -52,7 +51,7 @@ synth -top $level -run fine:check
 set modules [split [string trim [tee -q -s result.string select -list-mod *]] "\n"]
 set gated [list *]
 foreach module $modules {
-    if {[lindex [split $module "\$"] 0] in {occ sync2 rst_sync icg frame_latch clk_mux clk_inv dcr_pads bank_lane bank_mul csa prefix_add car_ram
+    if {[lindex [split $module "\$"] 0] in {occ sync2 rst_sync icg clk_mux clk_inv dcr_pads bank_lane bank_mul csa prefix_add car_ram
             centroid combiner cordic seq_div seq_mul}} {
         lappend gated =[string map {[ ? ] ?} $module] %d
     }

@@ -26,6 +26,7 @@ module spi_slave (
   localparam logic [5:0] LastDataBit    = 6'd47;
   localparam logic [5:0] FrameBits      = 6'd48;
 
+  logic        cs_n_sync;
   logic        frame_ok;
   logic        sclk_rst_n;
   logic        sclk_n;
@@ -51,16 +52,30 @@ module spi_slave (
   logic [31:0] read_hold;
 
   // SCLK DOMAIN RESET
-  // Frame state clears while CS_N is high; in test mode only RST_N clears it, and the frame
-  // latch is bypassed. frame_ok is 0 from RST_N low until CS_N has been high with RST_N high,
-  // so the rest of a frame in which RST_N was low does nothing. frame_ok rises only while CS_N
-  // is high, when ~cs_n holds the reset, and falls only with RST_N, which holds it too, so the
-  // release is still made by CS_N falling.
-  frame_latch u_frame_latch (
-    .cs_n     (cs_n),
-    .rst_in_n (rst_in_n),
-    .frame_ok (frame_ok)
+  // Frame state clears while CS_N is high; in test mode only RST_N clears it, and frame_ok is
+  // bypassed. frame_ok is a CLK_CORE register that RST_N clears and that CS_N high, through a
+  // sync2, sets. It is 0 from RST_N low until CS_N has been seen high with RST_N high, so the
+  // rest of a frame in which RST_N was low does nothing. It falls only with RST_N, which holds
+  // the SCLK reset itself. It rises on the third CLK_CORE edge after CS_N reaches the sync2, or
+  // the fourth if the first edge misses it: at most 34.04 ns at 117.5 MHz. CS_N is high at
+  // least 40 ns between frames (interface specification, section SPI frames), so frame_ok rises while
+  // CS_N is still high, when ~cs_n holds the reset, and the release is still made by CS_N
+  // falling. The sync2 resets to 0 (CS_N taken as low), so after RST_N the SCLK domain stays in
+  // reset until CS_N has been seen high; the first frame may start 40 ns after RST_N rises.
+  sync2 u_cs_sync (
+    .clk   (clk),
+    .rst_n (rst_in_n),
+    .d     (cs_n),
+    .q     (cs_n_sync)
   );
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      frame_ok <= 1'b0;
+    end else if (cs_n_sync) begin
+      frame_ok <= 1'b1;
+    end
+  end
 
   assign sclk_rst_n = test_mode ? rst_in_n : (rst_in_n & ~cs_n & frame_ok);
 

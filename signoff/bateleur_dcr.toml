@@ -182,17 +182,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) between scan-chain segments of different clock trees; open in shift only"
 
-# The SPI slave's frame latch, behind the frame_latch wrapper.
-[[allow]]
-what = "latch"
-names = ["u_spi.u_frame_latch.u_latch"]
-reason = "frame latch (sg13g2_dlhrq_1, D = 1, GATE = CS_N, RESET_B = RST_N): 0 from RST_N low until CS_N has been high, so a frame in which RST_N was low has no effect; it gates the SCLK domain's reset only while CS_N is low and is bypassed in test mode"
-
 # CROSSINGS (the specification's clocking; each scheme is the plan's)
 [[crossing]]
 scheme = "synchroniser"
 from = ["cfg_en", "u_pair_sync_ref.count_tgl_q", "u_pair_sync_ref.u_closed_sync_a.d", "u_pair_sync_ref.u_closed_sync_b.d", "u_pair_sync_ref.u_free_sync_a.d", "u_pair_sync_ref.u_free_sync_b.d", "u_pair_sync_tgt.count_tgl_q", "u_pair_sync_tgt.u_closed_sync_a.d", "u_pair_sync_tgt.u_closed_sync_b.d", "u_pair_sync_tgt.u_free_sync_a.d", "u_pair_sync_tgt.u_free_sync_b.d", "u_snapshot.arm_level", "u_snapshot.smp_ack", "u_snapshot.smp_matched", "u_spi.ack_toggle", "u_spi.req_toggle"]
 reason = "toggles and levels into a sync2 of the receiving domain: window closed and buffer free per channel, the sample count, EN, the snapshot's arm level with its acknowledge and match, SPI request and acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["CS_N"]
+reason = "CS_N into the SPI slave's sync2 on CLK_CORE (u_cs_sync), which sets frame_ok; CS_N is asynchronous to CLK_CORE, and the constraints bound it at its input delay plus one CLK_CORE period"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi.frame_ok"]
+to = ["miso_c2p", "u_spi.bit_count", "u_spi.command_shift", "u_spi.read_shift"]
+reason = "frame_ok (CLK_CORE) gates the reset of the SPI bit counter, frame state and MISO register (SCLK) with RST_N and ~CS_N. It falls only with RST_N, which holds that reset itself. It rises within 4 CLK_CORE periods (34.04 ns) of CS_N rising, and CS_N is high at least 40 ns between frames, so it rises while ~CS_N holds the reset, and the release is made by CS_N falling while SCLK is idle (specification, section Resets; die bench run reset, rst_in_frame). In shift and capture TEST_MODE = 1 and RST_N held high keep that reset at 1, so frame_ok has no effect there"
 
 [[crossing]]
 scheme = "qualified"
@@ -225,9 +230,16 @@ reason = "snapshot compare settings: the register file takes them only while the
 [[crossing]]
 scheme = "other"
 from = ["RST_N"]
-to = ["miso_c2p", "u_spi.ack_sync", "u_spi.bit_count", "u_spi.command_shift", "u_spi.held_addr", "u_spi.held_commit", "u_spi.held_rw", "u_spi.held_wdata", "u_spi.read_shift", "u_spi.req_toggle", "u_spi.u_ack_sync.meta", "u_spi.u_frame_latch.u_latch"]
+to = ["miso_c2p", "u_spi.ack_sync", "u_spi.bit_count", "u_spi.command_shift", "u_spi.held_addr", "u_spi.held_commit", "u_spi.held_rw", "u_spi.held_wdata", "u_spi.read_shift", "u_spi.req_toggle", "u_spi.u_ack_sync.meta"]
 modes = ["func"]
-reason = "RST_N clears the SPI's SCLK-domain registers and the frame latch directly, since SCLK runs only while CS_N is low; the frame latch keeps the bit counter, frame state and MISO register in reset after RST_N until CS_N has been high, so their release is made by CS_N falling while SCLK is idle (die bench run rst_in_frame), and the request toggle and held request change only at the eighth and last bit of a frame, which the bit counter reaches only after that release"
+reason = "RST_N clears the SPI's SCLK-domain registers directly, since SCLK runs only while CS_N is low; frame_ok keeps the bit counter, frame state and MISO register in reset after RST_N until CLK_CORE has seen CS_N high, so their release is made by CS_N falling while SCLK is idle (die bench run reset, rst_in_frame), and the request toggle and held request change only at the eighth and last bit of a frame, which the bit counter reaches only after that release"
+
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+to = ["u_spi.cs_n_sync", "u_spi.frame_ok", "u_spi.u_cs_sync.meta"]
+modes = ["func"]
+reason = "RST_N clears frame_ok and the sync2 of CS_N (CLK_CORE) directly, so that a frame in which RST_N was low has no effect; at the release both sync2 stages and frame_ok are 0, and frame_ok and the second stage take 0 again at the next edge, so only the first stage, a synchronizer input, can change at an edge near the release"
 
 [[crossing]]
 scheme = "reset"

@@ -242,15 +242,18 @@ module dcr_tb;
 
   // RESET
   // RST_N is held low for the specification's minimum, 50 ns, with SCLK idle and
-  // CS_N high. The next frame may start 10 ns after RST_N rises.
+  // CS_N high. The next frame may start 40 ns after RST_N rises (interface
+  // specification, row "RST_N low during an SPI frame"): the SPI slave stays in
+  // reset until CLK_CORE has seen CS_N high.
   localparam realtime RST_MIN = 50.0;
+  localparam realtime RST_TO_FRAME = 40.0;
 
   task automatic reset_die();
     in_reset = 1'b1;
     RST_N = 1'b0;
     #(RST_MIN);
     RST_N = 1'b1;
-    #(10.0);
+    #(RST_TO_FRAME);
     in_reset = 1'b0;
   endtask
 
@@ -1241,7 +1244,8 @@ module dcr_tb;
   // RST_N inside a frame (interface specification, row "RST_N low during an SPI frame"): a write frame at
   // 5 MHz (SCLK period 200 ns, high for 20 ns) with RST_N low for 50 ns in the SCLK low time after rising edge
   // rst_edge (0: between CS_N falling and edge 1). RST_N rises while CS_N is low, and SCLK stays low for 110 ns
-  // after it.
+  // after it. CS_N then stays high for 40 ns, the interface specification's minimum between frames, before the
+  // next frame.
   task automatic slow_frame_rst(input logic [6:0] addr, input logic [31:0] wdata, input int rst_edge);
     logic [47:0] out_bits;
     while (spi_busy) begin
@@ -1271,21 +1275,22 @@ module dcr_tb;
     end
     CS_N = 1'b1;
     MOSI = 1'b0;
-    #(frame_gap_ns);
+    #(40.0);
     in_reset = 1'b0;
     spi_busy = 1'b0;
   endtask
 
   // rst_in_frame: RST_N after rising edge 20 of a write of LD_DATA = 0x01700000, whose edges 21 to 28 carry
   // 0x17 (a SNAP_READ read that DONE = 0 refuses), and RST_N before edge 1 of a write of CTRL = 1. Each frame
-  // has no effect: ERR and CTRL read 0, and the next frame works.
+  // has no effect: ERR and CTRL read 0. The next frame, after CS_N high for 40 ns, reads ID.
   task automatic rst_in_frame();
     logic [31:0] rdata;
     slow_frame_rst(7'h19, 32'h0170_0000, 20);
+    check_reg(7'h00, ID_VALUE, 32'hFFFF_FFFF, "rst_in_frame: ID read by the next frame after RST_N at edge 20");
     check_reg(7'h03, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: ERR after RST_N at edge 20 of an LD_DATA write");
     check_reg(7'h01, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: CTRL after RST_N at edge 20 of an LD_DATA write");
-    check_reg(7'h00, ID_VALUE, 32'hFFFF_FFFF, "rst_in_frame: ID read by the next frame");
     slow_frame_rst(7'h01, 32'h1, 0);
+    check_reg(7'h00, ID_VALUE, 32'hFFFF_FFFF, "rst_in_frame: ID read by the next frame after RST_N before edge 1");
     check_reg(7'h01, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: CTRL after RST_N before edge 1 of a CTRL write");
     check_reg(7'h03, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: ERR after RST_N before edge 1 of a CTRL write");
     spi_write(7'h05, 32'h0000_0033);
@@ -1295,7 +1300,7 @@ module dcr_tb;
 
   // reset: RST_N inside a frame at 5 MHz (rst_in_frame); then RST_N in mid-traffic, with a pair in the bank
   // (CLK_CORE), a window being written (CLK_SMP) and an SPI write frame in its data bits (SCLK).
-  // After RST_N rises: CS_N falls 10 ns later and the first frame reads ID; every
+  // After RST_N rises: CS_N falls 40 ns later and the first frame reads ID; every
   // count and STATUS is back at its reset value; the cut write had no effect.
   // Then CTRL.EN is cleared during capture and set again (test_enable_cycle), and
   // the whole workload stream gives its table-free results again.
@@ -1333,7 +1338,7 @@ module dcr_tb;
     streaming = 1'b0;
     #(1.0);
     RST_N = 1'b1;
-    #(10.0);
+    #(RST_TO_FRAME);
     spi_read(7'h00, rdata);
     in_reset = 1'b0;
     if (rdata !== ID_VALUE) begin
@@ -1369,7 +1374,7 @@ module dcr_tb;
           RST_N = 1'b1;
         end
       join
-      #(10.0);
+      #(RST_TO_FRAME);
       in_reset = 1'b0;
       check_reg(7'h05, 32'h1, 32'hFFFF_FFFF, $sformatf("reset %0.2f ns after a write's last bit", step * core_period / 2.0));
       spi_write(7'h05, 32'h0000_0055);
@@ -1463,7 +1468,7 @@ module dcr_tb;
       #(RST_MIN);
       RST_N = 1'b1;
       streaming = 1'b0;
-      #(10.0);
+      #(RST_TO_FRAME);
       in_reset = 1'b0;
       check_reg(7'h02, 32'h0, 32'hFFF, $sformatf("reset %0.1f ns after the REF close sample: STATUS", step * 7.5));
       check_reg(7'h03, 32'h0, 32'h3F, "reset in the close transfer: ERR");

@@ -20,7 +20,7 @@ cd "$ROOT"
 # LINT
 # The kit's models have no timescale and specify blocks that Verilator ignores.
 status=0
-for unit in occ clk_mux clk_inv rst_sync dcr_pads frame_latch spi_slave regfile irq_ctl snapshot; do
+for unit in occ clk_mux clk_inv rst_sync dcr_pads spi_slave regfile irq_ctl snapshot; do
   if verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-DECLFILENAME \
       --top-module $unit -y rtl $CELLS $PADS rtl/$unit.sv > "$OUT/lint_$unit.log" 2>&1; then
     echo "lint $unit: clean"
@@ -49,9 +49,7 @@ run_test() {
 }
 
 run_test tb_occ tests/unit/host/tb_occ.sv rtl/occ.sv rtl/sync2.sv rtl/clk_mux.sv $CELLS
-# The kit latch model's timing-check copies of its inputs stay undriven in Verilator, so its runs take
-# model/frame_latch.sv in place of rtl/frame_latch.sv; Icarus runs the kit cell.
-run_test tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv tests/unit/host/model/frame_latch.sv rtl/regfile.sv rtl/irq_ctl.sv \
+run_test tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/regfile.sv rtl/irq_ctl.sv \
   rtl/sync2.sv rtl/clk_mux.sv rtl/clk_inv.sv $CELLS
 run_test tb_snapshot tests/unit/host/tb_snapshot.sv rtl/snapshot.sv rtl/rst_sync.sv rtl/sync2.sv
 
@@ -73,7 +71,7 @@ run_icarus() {
 }
 
 run_icarus tb_occ tests/unit/host/tb_occ.sv rtl/occ.sv rtl/sync2.sv rtl/clk_mux.sv $CELLS
-run_icarus tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/frame_latch.sv rtl/regfile.sv rtl/irq_ctl.sv \
+run_icarus tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/regfile.sv rtl/irq_ctl.sv \
   rtl/sync2.sv rtl/clk_mux.sv rtl/clk_inv.sv $CELLS
 run_icarus tb_snapshot tests/unit/host/tb_snapshot.sv rtl/snapshot.sv rtl/rst_sync.sv rtl/sync2.sv
 
@@ -249,15 +247,22 @@ expect_fail tb_spi +bad=rst_frame_err \
 expect_fail tb_spi +bad=rst_frame_ctrl \
   "FAIL RST_N after edge 20 of an LD_DATA write: CTRL reads 0: 00000000, expected ffffffff" "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_next \
-  "FAIL RST_N after edge 20: the next frame reads ID: ba7e0d02, expected 4581f2fd" "$ONE_SPI"
+  "FAIL RST_N after edge 20: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d02, expected 4581f2fd" \
+  "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_en \
   "FAIL RST_N before edge 1 of a CTRL write: capture not enabled: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_first_id \
+  "FAIL RST_N before edge 1: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d02, expected 4581f2fd" \
+  "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_first_ctrl \
   "FAIL RST_N before edge 1 of a CTRL write: CTRL reads 0: 00000000, expected ffffffff" "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_first_err \
   "FAIL RST_N before edge 1 of a CTRL write: ERR reads 0: 00000000, expected ffffffff" "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_first_next \
   "FAIL RST_N before edge 1: the next write and read work: 00000033, expected ffffffcc" "$ONE_SPI"
+# The first frame after RST_N, with CS_N falling 40 ns after RST_N rises.
+expect_fail tb_spi +bad=rst_release_frame \
+  "FAIL frame 40 ns after the reset release: ba7e0d02, expected 4581f2fd" "$ONE_SPI"
 expect_fail tb_spi +bad=no_such_check \
   "FAIL +bad=no_such_check names no check" "$ONE_SPI"
 expect_fail tb_spi +cut=snap_waiting \
@@ -334,7 +339,7 @@ else
   echo "lint bateleur_dcr: elaborates, $(grep -c '^%Warning' "$OUT/lint_top.log") warnings (see $OUT/lint_top.log)"
 fi
 
-run_test tb_top -y rtl -y rtl/bank tests/unit/host/tb_top.sv tests/unit/host/model/frame_latch.sv $CELLS $PADS $SRAMS
+run_test tb_top -y rtl -y rtl/bank tests/unit/host/tb_top.sv $CELLS $PADS $SRAMS
 
 # Yosys elaboration with the SRAMs, pads and kit cells as blackboxes from their slow-corner Liberty.
 LIBS="$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -402,7 +402,8 @@ module tb_spi;
 
   // A 48-bit write frame at 5 MHz (SCLK period 200 ns, high for 20 ns) with RST_N low for 50 ns in the SCLK
   // low time after rising edge rst_edge (0: between CS_N falling and edge 1). SCLK stays low for 110 ns
-  // after RST_N rises, and CS_N stays low until after edge 48.
+  // after RST_N rises, and CS_N stays low until after edge 48. CS_N then stays high for 40 ns, the
+  // interface specification's minimum between frames, and the next frame follows at once.
   task automatic frame_rst(input logic [7:0] cmd, input logic [31:0] data, input int rst_edge);
     logic [47:0] bits;
     bits = {cmd, 8'h00, data};
@@ -433,7 +434,7 @@ module tb_spi;
       end
     end
     cs_n = 1'b1;
-    #(200.0);
+    #(40.0);
   endtask
 
   task automatic write_reg(input logic [6:0] addr, input logic [31:0] data,
@@ -898,19 +899,23 @@ module tb_spi;
 
     // RST_N INSIDE A FRAME, THEN HIGH WHILE CS_N IS LOW
     // Where requests meet, row "RST_N low during an SPI frame": the frame has no effect, and the next frame
-    // after CS_N has risen and fallen again works. Write of LD_DATA = 0x01700000 with RST_N after rising
+    // after CS_N has been high for 40 ns works. Write of LD_DATA = 0x01700000 with RST_N after rising
     // edge 20: edges 21 to 28 carry 0x17, a SNAP_READ read that DONE = 0 would refuse.
     frame_rst({1'b1, AddrLdData}, 32'h0170_0000, 20);
+    read_reg(AddrId, value);
+    expect_eq("RST_N after edge 20: the next frame, after CS_N high for 40 ns, reads ID", value, 32'hBA7E_0D02,
+              "rst_frame_next");
     read_reg(AddrErr, value);
     expect_eq("RST_N after edge 20 of an LD_DATA write: ERR reads 0", value, 32'd0, "rst_frame_err");
     read_reg(AddrCtrl, value);
     expect_eq("RST_N after edge 20 of an LD_DATA write: CTRL reads 0", value, 32'd0, "rst_frame_ctrl");
-    read_reg(AddrId, value);
-    expect_eq("RST_N after edge 20: the next frame reads ID", value, 32'hBA7E_0D02, "rst_frame_next");
     // Write of CTRL = 1 with RST_N between CS_N falling and edge 1.
     frame_rst({1'b1, AddrCtrl}, 32'h0000_0001, 0);
     expect_eq("RST_N before edge 1 of a CTRL write: capture not enabled", {31'd0, cfg_en}, 32'd0,
               "rst_frame_en");
+    read_reg(AddrId, value);
+    expect_eq("RST_N before edge 1: the next frame, after CS_N high for 40 ns, reads ID", value, 32'hBA7E_0D02,
+              "rst_frame_first_id");
     read_reg(AddrCtrl, value);
     expect_eq("RST_N before edge 1 of a CTRL write: CTRL reads 0", value, 32'd0, "rst_frame_first_ctrl");
     read_reg(AddrErr, value);
@@ -919,15 +924,15 @@ module tb_spi;
     read_reg(AddrIrqLevel, value);
     expect_eq("RST_N before edge 1: the next write and read work", value, 32'h0000_0033, "rst_frame_first_next");
 
-    // FRAME STARTING 10 NS AFTER THE RESET RELEASE
+    // FRAME STARTING 40 NS AFTER THE RESET RELEASE
     // Where requests meet, row "RST_N low during an SPI frame": the next frame may start with CS_N falling
-    // 10 ns after RST_N rises while CS_N is high.
+    // 40 ns after RST_N rises while CS_N is high.
     rst_n = 1'b0;
     #(3 * CorePeriod);
     rst_n = 1'b1;
-    #(10.0);
+    #(40.0);
     read_reg(AddrId, value);
-    expect_eq("frame 10 ns after the reset release", value, 32'hBA7E_0D02);
+    expect_eq("frame 40 ns after the reset release", value, 32'hBA7E_0D02, "rst_release_frame");
 
     // TEST MODE: SCAN_CLK clocks the SCLK domain, CS_N high does not clear it
     test_mode = 1'b1;
