@@ -601,9 +601,24 @@ Snapshot
 ========
 
 The host writes SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN, then sets ARM.
-ARM crosses to CLK_SMP by a toggle.
+ARM crosses to CLK_SMP as a level, ``arm_level``, through a ``sync2``.
 In CLK_SMP the raw word ``{OR, D}`` of the chosen channel is registered twice and compared: ``((word ^ pattern) & mask) == 0``.
-On the first match while armed, a "matched" toggle goes back to CLK_CORE.
+CLK_SMP returns two levels, each through a ``sync2``: ``smp_ack``, its registered copy of ``arm_level``, and ``smp_matched``.
+The compare is armed from the CLK_SMP edge that sees ``arm_level`` rise until its first match, which sets ``smp_matched``, or until the edge that sees ``arm_level`` fall.
+That edge clears ``smp_ack`` and ``smp_matched`` together.
+CLK_CORE lowers ``arm_level`` once ``smp_ack`` has risen and the snapshot no longer waits for a match: after the match, or when DONE is written.
+The snapshot is idle only when ``arm_level``, ``smp_ack`` and ``smp_matched`` all read 0 in CLK_CORE, and ``arm_level`` rises again only then.
+The register file takes SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN only while the snapshot is idle, so they change only while the compare in CLK_SMP is disarmed and CLK_CORE knows it.
+After a DONE write the snapshot is idle again (armed again after an ARM written while DONE = 1) within 6 CLK_CORE cycles and 4 CLK_SMP cycles (92 ns) of the CLK_CORE edge that takes it: one CLK_CORE edge to lower ``arm_level``, 3 or 4 CLK_SMP edges to clear ``smp_ack``, 2 or 3 CLK_CORE edges to see it, one more if ``smp_matched`` falls with it, and one to leave the wait.
+ARM and DONE written in that time are ignored; no SPI write commits in it.
+
+A match that CLK_SMP finds before it sees ``arm_level`` fall is never taken for a later ARM.
+CLK_CORE takes a match only in the armed state, and it enters that state only from idle, with ``arm_level`` rising then.
+Idle needs ``smp_ack`` and ``smp_matched`` to read 0 in the same CLK_CORE cycle.
+``smp_matched`` can rise only while CLK_SMP sees ``arm_level`` high, so before the edge that clears ``smp_ack``, and it falls on that same edge.
+The first CLK_CORE edge that samples the fall of ``smp_ack`` therefore samples ``smp_matched`` at or after its fall, and the second synchronizer stage shows 0 for it one edge later at the latest.
+From then until ``arm_level`` rises again, both levels are 0 in CLK_SMP, so no stale match is in either synchronizer when the next ARM is taken.
+The argument holds for any ratio of the two clocks.
 The next whole pair is kept: the first REF window that closes after the match, and the TGT window that pairs with it.
 The kept pair is not processed by the bank, is readable through SNAP_READ, and stays in its buffers until the host clears DONE.
 DONE sets when the pair is kept.
@@ -706,16 +721,20 @@ Wide datapath registers may have none, and then they never drive an output befor
      - release
    * - ``rst_n`` of CLK_CORE
      - ``rst_sync`` on CLK_CORE
-     - every CLK_CORE register except the held SPI request
+     - every CLK_CORE register except ``frame_ok`` and its ``sync2``
      - the second or third CLK_CORE edge after RST_N rises (at most 25.5 ns)
    * - ``rst_n`` of CLK_SMP
      - ``rst_sync`` on CLK_SMP
      - every CLK_SMP register
      - the second or third CLK_SMP edge after RST_N rises (at most 30 ns)
    * - ``sclk_rst_n``
-     - ``TEST_MODE ? RST_N : (RST_N & ~CS_N)``
+     - ``TEST_MODE ? RST_N : (RST_N & ~CS_N & frame_ok)``
      - SPI bit counter, frame state, MISO register
-     - asynchronous, while SCLK is low
+     - asynchronous, by CS_N falling, while SCLK is low
+   * - ``frame_ok``
+     - RST_N alone
+     - ``frame_ok`` and the ``sync2`` of CS_N, on CLK_CORE
+     - asynchronous; ``frame_ok`` is set once CLK_CORE has seen CS_N high
    * - SPI request
      - RST_N alone
      - SPI request toggle and the held rw, address and data
@@ -725,7 +744,18 @@ Wide datapath registers may have none, and then they never drive an output befor
      - capture counters, the window in progress, pending windows, period flag. Closed buffers stay busy until CLK_CORE frees them.
      - EN_smp follows CTRL.EN after 3 CLK_SMP edges
 
-With TEST_MODE = 1 the two ``rst_sync`` outputs follow RST_N directly, and RST_N is held high by the tester in shift and capture.
+``frame_ok`` is a CLK_CORE register in the SPI slave.
+CS_N enters CLK_CORE through a ``sync2``, whose reset is RST_N; ``frame_ok`` is set when the synchronized CS_N is 1 and is cleared only by RST_N.
+So ``frame_ok`` is 0 from RST_N low until CLK_CORE has seen CS_N high with RST_N high, and the rest of a frame in which RST_N was low has no effect.
+``frame_ok`` falls only with RST_N, which holds ``sclk_rst_n`` low itself.
+It rises on the third CLK_CORE edge after CS_N reaches the ``sync2``, or on the fourth if the first edge misses it: at most 4 x 8.51 = 34.04 ns at 117.5 MHz.
+CS_N takes about 1.0 ns from its pad to the ``sync2`` (slow corner).
+CS_N is high for at least 40 ns between frames (interface specification, section SPI frames), so ``frame_ok`` rises while CS_N is still high, when ``~CS_N`` holds ``sclk_rst_n`` low, and the release of ``sclk_rst_n`` is still made by CS_N falling.
+The ``sync2`` resets to 0 (CS_N taken as low), so after RST_N the SCLK domain stays in reset until CLK_CORE has seen CS_N high.
+After RST_N rises with CS_N high, ``frame_ok`` rises within 34.04 ns of RST_N reaching its reset pins (about 1 ns after the pad), so the first frame may start with CS_N falling 40 ns after RST_N rises.
+CLK_CORE must run for the SPI, as it must for every register access.
+
+With TEST_MODE = 1 the two ``rst_sync`` outputs follow RST_N directly, ``frame_ok`` is bypassed, and RST_N is held high by the tester in shift and capture.
 
 A reset of one domain alone
 ---------------------------
@@ -741,7 +771,7 @@ This is what each of them does while the others run.
 No port accepts a transfer while the logic behind it is in reset:
 
 * the ADC inputs are not written into a buffer while CLK_SMP is in reset or EN_smp = 0,
-* the SPI slave ignores SCLK while RST_N is low or CS_N is high, and a request reaches the register file only after CLK_CORE has left reset,
+* the SPI slave ignores SCLK while RST_N is low or CS_N is high, and for the rest of a frame in which RST_N was low, and a request reaches the register file only after CLK_CORE has left reset,
 * the bank's ``ld_*`` port and ``pair_start`` are driven only by CLK_CORE registers, which are in reset together with the bank (the bank's ``rst_n`` is the CLK_CORE ``rst_n``),
 * the result queue accepts no record while CLK_CORE is in reset.
 
@@ -760,7 +790,10 @@ Minimum lengths
      - The pad and reset tree take about 4 ns to reach every reset pin (bounded at 8.51 ns in the constraints). An SRAM access cut by the reset must end: its enable registers clear at once, and two edges of the slower SRAM clock (CLK_SMP, 2 x 10 ns) with the enable low leave every macro idle. 4 + 20 = 24 ns, and we double it. No handshake needs a clock edge to clear, because both ends of every toggle clear asynchronously from the same RST_N.
    * - RST_N rising
      - CS_N high or SCLK low for 10 ns before the next SCLK rise
-     - The SCLK domain has no synchronizer. Its release must come while SCLK is idle.
+     - The SCLK domain has no synchronizer. RST_N releases the request toggle, the held request and the acknowledge synchronizer itself, so that release must come while SCLK is idle. The bit counter, frame state and MISO register are released later, by CS_N falling once ``frame_ok`` is 1.
+   * - RST_N rising to the first frame
+     - 40 ns with CS_N high
+     - ``frame_ok`` rises within 4 CLK_CORE periods (34.04 ns) of RST_N reaching its reset pins.
    * - CS_N high between frames
      - 40 ns (one SCLK period)
      - The bit counter clears asynchronously in under 3 ns. The previous request is held until CLK_CORE acknowledges, which takes at most 12 CLK_CORE cycles (102 ns). The next request is launched no earlier than 8 SCLK periods (320 ns) into the next frame, so the high time itself need not cover the handshake.
@@ -800,11 +833,14 @@ Paths into a qualified register are bounded at one receiving clock period with `
      - EN, offsets, thresholds, env_shift, holdoff
      - EN through ``sync2``. The settings are static while EN = 1 (quasi-static): their writes are ignored while EN = 1 and taken while EN = 0.
    * - CLK_CORE to CLK_SMP
-     - ARM toggle, SNAP_PATTERN, SNAP_MASK, SNAP_CHAN
-     - toggle through ``sync2``. The settings are written before ARM.
+     - ``arm_level``
+     - level through ``sync2``, four-phase handshake with ``smp_ack`` (section Snapshot)
    * - CLK_SMP to CLK_CORE
-     - matched toggle
-     - toggle through ``sync2``
+     - ``smp_ack``, ``smp_matched``
+     - levels through ``sync2``
+   * - CLK_CORE to CLK_SMP
+     - SNAP_PATTERN, SNAP_MASK, SNAP_CTRL.CHAN
+     - static: the register file takes them only while the snapshot is idle, which the handshake allows only after CLK_SMP has acknowledged that its compare is disarmed. They are stable from before ``arm_level`` rises until the compare is disarmed again.
    * - CLK_SMP to CLK_CORE
      - drop counts of both channels
      - held copy with a "stable" toggle through ``sync2``. CLK_CORE copies the held values after the toggle.

@@ -242,15 +242,18 @@ module dcr_tb;
 
   // RESET
   // RST_N is held low for the specification's minimum, 50 ns, with SCLK idle and
-  // CS_N high. The next frame may start 10 ns after RST_N rises.
+  // CS_N high. The next frame may start 40 ns after RST_N rises (interface
+  // specification, row "RST_N low during an SPI frame"): the SPI slave stays in
+  // reset until CLK_CORE has seen CS_N high.
   localparam realtime RST_MIN = 50.0;
+  localparam realtime RST_TO_FRAME = 40.0;
 
   task automatic reset_die();
     in_reset = 1'b1;
     RST_N = 1'b0;
     #(RST_MIN);
     RST_N = 1'b1;
-    #(10.0);
+    #(RST_TO_FRAME);
     in_reset = 1'b0;
   endtask
 
@@ -264,7 +267,9 @@ module dcr_tb;
 
   // ADC STREAM
   // One sample per CLK_SMP cycle on both channels, changing ADC_DELAY after the
-  // rising edge; D = 0 and OR = 0 outside a stream.
+  // rising edge. Outside a stream TGT reads 0 and REF reads ref_idle ({OR, D}, 0
+  // except in the snap_hold run), or ref_flash_word for the one sample after
+  // ref_flash is set.
   logic [31:0] adc_mem [0:65535];
   int          stream_len = 0;
   int          stream_end = 0;
@@ -276,6 +281,9 @@ module dcr_tb;
   // replay_start + replay_len - 1 (the queue run).
   int          replay_start = 0;
   int          replay_len = 0;
+  logic [14:0] ref_idle = 15'd0;
+  logic        ref_flash = 1'b0;
+  logic [14:0] ref_flash_word = 15'd0;
 
   always @(posedge CLK_SMP) begin
     int idx;
@@ -291,8 +299,9 @@ module dcr_tb;
       end
       stream_pos = stream_pos + 1;
     end else begin
-      ADC_REF_OR = 1'b0;
-      ADC_REF_D = 14'd0;
+      ADC_REF_OR = ref_flash ? ref_flash_word[14] : ref_idle[14];
+      ADC_REF_D = ref_flash ? ref_flash_word[13:0] : ref_idle[13:0];
+      ref_flash = 1'b0;
       ADC_TGT_OR = 1'b0;
       ADC_TGT_D = 14'd0;
       if (streaming) begin
@@ -1253,9 +1262,66 @@ module dcr_tb;
     check_reg(7'h03, 32'h0, 32'h3F, "ERR at the end");
   endtask
 
-  // reset: RST_N in mid-traffic, with a pair in the bank (CLK_CORE), a window
-  // being written (CLK_SMP) and an SPI write frame in its data bits (SCLK).
-  // After RST_N rises: CS_N falls 10 ns later and the first frame reads ID; every
+  // RST_N inside a frame (interface specification, row "RST_N low during an SPI frame"): a write frame at
+  // 5 MHz (SCLK period 200 ns, high for 20 ns) with RST_N low for 50 ns in the SCLK low time after rising edge
+  // rst_edge (0: between CS_N falling and edge 1). RST_N rises while CS_N is low, and SCLK stays low for 110 ns
+  // after it. CS_N then stays high for 40 ns, the interface specification's minimum between frames, before the
+  // next frame.
+  task automatic slow_frame_rst(input logic [6:0] addr, input logic [31:0] wdata, input int rst_edge);
+    logic [47:0] out_bits;
+    while (spi_busy) begin
+      #(SCLK_PERIOD);
+    end
+    spi_busy = 1'b1;
+    out_bits = {1'b1, addr, 8'h00, wdata};
+    CS_N = 1'b0;
+    MOSI = out_bits[47];
+    for (int i = 0; i <= 48; i++) begin
+      if (i == rst_edge) begin
+        #(20.0);
+        in_reset = 1'b1;
+        RST_N = 1'b0;
+        #(RST_MIN);
+        RST_N = 1'b1;
+        #(110.0);
+      end else begin
+        #(180.0);
+      end
+      if (i < 48) begin
+        SCLK = 1'b1;
+        #(20.0);
+        SCLK = 1'b0;
+        MOSI = (i < 47) ? out_bits[46 - i] : 1'b0;
+      end
+    end
+    CS_N = 1'b1;
+    MOSI = 1'b0;
+    #(40.0);
+    in_reset = 1'b0;
+    spi_busy = 1'b0;
+  endtask
+
+  // rst_in_frame: RST_N after rising edge 20 of a write of LD_DATA = 0x01700000, whose edges 21 to 28 carry
+  // 0x17 (a SNAP_READ read that DONE = 0 refuses), and RST_N before edge 1 of a write of CTRL = 1. Each frame
+  // has no effect: ERR and CTRL read 0. The next frame, after CS_N high for 40 ns, reads ID.
+  task automatic rst_in_frame();
+    logic [31:0] rdata;
+    slow_frame_rst(7'h19, 32'h0170_0000, 20);
+    check_reg(7'h00, ID_VALUE, 32'hFFFF_FFFF, "rst_in_frame: ID read by the next frame after RST_N at edge 20");
+    check_reg(7'h03, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: ERR after RST_N at edge 20 of an LD_DATA write");
+    check_reg(7'h01, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: CTRL after RST_N at edge 20 of an LD_DATA write");
+    slow_frame_rst(7'h01, 32'h1, 0);
+    check_reg(7'h00, ID_VALUE, 32'hFFFF_FFFF, "rst_in_frame: ID read by the next frame after RST_N before edge 1");
+    check_reg(7'h01, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: CTRL after RST_N before edge 1 of a CTRL write");
+    check_reg(7'h03, 32'h0, 32'hFFFF_FFFF, "rst_in_frame: ERR after RST_N before edge 1 of a CTRL write");
+    spi_write(7'h05, 32'h0000_0033);
+    check_reg(7'h05, 32'h33, 32'hFFFF_FFFF, "rst_in_frame: IRQ_LEVEL written and read by the next frames");
+    reset_die();
+  endtask
+
+  // reset: RST_N inside a frame at 5 MHz (rst_in_frame); then RST_N in mid-traffic, with a pair in the bank
+  // (CLK_CORE), a window being written (CLK_SMP) and an SPI write frame in its data bits (SCLK).
+  // After RST_N rises: CS_N falls 40 ns later and the first frame reads ID; every
   // count and STATUS is back at its reset value; the cut write had no effect.
   // Then CTRL.EN is cleared during capture and set again (test_enable_cycle), and
   // the whole workload stream gives its table-free results again.
@@ -1263,6 +1329,7 @@ module dcr_tb;
     logic [31:0] rdata;
     logic busy;
     int polls;
+    rst_in_frame();
     write_settings("workload");
     load_stream("workload");
     start_stream();
@@ -1292,7 +1359,7 @@ module dcr_tb;
     streaming = 1'b0;
     #(1.0);
     RST_N = 1'b1;
-    #(10.0);
+    #(RST_TO_FRAME);
     spi_read(7'h00, rdata);
     in_reset = 1'b0;
     if (rdata !== ID_VALUE) begin
@@ -1328,7 +1395,7 @@ module dcr_tb;
           RST_N = 1'b1;
         end
       join
-      #(10.0);
+      #(RST_TO_FRAME);
       in_reset = 1'b0;
       check_reg(7'h05, 32'h1, 32'hFFFF_FFFF, $sformatf("reset %0.2f ns after a write's last bit", step * core_period / 2.0));
       spi_write(7'h05, 32'h0000_0055);
@@ -1486,7 +1553,7 @@ module dcr_tb;
       #(RST_MIN);
       RST_N = 1'b1;
       streaming = 1'b0;
-      #(10.0);
+      #(RST_TO_FRAME);
       in_reset = 1'b0;
       check_reg(7'h02, 32'h0, 32'hFFF, $sformatf("reset %0.1f ns after the REF close sample: STATUS", step * 7.5));
       check_reg(7'h03, 32'h0, 32'h3F, "reset in the close transfer: ERR");
@@ -1916,13 +1983,14 @@ module dcr_tb;
     iface_tail_events();
   endtask
 
-  // snap_hold: three snapshot outcomes that the interface specification states
-  // and the RTL does not give (each after RST_N):
+  // snap_hold: four snapshot outcomes that the interface specification states
+  // (each after RST_N):
   // ARM written while DONE = 1 is taken, and the first match after DONE is
   // cleared keeps the next pair;
   // DONE written 1 after the match and before the keep cancels the snapshot, so
   // no pair is kept;
-  // a SNAP_READ read while DONE = 0 is refused: it reads 0 and sets LD_REFUSED.
+  // a SNAP_READ read while DONE = 0 is refused: it reads 0 and sets LD_REFUSED;
+  // the cancel of an arm, with the settings written after it (snap_cancel).
   task automatic snap_first_pair();
     workload_settings_idle();
     spi_write(7'h14, 32'h0);
@@ -1980,12 +2048,65 @@ module dcr_tb;
     check_reg(7'h03, 32'h1, 32'h1, "snap_hold: SNAP_READ read while DONE = 0 sets LD_REFUSED");
   endtask
 
+  // The cancel of an arm (interface specification, rows "DONE written with 1 while ARM = 1" and "SNAP_PATTERN,
+  // SNAP_MASK or SNAP_CTRL.CHAN written while the snapshot is not idle"), with the ADC inputs steady: REF at
+  // SNAP_IDLE_WORD, TGT at 0. Eight times: ARM with a pattern that the ADC does not show, DONE = 1, and
+  // SNAP_PATTERN written again; then ARM, with that word shown on REF for one sample from 20 ns before to
+  // 8 ns after the frame's last SCLK edge, before the ARM's compare can start. No compare may be armed then,
+  // so ARM still reads 1. Last, after a cancel SNAP_PATTERN is written with the REF word, and a later ARM
+  // matches and keeps the first pair after EN is set.
+  localparam logic [14:0] SNAP_IDLE_WORD = 15'h0123;
+  localparam logic [14:0] SNAP_FLASH_WORD = 15'h2A5C;
+
+  task automatic snap_cancel();
+    workload_settings_idle();
+    ref_idle = SNAP_IDLE_WORD;
+    spi_write(7'h15, 32'h7FFF);
+    spi_write(7'h14, {17'd0, SNAP_FLASH_WORD});
+    spi_write(7'h16, 32'h0);
+    for (int step = 0; step < 8; step++) begin
+      spi_write(7'h16, 32'h1);
+      check_reg(7'h16, 32'h1, 32'h7, $sformatf("snap_cancel %0d: ARM reads 1", step));
+      spi_write(7'h16, 32'h2);
+      check_reg(7'h16, 32'h0, 32'h7, $sformatf("snap_cancel %0d: SNAP_CTRL after the cancel", step));
+      spi_write(7'h14, {17'd0, SNAP_FLASH_WORD});
+      fork
+        spi_write(7'h16, 32'h1);
+        begin
+          // The frame's last SCLK rising edge comes 20 + 47 x 40 = 1,900 ns after CS_N falls.
+          wait (CS_N === 1'b0);
+          #(1880.0 + 4.0 * step);
+          ref_flash_word = SNAP_FLASH_WORD;
+          ref_flash = 1'b1;
+        end
+      join
+      core_wait(100);
+      check_reg(7'h16, 32'h1, 32'h7,
+                $sformatf("snap_cancel %0d: ARM reads 1 after the word shown %0d ns from the ARM's last edge",
+                          step, 4 * step - 20));
+      spi_write(7'h16, 32'h2);
+    end
+    spi_write(7'h14, {17'd0, SNAP_IDLE_WORD});
+    core_wait(100);
+    check_reg(7'h16, 32'h0, 32'h7, "snap_cancel: SNAP_CTRL after the pattern is set to the REF word");
+    spi_write(7'h16, 32'h1);
+    core_wait(100);
+    check_reg(7'h16, 32'h0, 32'h7, "snap_cancel: ARM and DONE 0 after the match, before the keep");
+    ref_idle = 15'd0;
+    spi_write(7'h01, 32'h1);
+    stream_workload();
+    check_reg(7'h16, 32'h2, 32'h7, "snap_cancel: DONE after the stream");
+    check_reg(7'h02, 32'h400 | 32'(close_count[1] - 2), 32'h5FF, "snap_cancel: STATUS with the first pair kept");
+  endtask
+
   task automatic test_snap_hold();
     snap_rearm();
     reset_die();
     snap_cancel_keep();
     reset_die();
     snap_read_idle();
+    reset_die();
+    snap_cancel();
   endtask
 
   // drop_saturate: the REF input held at the workload's largest sample with

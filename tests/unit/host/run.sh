@@ -241,6 +241,28 @@ expect_fail tb_spi +bad=quiet_tgt_irq \
   "FAIL IRQ low after a TGT drop, IRQ_EN = 0xC: 00000000, expected ffffffff" "$ONE_SPI"
 expect_fail tb_spi +bad=quiet_tgt_err \
   "FAIL ERR.DROP on a TGT drop with IRQ_EN = 0xC: 00000008, expected fffffff7" "$ONE_SPI"
+# RST_N inside a frame: the frame has no effect, and the next frame works.
+expect_fail tb_spi +bad=rst_frame_err \
+  "FAIL RST_N after edge 20 of an LD_DATA write: ERR reads 0: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_ctrl \
+  "FAIL RST_N after edge 20 of an LD_DATA write: CTRL reads 0: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_next \
+  "FAIL RST_N after edge 20: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d02, expected 4581f2fd" \
+  "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_en \
+  "FAIL RST_N before edge 1 of a CTRL write: capture not enabled: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_first_id \
+  "FAIL RST_N before edge 1: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d02, expected 4581f2fd" \
+  "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_first_ctrl \
+  "FAIL RST_N before edge 1 of a CTRL write: CTRL reads 0: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_first_err \
+  "FAIL RST_N before edge 1 of a CTRL write: ERR reads 0: 00000000, expected ffffffff" "$ONE_SPI"
+expect_fail tb_spi +bad=rst_frame_first_next \
+  "FAIL RST_N before edge 1: the next write and read work: 00000033, expected ffffffcc" "$ONE_SPI"
+# The first frame after RST_N, with CS_N falling 40 ns after RST_N rises.
+expect_fail tb_spi +bad=rst_release_frame \
+  "FAIL frame 40 ns after the reset release: ba7e0d02, expected 4581f2fd" "$ONE_SPI"
 expect_fail tb_spi +bad=no_such_check \
   "FAIL +bad=no_such_check names no check" "$ONE_SPI"
 expect_fail tb_spi +cut=snap_waiting \
@@ -252,7 +274,7 @@ expect_fail tb_spi +cut=drop_tgt_event \
 expect_fail tb_spi +cut=drop_tgt_event \
   "FAIL ERR.DROP set in the cycle of its W1C stays set: 00000000, expected 00000008" "FAIL tb_spi: "
 
-# tb_snapshot: the checks of the ARM bit (waiting) and of an ARM written while DONE = 1.
+# tb_snapshot: the checks of the ARM bit (waiting), of an ARM written while DONE = 1, and of the cancel.
 ONE_SNAP="FAIL tb_snapshot: 1 of "
 expect_fail tb_snapshot +bad=waiting_after_arm "FAIL ARM reads 1 after ARM: 1, expected -2" "$ONE_SNAP"
 expect_fail tb_snapshot +bad=waiting_after_match \
@@ -274,6 +296,26 @@ expect_fail tb_snapshot +bad=cancel_waiting "FAIL clear while armed: ARM reads 0
 expect_fail tb_snapshot +bad=cancel_no_keep "FAIL clear before the match: no keep: 0, expected -1" "$ONE_SNAP"
 expect_fail tb_snapshot +bad=cancel_no_release \
   "FAIL clear before the match: no release: 0, expected -1" "$ONE_SNAP"
+# The cancel: CLK_SMP disarmed before idle, settings after it, and a match in flight at it.
+expect_fail tb_snapshot +bad=cancel_time \
+  "FAIL cancel: idle within 11 CLK_CORE cycles of the clear: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_smp_disarmed \
+  "FAIL cancel: CLK_SMP compare disarmed when the snapshot reads idle: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_settings_quiet \
+  "FAIL settings after the cancel: no CLK_SMP compare armed while idle: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=cancel_settings_keep \
+  "FAIL ARM after the settings: one keep from a match after the ARM: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_no_keep \
+  "FAIL match in flight at the cancel, ARM one cycle later: no keep: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_no_release "FAIL match in flight at the cancel: no release: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_arm_ignored \
+  "FAIL ARM written during the disarm is ignored: ARM reads 0: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_idle "FAIL match in flight at the cancel: idle afterwards: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_rearm_no_keep \
+  "FAIL ARM after the race: no keep before a new match: 0, expected -1" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_rearm_waiting "FAIL ARM after the race: ARM reads 1: 1, expected -2" "$ONE_SNAP"
+expect_fail tb_snapshot +bad=race_rearm_keep \
+  "FAIL ARM after the race: one keep after the new match: 1, expected -2" "$ONE_SNAP"
 expect_fail tb_snapshot +bad=no_such_check "FAIL +bad=no_such_check names no check" "$ONE_SNAP"
 echo "bad inputs: $bad_ok of $bad_total fail as expected"
 
