@@ -225,8 +225,12 @@ The low byte of ID is the revision; the upper 24 bits read 0xBA7E0D in every rel
      - 0x02
      - 1.2
      - [2:0] as before, [3] DROP_QUIET (RW, reset 0)
+   * - 0xBA7E0D03
+     - 0x03
+     - 1.3
+     - as in 1.2
 
-The host reads ID after reset and sets IRQ_EN[3] only on revision 0x02.
+The host reads ID after reset and sets IRQ_EN[3] only on revision 0x02 or later.
 On release 1.1, with a weak target, return bursts drop routinely and ERR.DROP keeps IRQ high while IRQ_EN[2] = 1; the host had to clear IRQ_EN[2] and lost the IRQ of QUEUE_FULL, EMPTY_READ, LD_REFUSED, NOPERIOD and UNMATCHED with it.
 On release 1.2 the host sets IRQ_EN = 0xC (0xD, 0xE or 0xF with the other causes) and counts drops by polling ERR, DROP_REF and DROP_TGT.
 
@@ -248,6 +252,23 @@ What changes in the layout: the wires and vias of Metal1 to Metal5 and their fil
 
 What does not change: the pads, their order and the pinout, the package and the board, the clocks, the supplies, and the bank with its GDS, abstract LEF and timing views (the run compares them with release 1.1's checksums).
 A board built for release 1.1 takes release 1.2 unchanged.
+
+Release 1.3 hand-off
+--------------------
+
+Release 1.3 is built from its RTL through every stage: every layer of the die is new.
+It mends four faults of release 1.2 (specification, sections Capture, Centroid timer, Combiner, Snapshot and Resets).
+
+What changes for the host:
+
+* ID reads 0xBA7E0D03.
+* REF_THR and TGT_THR are in units of the power envelope, floor(d^2 / 8192) through the low-pass, not of |d|. For a sinusoidal burst of amplitude a, the |d| envelope is 2a/pi and the power envelope a^2/16,384, so a release 1.2 threshold t crosses at a = pi t / 2, and the release 1.3 threshold for the same amplitude is (pi t / 2)^2 / 16,384, about t^2 / 6,640 (t = 510 gives 39). The host chooses thresholds by revision.
+* A record of a target that moves more than half a carrier cycle between its pairs gives the mean distance; release 1.2 was off by a fraction of a cycle then. The record's layout is the same, and its mean_dphi lies in -0.5 to 0.5 turn.
+* After DONE cancels an arm, SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN are taken again only once the compare in CLK_SMP is disarmed, at most 92 ns later (interface specification, section Register map).
+* RST_N low inside an SPI frame now leaves the rest of that frame without effect. The first frame after RST_N may start with CS_N falling 40 ns after RST_N rises (10 ns in release 1.2).
+
+Firmware written for release 1.2 runs unchanged on release 1.3 except for the thresholds and the 40 ns after RST_N.
+The pads, their order and the pinout, the package and the board, the clocks and the supplies do not change, and the bank is release 1.1's (the run compares its DEF, netlist and views with release 1.1's checksums).
 
 Trigger latency
 ===============

@@ -135,8 +135,8 @@ Access types are R (read-only), RW, W1C (write one to clear) and RC (read side e
    * - 0x00
      - ID
      - R
-     - 0xBA7E0D02
-     - device identifier. [31:8] 0xBA7E0D in every release. [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in release 1.2.
+     - 0xBA7E0D03
+     - device identifier. [31:8] 0xBA7E0D in every release. [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in release 1.2, 0x03 in release 1.3.
    * - 0x01
      - CTRL
      - RW
@@ -573,7 +573,7 @@ The ``drop_saturate`` run pauses the input for 500 samples before it clears ERR:
 
 IRQ_EN[3] (DROP_QUIET, release 1.2) is checked by the ``drop`` run after RST_N, with the same dropped bursts as that run: IRQ_EN = 0x4 and ERR.DROP alone give IRQ; IRQ_EN = 0xC gives none while ERR.DROP reads 1; with EMPTY_READ, and after the stream with NOPERIOD, IRQ stays high under DROP_QUIET until that bit is cleared and then falls while ERR.DROP is set; drops that arrive while IRQ_EN = 0xC set ERR.DROP and count, and IRQ does not rise; IRQ_EN written to 0x4 and back to 0xC while a pair is in the bank raises and lowers IRQ.
 Each IRQ change after a write is timed at the pads: IRQ holds its old value at the frame's last SCLK edge and takes the new one within 14 CLK_CORE cycles (12 for the request to reach CLK_CORE, 2 for IRQ); the run measured 5 to 6.
-The ``regs`` run reads IRQ_EN back with bit 3, and every run that reads ID expects 0xBA7E0D02.
+The ``regs`` run reads IRQ_EN back with bit 3, and every run that reads ID expects 0xBA7E0D03.
 The host unit bench (``tests/unit/host/tb_spi.sv``) checks at the register file and ``irq_ctl`` that IRQ follows a change of IRQ_EN within 2 CLK_CORE cycles, and that each of the other five ERR bits raises IRQ with IRQ_EN = 0xC and ERR.DROP set.
 
 Not exercised: a record written in the cycle of a pop of a full queue, the read's sampling edge within a frame, saturation of UNMATCHED, NOPERIOD and OVR (65,535 windows take about 0.34 s of capture), the wrap of the sample count, a kept REF window freed unmatched, and a drop within 2 CLK_CORE cycles before the edge that takes a write of IRQ_EN[3].

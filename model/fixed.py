@@ -9,7 +9,7 @@ L_TRIGGER = 5                      # trigger latency in CLK_SMP cycles
 FILL_MIN = 256 + L_TRIGGER         # samples in the buffer before a trigger counts
 WINDOW = 512
 PRE_TRIGGER = 256
-ID_VALUE = 0xBA7E0D02              # low byte: the revision, 0x01 in releases 1.0 and 1.1, 0x02 in 1.2
+ID_VALUE = 0xBA7E0D03              # low byte: the revision, 0x01 in releases 1.0 and 1.1, 0x02 in 1.2, 0x03 in 1.3
 
 ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
 

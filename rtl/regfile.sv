@@ -126,8 +126,8 @@ module regfile (
   localparam logic [6:0] AddrCentRef     = 7'h28;
   localparam logic [6:0] AddrCentTgt     = 7'h29;
 
-  // The low byte is the revision: 0x01 for releases 1.0 and 1.1, 0x02 for release 1.2.
-  localparam logic [31:0] IdValue = 32'hBA7E_0D02;
+  // The low byte is the revision: 0x01 for releases 1.0 and 1.1, 0x02 for release 1.2, 0x03 for release 1.3.
+  localparam logic [31:0] IdValue = 32'hBA7E_0D03;
 
   // ERR BITS
   localparam int ErrLdRefused = 0;

@@ -88,7 +88,7 @@ module dcr_tb;
   end
 
   // ID: the low byte is the revision, 0x02 for release 1.2 (0x01 for releases 1.0 and 1.1).
-  localparam logic [31:0] ID_VALUE = 32'hBA7E_0D02;
+  localparam logic [31:0] ID_VALUE = 32'hBA7E_0D03;
 
   // RESULT
   int errors = 0;

@@ -61,8 +61,8 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(self.model.read(D.STATUS) & 0x1FF, want(1))
 
     def test_id_revision(self):
-        # The low byte of ID is the revision: 0x02 for release 1.2.
-        self.assertEqual((self.model.read(D.ID), self.model.read(D.ID) & 0xFF), want((0xBA7E0D02, 0x02)))
+        # The low byte of ID is the revision: 0x03 for release 1.3.
+        self.assertEqual((self.model.read(D.ID), self.model.read(D.ID) & 0xFF), want((0xBA7E0D03, 0x03)))
 
     def test_irq_en_read_back(self):
         self.model.write(D.IRQ_EN, 0xFFFFFFFF)

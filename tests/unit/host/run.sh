@@ -247,12 +247,12 @@ expect_fail tb_spi +bad=rst_frame_err \
 expect_fail tb_spi +bad=rst_frame_ctrl \
   "FAIL RST_N after edge 20 of an LD_DATA write: CTRL reads 0: 00000000, expected ffffffff" "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_next \
-  "FAIL RST_N after edge 20: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d02, expected 4581f2fd" \
+  "FAIL RST_N after edge 20: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d03, expected 4581f2fc" \
   "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_en \
   "FAIL RST_N before edge 1 of a CTRL write: capture not enabled: 00000000, expected ffffffff" "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_first_id \
-  "FAIL RST_N before edge 1: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d02, expected 4581f2fd" \
+  "FAIL RST_N before edge 1: the next frame, after CS_N high for 40 ns, reads ID: ba7e0d03, expected 4581f2fc" \
   "$ONE_SPI"
 expect_fail tb_spi +bad=rst_frame_first_ctrl \
   "FAIL RST_N before edge 1 of a CTRL write: CTRL reads 0: 00000000, expected ffffffff" "$ONE_SPI"
@@ -262,7 +262,7 @@ expect_fail tb_spi +bad=rst_frame_first_next \
   "FAIL RST_N before edge 1: the next write and read work: 00000033, expected ffffffcc" "$ONE_SPI"
 # The first frame after RST_N, with CS_N falling 40 ns after RST_N rises.
 expect_fail tb_spi +bad=rst_release_frame \
-  "FAIL frame 40 ns after the reset release: ba7e0d02, expected 4581f2fd" "$ONE_SPI"
+  "FAIL frame 40 ns after the reset release: ba7e0d03, expected 4581f2fc" "$ONE_SPI"
 expect_fail tb_spi +bad=no_such_check \
   "FAIL +bad=no_such_check names no check" "$ONE_SPI"
 expect_fail tb_spi +cut=snap_waiting \

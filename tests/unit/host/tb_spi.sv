@@ -555,7 +555,7 @@ module tb_spi;
 
     // READ AND WRITE
     read_reg(AddrId, value);
-    expect_eq("read ID", value, 32'hBA7E_0D02);
+    expect_eq("read ID", value, 32'hBA7E_0D03);
     read_reg(AddrIrqLevel, value);
     expect_eq("IRQ_LEVEL reset value", value, 32'd1);
     read_reg(AddrTmax, value);
@@ -903,7 +903,7 @@ module tb_spi;
     // edge 20: edges 21 to 28 carry 0x17, a SNAP_READ read that DONE = 0 would refuse.
     frame_rst({1'b1, AddrLdData}, 32'h0170_0000, 20);
     read_reg(AddrId, value);
-    expect_eq("RST_N after edge 20: the next frame, after CS_N high for 40 ns, reads ID", value, 32'hBA7E_0D02,
+    expect_eq("RST_N after edge 20: the next frame, after CS_N high for 40 ns, reads ID", value, 32'hBA7E_0D03,
               "rst_frame_next");
     read_reg(AddrErr, value);
     expect_eq("RST_N after edge 20 of an LD_DATA write: ERR reads 0", value, 32'd0, "rst_frame_err");
@@ -914,7 +914,7 @@ module tb_spi;
     expect_eq("RST_N before edge 1 of a CTRL write: capture not enabled", {31'd0, cfg_en}, 32'd0,
               "rst_frame_en");
     read_reg(AddrId, value);
-    expect_eq("RST_N before edge 1: the next frame, after CS_N high for 40 ns, reads ID", value, 32'hBA7E_0D02,
+    expect_eq("RST_N before edge 1: the next frame, after CS_N high for 40 ns, reads ID", value, 32'hBA7E_0D03,
               "rst_frame_first_id");
     read_reg(AddrCtrl, value);
     expect_eq("RST_N before edge 1 of a CTRL write: CTRL reads 0", value, 32'd0, "rst_frame_first_ctrl");
@@ -932,7 +932,7 @@ module tb_spi;
     rst_n = 1'b1;
     #(40.0);
     read_reg(AddrId, value);
-    expect_eq("frame 40 ns after the reset release", value, 32'hBA7E_0D02, "rst_release_frame");
+    expect_eq("frame 40 ns after the reset release", value, 32'hBA7E_0D03, "rst_release_frame");
 
     // TEST MODE: SCAN_CLK clocks the SCLK domain, CS_N high does not clear it
     test_mode = 1'b1;

@@ -108,7 +108,7 @@ module tb_top;
 
     // HOST PORT
     read_reg(7'h00, value);
-    expect_eq("ID through the pads", value, 32'hBA7E_0D02);
+    expect_eq("ID through the pads", value, 32'hBA7E_0D03);
     write_reg(7'h05, 32'h0000_0055);
     read_reg(7'h05, value);
     expect_eq("IRQ_LEVEL write and read", value, 32'h0000_0055);
