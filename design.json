@@ -92,8 +92,7 @@
       "+test=queue",
       "+test=iface",
       "+test=snap_hold",
-      "+test=drop_saturate",
-      "+test=quarter"
+      "+test=drop_saturate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -286,8 +286,8 @@ The RTL pipeline of each channel, for a sample that enters the input register at
      - ``ref_d_q``, ``tgt_d_q`` (``rtl/capture.sv``)
      - the sample at the pads. The sample counter ``cnt_q`` then holds n, so this is sample n.
    * - k+1
-     - ``diff_q`` (``rtl/envelope.sv``)
-     - sample less offset
+     - ``mag_q`` (``rtl/envelope.sv``)
+     - magnitude of the sample less offset, abs(d)
    * - k+2
      - ``pow_q`` (``rtl/envelope.sv``)
      - power, floor(d*d / 8192)

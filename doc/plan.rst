@@ -204,8 +204,8 @@ The 48-bit sample counter ``cnt`` holds n at the same edge, so the sample is cal
      - input register r0
      - ``r0 = {OR, D}``
    * - k+1
-     - offset
-     - ``d = D - offset_c``, 15-bit signed, no saturation
+     - offset and magnitude
+     - ``d = D - offset_c``, 15-bit signed, no saturation; the register holds ``abs(d)``, 14-bit unsigned (at most 16,383)
    * - k+2
      - power
      - ``a = floor(d*d / 8192)``, 15-bit unsigned. Both operands of d are 14-bit signed, so ``|d| <= 16,383`` and ``a <= 32,764`` without saturation.
@@ -595,7 +595,7 @@ The figures below are read from the RTL, with the bank idle when the later windo
 
 The CORDIC takes the bins of passes 0 to 2 during the following pass; the last four bins are done 64 cycles after ``pair_done``, within the divide.
 The total leaves 400 cycles of the 2,600.
-The die testbench measures ``pair_cycles`` in its workload run (``FIGURE pair_cycles``, an upper bound: 2,205 cycles).
+The die testbench measures ``pair_cycles`` in its workload run (``FIGURE pair_cycles``, an upper bound: 2,206 cycles).
 
 Snapshot
 ========
@@ -1273,8 +1273,10 @@ For the core alone, D = 1,800 + 2 x 35 + 2 x (140 + 180) = 2,510 um, with (2,510
 The pad order does not fit 23 slots, as derived below, so the die has 24 slots a side.
 
 At the first full pass the final cells of both levels were 0.987 mm2 (die 0.620, bank 0.367): the clock trees and repair had added 17% to the die's cells after placement, and the 1,840 um core of a 2,560 um die gave 55.43%.
-The core is therefore sized on the final cells: (0.987 + 0.811) / 0.53 = 3.392 mm2 = 0.96 C^2 gives C = 1,880 um, and with 360 um a side for the pad ring, the seal ring and the core ring the die is 2,600 um square (6.76 mm2), the largest that the die-area goal allows.
-The core is centred in the die, and the 40 um left between the pads and the core on each side carries the core ring and pad routes.
+The core was therefore sized on the final cells: (0.987 + 0.811) / 0.53 = 3.392 mm2 = 0.96 C^2 gave C = 1,880 um, and with 360 um a side for the pad ring, the seal ring and the core ring the die is 2,600 um square (6.76 mm2), the largest that the die-area goal allows.
+Release 1.3 adds 0.015 mm2 of cells at synthesis (the power envelope's squarers and the combiner's unwrap), which would take the 1,880 um core from 53.47% to about 54.0%.
+With release 1.1's final cells (0.998 mm2) and about 0.018 mm2 more after repair, (0.998 + 0.018 + 0.811) / 0.53 = 3.447 mm2 = 0.96 C^2 gives C = 1,895 um, and the core is 1,896 um (3,950 sites; the rows snap it to 1,895.52 x 1,890.00 um).
+The die stays 2,600 um square; the core is centred in it, and the 32 um left between the pads and the core on each side carries the core ring (26.5 um: a 4.5 um offset and two 10 um rings 2 um apart) and pad routes.
 
 Pad order
 ---------
@@ -1494,7 +1496,7 @@ What was run and read
 This specification was written from the requirements, the implementation plan and its design review.
 The SRAM and pad sizes were read from the kit's LEF files, and the sheet resistances from the kit's technology LEF.
 The sign check was worked by hand and its integer steps recomputed.
-The burst-time bound of the centroid timer comes from the model's float reference and integer arithmetic (``python3 -m model.floatref``); the model tests ``test_burst_time`` check it over k_c = 8 to 224, and the die bench's ``quarter`` run checks three burst pairs at k_c = 126 on the RTL.
+The burst-time bound of the centroid timer comes from the model's float reference and integer arithmetic (``python3 -m model.floatref``); the model tests ``test_burst_time`` check it over k_c = 8 to 224, and the die bench's ``workload`` run (case ``quarter``) checks three burst pairs at k_c = 126 on the RTL.
 The worked case of a fractional M and a target crossing the reference gives the model's values; the model tests ``test_crossing`` and the die bench's ``workload`` run (case ``crossing``, on the RTL) check it.
 The floorplan, clock and grid figures were first written as estimates; the sections on core size, clock budgets, the trim after routing and the hold step after the ECO's routing give the measured figures and name their runs.
 The run of record of release 1.0 is the full run of commit cd11bca (runs/full_run.rst, runs/release_1_0.rst).

@@ -57,6 +57,11 @@ module centroid (
   logic        fin_valid;
   logic        fin_chan;
   logic [32:0] s1;
+  logic        q_low_nz;
+  logic [8:0]  s1_low;
+  logic [12:0] s1_mid;
+  logic [11:0] s1_high_b0;
+  logic [11:0] s1_high_b1;
   logic [23:0] s0_fin;
   logic        div_start;
   logic        div_busy;
@@ -174,10 +179,20 @@ module centroid (
     end
   end
 
+  // S1 = 512*S0 - Q, split into three parts so that no borrow runs through all 33 bits: as one
+  // subtraction, synthesis made a ripple chain of 70 cells that missed CLK_CORE by 1.4 ns after
+  // the clock tree. Bits [8:0] are -Q[8:0], with a borrow when Q[8:0] is not 0; bits [20:9] take
+  // that borrow; bits [32:21] are formed for both values of their borrow, which then selects one.
+  assign q_low_nz = |q_acc[8:0];
+  assign s1_low = 9'd0 - q_acc[8:0];
+  assign s1_mid = {1'b0, s0_acc[11:0]} - {1'b0, q_acc[20:9]} - {12'd0, q_low_nz};
+  assign s1_high_b0 = s0_acc[23:12] - q_acc[32:21];
+  assign s1_high_b1 = s0_acc[23:12] - q_acc[32:21] - 12'd1;
+
   // s0_acc holds the final S0 in the cycle after the last sample reaches stage 6.
   always_ff @(posedge gclk) begin
     if (fin_valid) begin
-      s1 <= {s0_acc, 9'd0} - q_acc;
+      s1 <= {s1_mid[12] ? s1_high_b1 : s1_high_b0, s1_mid[11:0], s1_low};
       s0_fin <= s0_acc;
     end
   end

@@ -9,8 +9,8 @@ module envelope (
   output logic [14:0] env
 );
 
-  logic signed [14:0] diff_q;
-  logic        [13:0] mag;
+  logic signed [14:0] diff;
+  logic        [13:0] mag_q;
   // The low 13 bits of d*d are dropped by the floor division by 8192.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        [27:0] power;
@@ -20,18 +20,19 @@ module envelope (
   logic signed [15:0] step;
   logic        [14:0] step_shifted;
 
-  // STAGE K+1: OFFSET REMOVAL
-  // 14-bit signed minus 14-bit signed always fits 15 bits.
+  // STAGE K+1: OFFSET REMOVAL AND MAGNITUDE
+  // 14-bit signed minus 14-bit signed always fits 15 bits, and |d| <= 16,383 fits 14 bits.
+  // The magnitude is taken here, not with the square, so that stage k+2 holds the squarer alone.
+  assign diff = 15'($signed(sample)) - 15'($signed(offset));
+
   always_ff @(posedge clk) begin
-    diff_q <= 15'($signed(sample)) - 15'($signed(offset));
+    mag_q <= diff[14] ? 14'(-diff) : diff[13:0];
   end
 
   // STAGE K+2: POWER
-  // |d| <= 16,383 fits 14 bits, so d*d < 2**28 fits 28 bits and a = floor(d*d / 8192) <= 32,764 fits 15 bits.
-  assign mag = diff_q[14] ? 14'(-diff_q) : diff_q[13:0];
-
+  // d*d = |d|*|d| < 2**28 fits 28 bits, and a = floor(d*d / 8192) <= 32,764 fits 15 bits.
   squarer u_square (
-    .m (mag),
+    .m (mag_q),
     .p (power)
   );
 

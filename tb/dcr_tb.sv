@@ -778,6 +778,8 @@ module dcr_tb;
     reset_die();
     run_case("moving", CHECK_ALL);
     check_distance("moving", 0, 30.60, 0.05);
+    reset_die();
+    run_quarter();
   endtask
 
   // drop: the workload stream entered 60 samples before its first REF trigger,
@@ -1449,7 +1451,7 @@ module dcr_tb;
     check_expect("workload", CHECK_NO_TABLES, 32'd0);
   endtask
 
-  // quarter: bursts with a carrier of 126/512 cycle per sample, sigma 15
+  // quarter (in the workload run, after moving): bursts with a carrier of 126/512 cycle per sample, sigma 15
   // samples, and three target delays with fractions of a sample. After each
   // pair, the bench reads STAMP_REF, STAMP_TGT, CENT_REF and CENT_TGT and checks
   // that the burst time difference (STAMP_TGT - STAMP_REF) + (CENT_TGT -
@@ -1462,7 +1464,7 @@ module dcr_tb;
   localparam int QUARTER_READ = 2400;
   logic [31:0] delay_mem [0:15];
 
-  task automatic test_quarter();
+  task automatic run_quarter();
     int pairs;
     int later;
     realtime first_capture;
@@ -1474,7 +1476,6 @@ module dcr_tb;
     longint dt64;
     real dt;
     real truth;
-    load_tables();
     write_settings("quarter");
     load_stream("quarter");
     predict_closes();
@@ -2191,7 +2192,6 @@ module dcr_tb;
       "iface": test_iface();
       "snap_hold": test_snap_hold();
       "drop_saturate": test_drop_saturate();
-      "quarter": test_quarter();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: done at %0t, %0d CLK_CORE cycles", test_name, $realtime, core_cyc);
