@@ -18,6 +18,7 @@
     "rtl/seq_div.sv",
     "rtl/centroid.sv",
     "rtl/cordic.sv",
+    "rtl/rst_mux.sv",
     "rtl/rst_sync.sv",
     "rtl/regfile.sv",
     "rtl/clk_mux.sv",

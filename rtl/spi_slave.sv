@@ -28,6 +28,7 @@ module spi_slave (
 
   logic        cs_n_sync;
   logic        frame_ok;
+  logic        frame_rst_n;
   logic        sclk_rst_n;
   logic        sclk_n;
   logic [5:0]  bit_count;
@@ -77,7 +78,17 @@ module spi_slave (
     end
   end
 
-  assign sclk_rst_n = test_mode ? rst_in_n : (rst_in_n & ~cs_n & frame_ok);
+  // In func the frame reset; in shift and capture RST_N alone. The select is a cell of its own
+  // (rst_mux), so that with TEST_MODE = 1 timing sees no path from CS_N or frame_ok: merged into
+  // one gate with the frame reset, CS_N reached the SCLK registers' resets in capture.
+  assign frame_rst_n = rst_in_n & ~cs_n & frame_ok;
+
+  rst_mux u_sclk_rst_mux (
+    .a0  (frame_rst_n),
+    .a1  (rst_in_n),
+    .sel (test_mode),
+    .y   (sclk_rst_n)
+  );
 
   // BIT COUNTER AND COMMAND
   always_ff @(posedge sclk or negedge sclk_rst_n) begin

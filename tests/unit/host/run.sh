@@ -49,7 +49,7 @@ run_test() {
 }
 
 run_test tb_occ tests/unit/host/tb_occ.sv rtl/occ.sv rtl/sync2.sv rtl/clk_mux.sv $CELLS
-run_test tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/regfile.sv rtl/irq_ctl.sv \
+run_test tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/rst_mux.sv rtl/regfile.sv rtl/irq_ctl.sv \
   rtl/sync2.sv rtl/clk_mux.sv rtl/clk_inv.sv $CELLS
 run_test tb_snapshot tests/unit/host/tb_snapshot.sv rtl/snapshot.sv rtl/rst_sync.sv rtl/sync2.sv
 
@@ -71,7 +71,7 @@ run_icarus() {
 }
 
 run_icarus tb_occ tests/unit/host/tb_occ.sv rtl/occ.sv rtl/sync2.sv rtl/clk_mux.sv $CELLS
-run_icarus tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/regfile.sv rtl/irq_ctl.sv \
+run_icarus tb_spi tests/unit/host/tb_spi.sv rtl/spi_slave.sv rtl/rst_mux.sv rtl/regfile.sv rtl/irq_ctl.sv \
   rtl/sync2.sv rtl/clk_mux.sv rtl/clk_inv.sv $CELLS
 run_icarus tb_snapshot tests/unit/host/tb_snapshot.sv rtl/snapshot.sv rtl/rst_sync.sv rtl/sync2.sv
 
