@@ -62,6 +62,10 @@ module centroid (
   logic [12:0] s1_mid;
   logic [11:0] s1_high_b0;
   logic [11:0] s1_high_b1;
+  logic [8:0]  s1_low_q;
+  logic [12:0] s1_mid_q;
+  logic [11:0] s1_high_b0_q;
+  logic [11:0] s1_high_b1_q;
   logic [23:0] s0_fin;
   logic        div_start;
   logic        div_busy;
@@ -180,9 +184,11 @@ module centroid (
   end
 
   // S1 = 512*S0 - Q, split into three parts so that no borrow runs through all 33 bits: as one
-  // subtraction, synthesis made a ripple chain of 70 cells that missed CLK_CORE by 1.4 ns after
-  // the clock tree. Bits [8:0] are -Q[8:0], with a borrow when Q[8:0] is not 0; bits [20:9] take
-  // that borrow; bits [32:21] are formed for both values of their borrow, which then selects one.
+  // subtraction in one cycle, synthesis made a ripple chain of 70 cells that missed CLK_CORE by
+  // 1.4 ns after the clock tree. Bits [8:0] are -Q[8:0], with a borrow when Q[8:0] is not 0; bits
+  // [20:9] take that borrow; bits [32:21] are formed for both values of their borrow. The parts
+  // are registered at fin_valid, and the borrow of bits [20:9] selects the upper part in the next
+  // cycle, div_start, when the divider takes s1.
   assign q_low_nz = |q_acc[8:0];
   assign s1_low = 9'd0 - q_acc[8:0];
   assign s1_mid = {1'b0, s0_acc[11:0]} - {1'b0, q_acc[20:9]} - {12'd0, q_low_nz};
@@ -192,10 +198,15 @@ module centroid (
   // s0_acc holds the final S0 in the cycle after the last sample reaches stage 6.
   always_ff @(posedge gclk) begin
     if (fin_valid) begin
-      s1 <= {s1_mid[12] ? s1_high_b1 : s1_high_b0, s1_mid[11:0], s1_low};
+      s1_low_q <= s1_low;
+      s1_mid_q <= s1_mid;
+      s1_high_b0_q <= s1_high_b0;
+      s1_high_b1_q <= s1_high_b1;
       s0_fin <= s0_acc;
     end
   end
+
+  assign s1 = {s1_mid_q[12] ? s1_high_b1_q : s1_high_b0_q, s1_mid_q[11:0], s1_low_q};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
