@@ -1100,6 +1100,7 @@ Release 1.2: a metal-only ECO
 
 Release 1.2 adds IRQ_EN[3] (DROP_QUIET) and the ID revision 0x02 (interface specification, sections Register map and IRQ) by a change of metal and via masks only on release 1.1's die.
 The bank, its database, GDS and views are release 1.1's.
+Release 1.3 is built from its RTL through every stage (``make signoff``); the targets and scripts of this section stay in the tree and run as at commit 8c0c0d4, outside ``make signoff`` and CI.
 
 Base
 ----
