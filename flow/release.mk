@@ -18,8 +18,10 @@ export THREADS
 
 # The hand-off is written after both sign-off runs, because it takes sign-off's SPEF of each corner.
 # The bank's GDS fill reads its final abstract, so the views come before it.
-# Both levels are built from their RTL; the die's picture is drawn from the final DEF.
-RELEASE_BUILD := bank-final bank-views bank-gds die-final die-gds die-picture
+# Both levels are built from their RTL; the die's picture is drawn from the final DEF. The bank's RTL and flow are
+# release 1.1's, so bank-base-check compares its DEF, netlist, abstract and timing views with release 1.1's
+# checksums (release/1_1/MANIFEST).
+RELEASE_BUILD := bank-final bank-views bank-gds bank-base-check die-final die-gds die-picture
 
 .PHONY: signoff release-record handoff-check release-test
 # Outputs of an earlier run are removed first, so that the record can read nothing stale.
