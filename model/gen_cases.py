@@ -191,6 +191,10 @@ HOLDOFF_PULSES = [
     (3000, (0, 301), (1, 1), (1, -1)),         # the second pulse is just after it: two events
     (4700, (0, 200), (0, 1), (1, -1)),         # power = thr is not above it; thr + 1 is
 ]
+# A negative pulse at thr + 1 whose magnitude is within 4 of the threshold's: |d| - 4 is not above it, and d = -|d|
+# has bit 2 clear. The magnitude of a negative d then rests on every bit of the negation, down to bit 2 (the REF
+# pulses above have it set).
+EDGE_PULSE = 7700
 HOLDOFF_SETTING = 300
 TGT_LAG = 10                                   # target pulses follow the reference pulses by 10 samples
 
@@ -203,9 +207,17 @@ def magnitude_for_power(power):
     return d
 
 
+def magnitude_near_threshold(power, thr):
+    """The smallest |d| with power floor(d^2 / 8192) = power, -|d| with bit 2 clear and |d| - 4 not above thr."""
+    for d in range(magnitude_for_power(power), magnitude_for_power(power) + 64):
+        if (d * d) >> 13 == power and ((-d) & 4) == 0 and ((d - 4) * (d - 4)) >> 13 <= thr:
+            return d
+    raise AssertionError("no |d| within 4 of the threshold %d gives the power %d" % (thr, power))
+
+
 def holdoff_case():
     """Single-sample pulses that probe the threshold compare and the hold-off count to the sample."""
-    scene = synth.Scene(samples=8300, bursts=0, noise=0.0, seed=20)
+    scene = synth.Scene(samples=10500, bursts=0, noise=0.0, seed=20)
     base = dict(BASE_SETTINGS)
     offsets = (base[D.REF_OFFSET], fixed.wrap_s(base[D.TGT_OFFSET], 14))
     thresholds = (base[D.REF_THR], base[D.TGT_THR])
@@ -215,6 +227,9 @@ def holdoff_case():
             for chan in (0, 1):
                 data = offsets[chan] + sign * magnitude_for_power(thresholds[chan] + extra)
                 markers.append((chan, start + position + chan * TGT_LAG, data & 0x3FFF))
+    for chan in (0, 1):
+        data = offsets[chan] - magnitude_near_threshold(thresholds[chan] + 1, thresholds[chan])
+        markers.append((chan, EDGE_PULSE + chan * TGT_LAG, data & 0x3FFF))
     scene.markers = tuple(markers)
     return ("holdoff", "single-sample pulses with ENV 0 at the threshold and at the hold-off's end", scene,
             [(D.ENV, 0), (D.HOLDOFF, HOLDOFF_SETTING), (D.AVG, 0), (D.TMIN, 1000), (D.TMAX, 4000)], [])

@@ -49,7 +49,7 @@ class CommittedCasesTest(unittest.TestCase):
         self.assertEqual(counts, want({"workload": 5, "average": 1, "missed_tgt": 3, "missed_ref": 3,
                                        "overrange": 5, "snapshot": 2, "unwrap": 1, "negative": 1,
                                        "crossing": 2, "busy": 0, "quarter": 2, "moving": 1,
-                                       "holdoff": 1}))
+                                       "holdoff": 2}))
 
 
 if __name__ == "__main__":

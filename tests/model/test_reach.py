@@ -56,10 +56,11 @@ class BusyCaseTest(unittest.TestCase):
 class HoldoffCaseTest(unittest.TestCase):
     def test_events_to_the_sample(self):
         model = case_model("holdoff")
-        # events: 1500, 3000, 3301 (dropped), 4900; 1800 is in the hold-off, 4700 is at the threshold
-        self.assertEqual([log.ref.event_cnt for log in model.pairs], want([1, 2, 4]))
+        # events: 1500, 3000, 3301 (dropped), 4900, 7700; 1800 is in the hold-off, 4700 is at the threshold;
+        # 7700 is a negative pulse one power step above the threshold, within 4 of its magnitude
+        self.assertEqual([log.ref.event_cnt for log in model.pairs], want([1, 2, 4, 5]))
         self.assertEqual((model.read(D.DROP_REF), model.read(D.DROP_TGT)), want((1, 1)))
-        self.assertEqual([log.valid for log in model.pairs], want([False, True, False]))
+        self.assertEqual([log.valid for log in model.pairs], want([False, True, False, True]))
 
 
 if __name__ == "__main__":
