@@ -248,7 +248,7 @@ Release 1.2 is a metal-only change on release 1.1's die (specification, section 
 
 What changes for the host: ID reads 0xBA7E0D02, and IRQ_EN has bit [3], DROP_QUIET (above).
 What changes for the tester: scan chain 3 is one flip-flop longer (864), with IRQ_EN[3] at position 480 (specification, section Scan); the patterns of chains 0 to 2 and 4 to 7 are unchanged, and the ATPG netlist is the hand-off netlist of release 1.2.
-What changes in the layout: the wires and vias of Metal1 to Metal5 and their fill; every cell, the fill cells, the layers under Metal1, TopMetal1, TopMetal2 and the power grid are release 1.1's (runs/release.rst, section Release 1.2).
+What changes in the layout: the wires and vias of Metal1 to Metal5 and their fill; every cell, the fill cells, the layers under Metal1, TopMetal1, TopMetal2 and the power grid are release 1.1's (runs/release_1_2.rst, section Release 1.2).
 
 What does not change: the pads, their order and the pinout, the package and the board, the clocks, the supplies, and the bank with its GDS, abstract LEF and timing views (the run compares them with release 1.1's checksums).
 A board built for release 1.1 takes release 1.2 unchanged.

@@ -5,7 +5,7 @@ Full runs of 3e48446, df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9
 Full run of 3e48446 (release 1.2, repeated on another machine)
 ==============================================================
 
-Release 1.2's run is the full run of 8c0c0d4 (runs/release.rst). Commit 3e48446 differs from 8c0c0d4 in
+Release 1.2's run is the full run of 8c0c0d4 (runs/release_1_2.rst). Commit 3e48446 differs from 8c0c0d4 in
 README.rst and runs/ only. ``make signoff`` from a clean clone of 3e48446 with an empty
 build/ and an empty HOME, THREADS=8, ran on a second machine of the same kind (15 cores, 48 GB) from 00:55:21 to
 04:25:52 UTC on 2026-12-27, wall time 12,631 s; it exits 0. A CI run (``.ci/run``, THREADS=8) shared the machine
