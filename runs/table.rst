@@ -337,3 +337,30 @@ Runs
      - 0
      - 0 (sign-off DRC)
      - flat 53.47% (0.629 mm2 die cells, 0.368 mm2 bank cells, 0.811 mm2 SRAM)
+   * - release 1.3 trial 1 (power envelope, unwrap, host mends; before 5d5d7be)
+     - bateleur_dcr
+     - clock-tree stage
+     - -1.401 (u_centroid.q_acc to s1, func); capture -0.693 (CS_N to miso_c2p reset, placement)
+     - -3.1 (func)
+     - -0.540 (before the ECO)
+     - not routed
+     - not run
+     - flat 49.7% at placement (1,896 um core)
+   * - release 1.3 trial 2 (S1 in three parts in one cycle; 5d5d7be)
+     - bateleur_dcr
+     - placement
+     - -1.084 (u_centroid.q_acc to s1)
+     - -3.1
+     - not judged
+     - not routed
+     - not run
+     - flat 49.7%
+   * - release 1.3 trial 3 (S1's parts registered, reset mux; eb6961b)
+     - bateleur_dcr
+     - clock-tree stage
+     - +0.114 (u_combiner.rnz to mag[23], func)
+     - 0.0
+     - -0.032 (before the ECO)
+     - not routed
+     - not run
+     - flat 49.7% at placement
