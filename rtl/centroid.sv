@@ -45,7 +45,9 @@ module centroid (
   logic [14:0]        e3;
   logic [14:0]        w4;
   logic [23:0]        s0_acc;
-  logic [32:0]        q_acc;
+  logic [23:0]        q_lo;
+  logic               q_cy;
+  logic [8:0]         q_hi;
   logic [14:0]        e_base;
   logic signed [15:0] e_diff;
   logic signed [15:0] e_step;
@@ -162,12 +164,18 @@ module centroid (
 
   // STAGE 6: SUM OF RUNNING SUMS
   // Q = sum of the running sums S0_j = 512*S0 - S1, so S1 = sum(j*w) needs no multiplier.
+  // Q is held as q_lo (bits [23:0]), its carry q_cy and q_hi (bits [32:24]): each sample adds S0_j into q_lo, and
+  // q_hi takes the carry of the sample before, so no carry runs through all 33 bits in one cycle. As one 33-bit
+  // sum, synthesis made a chain of 43 cells that missed CLK_CORE by 0.434 ns after global routing.
+  // Q = {q_hi + q_cy, q_lo} after the last sample; the finish folds q_cy in.
   always_ff @(posedge gclk) begin
     if (valid[5]) begin
       if (j_pipe[5] == 9'd0) begin
-        q_acc <= {9'd0, s0_acc};
+        {q_cy, q_lo} <= {1'b0, s0_acc};
+        q_hi <= 9'd0;
       end else begin
-        q_acc <= q_acc + {9'd0, s0_acc};
+        {q_cy, q_lo} <= {1'b0, q_lo} + {1'b0, s0_acc};
+        q_hi <= q_hi + {8'd0, q_cy};
       end
     end
   end
@@ -189,11 +197,12 @@ module centroid (
   // [20:9] take that borrow; bits [32:21] are formed for both values of their borrow. The parts
   // are registered at fin_valid, and the borrow of bits [20:9] selects the upper part in the next
   // cycle, div_start, when the divider takes s1.
-  assign q_low_nz = |q_acc[8:0];
-  assign s1_low = 9'd0 - q_acc[8:0];
-  assign s1_mid = {1'b0, s0_acc[11:0]} - {1'b0, q_acc[20:9]} - {12'd0, q_low_nz};
-  assign s1_high_b0 = s0_acc[23:12] - q_acc[32:21];
-  assign s1_high_b1 = s0_acc[23:12] - q_acc[32:21] - 12'd1;
+  // Q[32:21] = {q_hi, q_lo[23:21]} + 8*q_cy.
+  assign q_low_nz = |q_lo[8:0];
+  assign s1_low = 9'd0 - q_lo[8:0];
+  assign s1_mid = {1'b0, s0_acc[11:0]} - {1'b0, q_lo[20:9]} - {12'd0, q_low_nz};
+  assign s1_high_b0 = s0_acc[23:12] - {q_hi, q_lo[23:21]} - {8'd0, q_cy, 3'd0};
+  assign s1_high_b1 = s0_acc[23:12] - {q_hi, q_lo[23:21]} - {8'd0, q_cy, 3'd0} - 12'd1;
 
   // s0_acc holds the final S0 in the cycle after the last sample reaches stage 6.
   always_ff @(posedge gclk) begin
