@@ -94,8 +94,8 @@ The floorplan reserves it with a hard placement blockage and obstructions on Met
 * ``SUPPLY`` comment lines for the die's supply shapes nearest to each edge of the square, per net and layer, up to 100 um away: net, layer, ring, strap or rail, edge, gap, width and rectangle in die coordinates.
 
 ``checks/keepout.py`` fails while the abstract and the die disagree on size, position, obstructed layers or supply shapes.
-In the routed database of the closure build (``build/die/6_final.odb``, commit f454a24) the square is 375.94 um, from (1,863.74, 1,861.82) to (2,239.68, 2,237.76) um in die coordinates, and it holds nothing on Cont to TopMetal2.
-The supply shapes beside it (core ring, straps and rails by edge, with layer, width, net and distance) are listed in ``doc/keepout.lef``, which ``flow/keepout_lef.py`` writes from that database; the table of the first pass's 2,560 um die is not repeated here.
+On the 1,896 um core of release 1.3's RTL the square is 379.105 um, from (1,868.74, 1,866.22) to (2,247.84, 2,245.32) um in die coordinates. In the final database of the full run of 53a4aaa it holds no cell, no signal shape and no grid shape (``checks/keepout.py``).
+The supply shapes beside it (core ring, straps and rails by edge, with layer, width, net and distance) are listed in ``doc/keepout.lef``, which ``flow/keepout_lef.py`` wrote from a placed database of the same floorplan; ``checks/keepout.py --abstract`` passes with it on that run's final database.
 
 The bank's outline lies 12 um below the square; its supply pins are the bank's own and are not listed.
 
@@ -256,13 +256,13 @@ A board built for release 1.1 takes release 1.2 unchanged.
 Release 1.3 hand-off
 --------------------
 
-Release 1.3 is built from its RTL through every stage: every layer of the die is new.
-It mends four faults of release 1.2 (specification, sections Capture, Centroid timer, Combiner, Snapshot and Resets).
+Release 1.3 mends four faults of release 1.2 (specification, sections Capture, Centroid timer, Combiner, Snapshot and Resets).
+It is built from its RTL through every stage, so every layer of the die is new. It is not signed off yet (README, section State); what follows holds for its RTL.
 
 What changes for the host:
 
 * ID reads 0xBA7E0D03.
-* REF_THR and TGT_THR are in units of the power envelope, floor(d^2 / 8192) through the low-pass, not of |d|. For a sinusoidal burst of amplitude a, the |d| envelope is 2a/pi and the power envelope a^2/16,384, so a release 1.2 threshold t crosses at a = pi t / 2, and the release 1.3 threshold for the same amplitude is (pi t / 2)^2 / 16,384, about t^2 / 6,640 (t = 510 gives 39). The host chooses thresholds by revision.
+* REF_THR and TGT_THR are in units of the power envelope, floor(d^2 / 8192) through the low-pass, not of abs(d). For a sinusoidal burst of amplitude a, the abs(d) envelope is 2a/pi and the power envelope a^2/16,384, so a release 1.2 threshold t crosses at a = pi t / 2, and the release 1.3 threshold for the same amplitude is (pi t / 2)^2 / 16,384, about t^2 / 6,640 (t = 510 gives 39). The host chooses thresholds by revision.
 * A record of a target that moves more than half a carrier cycle between its pairs gives the mean distance; release 1.2 was off by a fraction of a cycle then. The record's layout is the same, and its mean_dphi lies in -0.5 to 0.5 turn.
 * After DONE cancels an arm, SNAP_PATTERN, SNAP_MASK and SNAP_CTRL.CHAN are taken again only once the compare in CLK_SMP is disarmed, at most 92 ns later (interface specification, section Register map).
 * RST_N low inside an SPI frame now leaves the rest of that frame without effect. The first frame after RST_N may start with CS_N falling 40 ns after RST_N rises (10 ns in release 1.2).

@@ -676,33 +676,21 @@ Such a stage can go metastable in capture, and one whole shift cycle must pass b
 The MISO register, clocked through ``clk_inv``, is the last element of a chain, so no rising-edge register follows it in shift.
 In RTL, SCAN_OUT and the bank's ``scan_out`` are tied to 0 and the flow replaces the ties.
 
-Release 1.2 adds one register, IRQ_EN[3], on a spare scan flip-flop (section Release 1.2: a metal-only ECO).
-It joins chain 3 by metal, next to the chain flip-flop nearest to it on its own clock net.
-The other chains keep the order and length of release 1.1.
-Lengths are the flip-flops that ``checks/scan_flush.py`` traces on the sign-off netlists of the full runs of df3bbd7 (release 1.1) and of release 1.2 (runs/release.rst).
+Lengths of releases 1.1 and 1.2 are the flip-flops that ``checks/scan_flush.py`` traces on the sign-off netlists of their full runs.
+Release 1.2 added IRQ_EN[3] to chain 3 by metal (section Release 1.2: a metal-only ECO); release 1.3's RTL is stitched anew by the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 18 54
+   :widths: 16 28 28 28
 
-   * - chain
-     - release 1.1
-     - release 1.2
-     - change
-   * - 0, 1, 2, 4, 5, 6
-     - 863
-     - 863
-     - none
-   * - 3
-     - 863
-     - 864
-     - IRQ_EN[3] (spare ``spare_3_7_dff``) is flip-flop 480, between ``cfg_irq_level[3]`` (479) and ``cfg_irq_en[0]`` (now 481)
-   * - 7
-     - 856
-     - 856
-     - none
-
-The longest chain is 864 and the shortest 856, 0.9% apart.
+   * - chains
+     - release 1.1 (df3bbd7)
+     - release 1.2 (8c0c0d4)
+     - full run of 53a4aaa (release 1.3's RTL; not signed off)
+   * - lengths of chains 0 to 7
+     - 863 each but chain 7, 856
+     - 863 each but chain 3, 864 (IRQ_EN[3] is flip-flop 480), and chain 7, 856
+     - 866 each, from the flow's stitch report at placement (chains 5 to 7: 247, 247 and 249 die flip-flops before the bank's 619, 619 and 617); not traced on a sign-off netlist
 
 Resets
 ======

@@ -26,6 +26,8 @@ close $out
 puts [format "routed: setup %.3f ns, hold %.3f ns; after ECO: setup %.3f ns, hold %.3f ns; %s" \
     $routed_setup $routed_hold $setup $hold $verdict]
 if {$worse} {
+    # The rejected database is kept beside it, so that the cause of the loss can be read afterwards.
+    file copy -force $dir/5_3_eco.odb $dir/5_3_eco_rejected.odb
     file copy -force $dir/5_2_route.odb $dir/5_3_eco.odb
     # The copy keeps the routed database's date; make must see the stage's output as new.
     file mtime $dir/5_3_eco.odb [clock seconds]

@@ -1,11 +1,12 @@
 Release 1.3: four faults of release 1.2, their tests and the trial builds
-=======================================================================
+=========================================================================
 
 Release 1.2's RTL had four faults. Each is mended in the specification (where the arithmetic was the cause), the
 reference model and the RTL, and each has a test in the project's own benches that fails on release 1.2's RTL
 (commit 6a85c01) and passes on release 1.3's. The commits named below carry each fault's input, output and cause.
-The layout of the mended RTL and the figures of its full run are in runs/full_run.rst (section Full run of
-53a4aaa) and runs/release.rst.
+The mended RTL was laid out once, in the full run of 53a4aaa (runs/full_run.rst, section Full run of 53a4aaa):
+its bank is release 1.1's, and its die does not sign off, since the die's ECO lost 5.4 ns of setup after its
+routing and was discarded. Commit e35ce20 shortens the centroid's last carry chain after that run.
 
 The faults and their tests
 --------------------------
@@ -129,7 +130,15 @@ clock-tree parasitics estimates).
    * - parts registered (clock-tree stage)
      - +0.114 ns, u_combiner.rnz to mag[23], 50 cells; hold -0.032 ns (repaired by the ECO)
      - +0.254 ns
-     - the full run, ``make signoff``
+     - the full run of 53a4aaa, ``make signoff``
+   * - full run of 53a4aaa, after global routing
+     - -0.434 ns, u_centroid.s0_acc[1] to q_acc[32], 43 cells
+     - +0.496 ns
+     - (the run went on: routed -0.734 ns; the ECO's result was discarded; final -0.324 ns)
+   * - Q in two parts with a registered carry (e35ce20), after global routing
+     - +0.139 ns, u_centroid.first3 to e3[14], 46 cells
+     - +0.433 ns
+     - stopped in detailed routing
 
 The S1 subtraction is the same RTL as in release 1.2; its 33-bit ripple chain read 4.8 ns of data path in release
 1.2's synthesized netlist and 6.0 ns in the new one (OpenSTA, slow corner, ideal wires): ABC maps against its own

@@ -364,3 +364,30 @@ Runs
      - not routed
      - not run
      - flat 49.7% at placement
+   * - full run of 53a4aaa (release 1.3's RTL)
+     - dft_bank
+     - final database; DEF, netlist and views equal to release 1.1's (bank-base-check)
+     - +0.267 (flow report; release 1.1's sign-off of the same DEF: +0.278)
+     - 0.0
+     - +0.031 (fast, flow report)
+     - 0
+     - 0 (flow DRC)
+     - 0.368 mm2 cells
+   * - full run of 53a4aaa (release 1.3's RTL)
+     - bateleur_dcr
+     - final database, not signed off: the ECO's result discarded (-5.445 ns after its routing)
+     - -0.324 (func, flow parasitics); routed -0.734
+     - -0.3
+     - -0.091 (shift, fast)
+     - 0
+     - 0 (flow DRC after routing)
+     - 1,896 um core
+   * - die build of e35ce20 (the bank of 53a4aaa's run)
+     - bateleur_dcr
+     - global routing; stopped in detailed routing
+     - +0.139 (func)
+     - 0.0
+     - -0.115 (before the ECO)
+     - not read
+     - not run
+     - 1,896 um core
