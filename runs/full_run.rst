@@ -1,6 +1,44 @@
-===========================================================================================================================
-Full runs of 3e48446, df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
-===========================================================================================================================
+====================================================================================================================================
+Full runs of 53a4aaa, 3e48446, df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
+====================================================================================================================================
+
+Full run of 53a4aaa (release 1.3's RTL; the die not signed off)
+===============================================================
+
+``make signoff`` from a clean clone of commit 53a4aaa with an empty build/, THREADS=8, started at 16:35:18 UTC on
+2026-12-27. CI runs (THREADS=4) and, from 17:43 to 18:57, a second die build of commit e35ce20 (THREADS=6, stopped at
+detailed routing) shared the machine, so the step times are long: bank-final 1,807 s, die-final 8,331 s.
+
+- ``dft_bank``: built from the same RTL and flow as release 1.1; ``make bank-base-check`` finds its DEF, netlist,
+  abstract and timing views equal to release 1.1's checksums (PASS on each of the six files).
+- ``bateleur_dcr``, clock-tree stage: setup +0.114 ns (u_combiner.rnz to mag[23]), CLK_SMP +0.254 ns, the same
+  figures as the trial of eb6961b (runs/faults_1_3.rst). After global routing and its repair: -0.434 ns at
+  u_centroid.s0_acc[1] to q_acc[32] (43 cells, the 33-bit sum of running sums).
+- Detailed routing: 0 violations. Routed: setup -0.734 ns, hold -0.028 ns.
+- The ECO (flow/eco.tcl) planned on the routed database: the clock trim (7 gates moved, 52 delay cells), 11 local
+  clock buffers, three passes of upsizing (-0.532 to +0.103 ns), 231 delay cells for hold, 69 for shift,
+  electrical repair (+0.093 ns planned). After its routing (flow/eco_apply.tcl, 0 violations), its own extraction
+  read setup -5.445 ns and hold -1.372 ns, so flow/eco_keep.tcl kept the routed database (reports/5_3_eco_decision.txt:
+  "routed: setup -0.734 ns, hold -0.028 ns; after ECO: setup -5.445 ns, hold -1.372 ns; kept the routed database").
+  eco_keep copied the routed database over the ECO's, so the path that lost 5.4 ns could not be read afterwards;
+  flow/eco_keep.tcl now keeps a rejected database as 5_3_eco_rejected.odb. The cause is not known.
+- On the routed database without the ECO, the trim after routing (flow/eco_retrim.tcl) planned CLK_CORE at 2.941
+  to 3.757 ns and upsized 21 cells (setup -0.734 to -0.055 ns); flow/eco_hold.tcl found 89 register inputs under
+  0.02 ns of hold in shift and 20 in capture, and flow/eco_fix.tcl put 89 delay cells for hold, upsized 11 drivers
+  and buffered 7.
+- The die's final database (flow reports, slow corner): setup -0.324 ns in func and capture (u_combiner.t_per[13]
+  to per_le_max, 14 cells), hold +0.021 ns; in shift hold -0.091 ns (u_spi.read_hold[2] to read_shift[2]). Clock
+  insertion from the pad at slow: CLK_CORE 2.891 to 3.716 ns (0.825 ns), CLK_SMP 2.239 to 3.099 ns (0.860 ns), SCLK
+  2.965 to 3.383 ns. Each misses a sign-off or own-check bar (setup and hold 0 ns, insertion 3.5 ns, skew 0.6 ns),
+  so the die does not sign off. The keep-out check passes on it with the committed abstract.
+
+``make signoff`` went on to the die's GDS (die-gds) and picture, and started ``signoff run`` at ``dft_bank``; the run had not finished at this commit, so runs/release.rst of its checkout is not written, and no sign-off verdict is recorded here.
+
+Commit e35ce20 (after this run) splits the sum of running sums (u_centroid.q_lo, q_cy, q_hi) so that no carry runs
+through 33 bits in a cycle. The second die build of it (the bank's outputs of this run copied in) read CLK_CORE
+setup +0.245 ns at the clock-tree stage (u_combiner.sum_mc[1] to cy_sum) and +0.139 ns after global routing
+(u_centroid.first3 to e3[14], the envelope recursion), CLK_SMP +0.433 ns, and was stopped in detailed routing; it
+was not laid out to the end.
 
 Full run of 3e48446 (release 1.2, repeated on another machine)
 ==============================================================
