@@ -32,7 +32,7 @@ detailed routing) shared the machine, so the step times are long: bank-final 1,8
   2.965 to 3.383 ns. Each misses a sign-off or own-check bar (setup and hold 0 ns, insertion 3.5 ns, skew 0.6 ns),
   so the die does not sign off. The keep-out check passes on it with the committed abstract.
 
-``make signoff`` went on to the die's GDS (die-gds) and picture, and started ``signoff run`` at ``dft_bank``; the run had not finished at this commit, so runs/release.rst of its checkout is not written, and no sign-off verdict is recorded here.
+``make signoff`` went on to the die's GDS (die-gds) and picture. ``signoff run signoff/dft_bank.toml --record`` gives SIGNOFF PASS, 27 checks (1,329 s). The die's ``signoff run`` had started but not finished at this commit, so runs/release.rst of the run's checkout is not written, and no sign-off verdict of the die is recorded here.
 
 Commit e35ce20 (after this run) splits the sum of running sums (u_centroid.q_lo, q_cy, q_hi) so that no carry runs
 through 33 bits in a cycle. The second die build of it (the bank's outputs of this run copied in) read CLK_CORE
