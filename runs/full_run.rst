@@ -20,8 +20,14 @@ detailed routing) shared the machine, so the step times are long: bank-final 1,8
   electrical repair (+0.093 ns planned). After its routing (flow/eco_apply.tcl, 0 violations), its own extraction
   read setup -5.445 ns and hold -1.372 ns, so flow/eco_keep.tcl kept the routed database (reports/5_3_eco_decision.txt:
   "routed: setup -0.734 ns, hold -0.028 ns; after ECO: setup -5.445 ns, hold -1.372 ns; kept the routed database").
-  eco_keep copied the routed database over the ECO's, so the path that lost 5.4 ns could not be read afterwards;
-  flow/eco_keep.tcl now keeps a rejected database as 5_3_eco_rejected.odb. The cause is not known.
+  eco_keep copied the routed database over the ECO's, so the path could not be read in the run; flow/eco_keep.tcl
+  now keeps a rejected database as 5_3_eco_rejected.odb. The ECO stage was run again by hand (the Makefile's
+  recipe, THREADS=6) on a copy of the run's routed die with that eco_keep.tcl: it gives the same figures (-5.445 ns,
+  -1.372 ns), and the kept database's worst path at slow (flow/report.tcl and report_checks with its own SPEF) is
+  u_combiner.t_per[13] to per_le_max: the launch clock arrives at 4.326 ns against 2.617 ns at the capture register,
+  t_per[13]'s output drives 0.930 pF with a 5.824 ns slew (3.758 ns), and a buffer further on (wire8712, buf_8)
+  drives 0.938 pF. So the ECO's routing made at least two signal nets and a clock branch far longer than on the
+  routed database, where the same endpoint ends at -0.324 ns. Which ECO edit or reroute did it was not found.
 - On the routed database without the ECO, the trim after routing (flow/eco_retrim.tcl) planned CLK_CORE at 2.941
   to 3.757 ns and upsized 21 cells (setup -0.734 to -0.055 ns); flow/eco_hold.tcl found 89 register inputs under
   0.02 ns of hold in shift and 20 in capture, and flow/eco_fix.tcl put 89 delay cells for hold, upsized 11 drivers
