@@ -38,7 +38,14 @@ detailed routing) shared the machine, so the step times are long: bank-final 1,8
   2.965 to 3.383 ns. Each misses a sign-off or own-check bar (setup and hold 0 ns, insertion 3.5 ns, skew 0.6 ns),
   so the die does not sign off. The keep-out check passes on it with the committed abstract.
 
-``make signoff`` went on to the die's GDS (die-gds) and picture. ``signoff run signoff/dft_bank.toml --record`` gives SIGNOFF PASS, 27 checks (1,329 s). The die's ``signoff run`` had started but not finished at this commit, so runs/release.rst of the run's checkout is not written, and no sign-off verdict of the die is recorded here.
+``make signoff`` went on to the die's GDS (die-gds) and picture. ``signoff run signoff/dft_bank.toml --record`` gives SIGNOFF PASS, 27 checks (1,329 s). The die's ``signoff run`` had not finished at this commit, so runs/release.rst of the run's checkout is not
+written. Its log so far (build/release/signoff_bateleur_dcr.log of the run): FAIL slack, 52 of 57 items (setup
+-0.32355 ns in func and capture at slow, u_combiner.t_per[13] to per_le_max, 1 endpoint; hold in shift -0.00371,
+-0.05815 and -0.090751 ns at slow, typical and fast, u_spi.read_hold[2] to read_shift[2], 3, 17 and 33 endpoints);
+FAIL clocks, 21 of 24 items (clock-pin slew 281.48 ps at typical against 150 ps, u_combiner.ctx_ev[5]/CLK, 19 of
+5,086 pins, in every mode: the ECO's local clock buffers went with its result); PASS design, size, structure,
+antenna, placement, bench, grid, crossings, equiv, parasitics, electrical, corners, coverage, macros, sdc,
+exceptions, constrained, routing, power, gatesim, mutants, rtl and lvs.
 
 Commit e35ce20 (after this run) splits the sum of running sums (u_centroid.q_lo, q_cy, q_hi) so that no carry runs
 through 33 bits in a cycle. The second die build of it (the bank's outputs of this run copied in) read CLK_CORE
