@@ -155,7 +155,7 @@ build/$(1)/5_2_route.odb: build/$(1)/.route.md5
 	LEVEL=$(2) $$(OPENROAD) flow/droute.tcl 2>&1 | tee build/$(1)/5_2_route.log > /dev/null
 
 build/$(1)/.eco.md5: build/$(1)/5_2_route.odb FORCE
-	$$(call update,$$< flow/eco.tcl flow/eco_mode.tcl flow/eco_limits.tcl flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/eco_trim_apply.tcl flow/eco_retrim.tcl flow/eco_setup.tcl flow/spef_trim.py flow/eco_clock.tcl flow/eco_apply.tcl flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_keep.tcl flow/extract.tcl flow/common/antenna.tcl $$(wildcard flow/$(1)/grt_layers.tcl) $$(COMMON) constraints/$(2).func.sdc constraints/$(2).shift.sdc constraints/$(2).capture.sdc)
+	$$(call update,$$< flow/eco.tcl flow/eco_mode.tcl flow/eco_limits.tcl flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/eco_trim_apply.tcl flow/eco_retrim.tcl flow/eco_setup.tcl flow/spef_trim.py flow/eco_clock.tcl flow/eco_apply.tcl flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_keep.tcl flow/extract.tcl flow/common/antenna.tcl $$(wildcard flow/$(1)/grt_layers.tcl flow/$(1)/eco_route.tcl) $$(COMMON) constraints/$(2).func.sdc constraints/$(2).shift.sdc constraints/$(2).capture.sdc)
 # The ECO (flow/eco.tcl) plans its edits on the routed database under the functional constraints, with the misses
 # of shift and capture read first by flow/eco_mode.tcl and the clock pins over the slew limit by
 # flow/eco_clock.tcl; flow/eco_apply.tcl makes them and routes the touched nets.

@@ -51,6 +51,12 @@ set_grt_adjustments $level
 if {[file exists $root/flow/[file tail [level_dir $level]]/grt_layers.tcl]} {
     source $root/flow/[file tail [level_dir $level]]/grt_layers.tcl
 }
+# A level's own settings for the ECO's routing (flow/die/eco_route.tcl): layer adjustments, and
+# ::eco_lock_net_length, the pin-box half-perimeter (um) of a net whose cells stay locked in legalization.
+set ::eco_lock_net_length 0
+if {[file exists $root/flow/[file tail [level_dir $level]]/eco_route.tcl]} {
+    source $root/flow/[file tail [level_dir $level]]/eco_route.tcl
+}
 global_route -start_incremental
 
 foreach item $resizes {
@@ -167,6 +173,24 @@ proc near_changed {inst} {
     }
     return 0
 }
+# A neighbour on a long net stays locked (::eco_lock_net_length > 0): moving it would remove that net's wires, and
+# the incremental router, which routes the touched nets around the others' wires, may then take a long detour.
+proc on_long_net {inst} {
+    if {$::eco_lock_net_length <= 0} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] > [dbu $::eco_lock_net_length]} {
+            return 1
+        }
+    }
+    return 0
+}
 set locked {}
 set free 0
 foreach inst [[block] getInsts] {
@@ -175,7 +199,7 @@ foreach inst [[block] getInsts] {
         [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
         continue
     }
-    if {[near_changed $inst]} {
+    if {[near_changed $inst] && ![on_long_net $inst]} {
         incr free
     } else {
         $inst setPlacementStatus LOCKED
@@ -239,6 +263,32 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $dir/reports/${tag}_congestion.rpt
+# Detours of the incremental global route: a touched net whose guides reach more than 100 um beyond its pins'
+# half-perimeter. The count is printed for the log; it changes nothing.
+set detours {}
+dict for {name net} $touched {
+    set pins [$net getTermBBox]
+    set xs {}
+    set ys {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set reach [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys]}]
+    set extra [expr {($reach - [$pins dx] - [$pins dy]) / double([dbu 1])}]
+    if {$extra > 100} {
+        lappend detours [list $extra $name]
+    }
+}
+set detours [lsort -real -decreasing -index 0 $detours]
+puts [format "ECO global routing: %d of %d touched nets reach more than 100 um beyond their pins%s" \
+    [llength $detours] [dict size $touched] \
+    [expr {[llength $detours] ? [format "; the most %.0f um (%s)" {*}[lindex $detours 0]] : ""}]]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set route_args [list -output_drc $dir/reports/${tag}_drc.rpt -verbose 1]
