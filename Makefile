@@ -446,6 +446,9 @@ ci-floorplan: build/die/4_place.odb build/bank/4_place.odb
 	checks/floorplan_targets.py --placed build/die/4_place.odb build/bank/4_place.odb
 	checks/pad_order.py build/die/4_place.odb
 	checks/keepout.py build/die/4_place.odb
+	LEVEL=bateleur_dcr $(OPENROAD) flow/power_sources.tcl > build/die/power_sources.log 2>&1
+	grep '^sources\.' build/die/power_sources.log > build/die/power_sources.txt
+	checks/power_sources.py build/die/power_sources.txt signoff/bateleur_dcr.toml
 
 # The metal-only ECO of release 1.2 on release 1.1's die, with its own tests (the base against its MANIFEST, the
 # patch and its proof, bad patches, the mask comparison). It ran in CI up to commit 6a85c01 and is not part of `ci`.

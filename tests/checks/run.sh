@@ -2,7 +2,7 @@
 # Runs each project check once on a good input and once on a bad one, and asserts the verdict and the message.
 # Inputs are written under build/checks/cases (CHECKS_OUT if set) from the generators and netlists in this folder.
 # Arguments name the sections to run (pad_order utilization keepout ir_total clock_flat scan_flush two_pulse
-# floorplan constraints); with none, every section runs.
+# floorplan constraints power_sources); with none, every section runs.
 set -u
 cd "$(dirname "$0")/../.."
 HERE=tests/checks
@@ -354,6 +354,17 @@ TCL
         echo "FAILED constraints: $bank_odb is missing (make ci-flow builds it)"
         failures=$((failures + 1))
     fi
+fi
+
+if section power_sources; then
+    # The [power] table of the 1,896 um core passes; that of the 1,880 um core, whose VDD and VSS points lie off
+    # the new ring, fails; so do a points file with an unparsed line and a missing file.
+    P=$CASES/power_sources
+    expect PASS "20 supply points of 4 nets" checks/power_sources.py $P/points.txt $P/good.toml
+    expect FAIL "12 of the configuration's supply points differ" checks/power_sources.py $P/points.txt $P/bad.toml
+    { cat $P/points.txt; echo "ring VDD 2269.34"; } >"$OUT/points_unparsed.txt"
+    expect FAIL "unparsed line: ring VDD" checks/power_sources.py "$OUT/points_unparsed.txt" $P/good.toml
+    expect FAIL "cannot read the inputs" checks/power_sources.py "$OUT/missing.txt" $P/good.toml
 fi
 
 if [ $failures -ne 0 ]; then
