@@ -1,6 +1,69 @@
-====================================================================================================================================
-Full runs of 53a4aaa, 3e48446, df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
-====================================================================================================================================
+=============================================================================================================================================
+Full runs of 97828b7, 53a4aaa, 3e48446, df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
+=============================================================================================================================================
+
+Full run of 97828b7 (release 1.3's layout; exit criteria 1 and 3 not met)
+=========================================================================
+
+``make signoff`` in a clean clone of commit 97828b7, THREADS=8, from 23:33:04 UTC on 2026-12-27. Its build/
+already held stages built by make in the same clone: the die from synthesis through detailed routing
+(``make die-route`` at commit 54b716e, 21:41 to 23:22 UTC, THREADS=8; 97828b7 changes no input of those stages),
+and the bank's stages, copied from an earlier build of the same flow. ``make signoff`` reran the bank's ECO stage,
+whose inputs 97828b7 changes; it wrote the same database, so the bank's later stages did not run again. Two CI runs
+(THREADS=4, to 00:38 and from 01:41), short report sessions on copies of the run's databases, and from 01:54 the
+IR check below shared the machine. No tracked file of the clone was changed during the run (an untracked report
+script stood in its flow/ folder for a few minutes; no step reads it).
+
+- ``dft_bank``: ``make bank-base-check`` finds its DEF, netlist, abstract and timing views equal to release 1.1's
+  checksums (PASS on each of the six files). ``signoff run --record``: SIGNOFF PASS, 27 checks (1,099 s).
+- ``bateleur_dcr``, flow stages (flow reports at slow; func unless named): clock-tree stage setup +0.245 ns
+  (u_combiner.sum_mc[1] to cy_sum), CLK_SMP +0.282 ns; after global routing and its repair +0.139 ns
+  (u_centroid.first3 to e3[14]); detailed routing 0 violations, 2,612 mm of wire; routed setup -0.095 ns, hold
+  -0.076 ns.
+- The ECO (flow/eco.tcl) planned on the routed database: the clock trim (1 gate moved, 41 delay cells), 3 local
+  clock buffers, two passes of upsizing (4 cells; -0.095 to +0.294 ns), 62 delay cells for hold, 118 for shift, 26
+  cells upsized and 21 buffers for slew and capacitance. flow/eco_apply.tcl made it with the die's ECO routing
+  settings of 97828b7: 25 cells resized and 246 inserted, 2,117 neighbours free to move and 31,177 locked, 1,056
+  nets touched; 25 of them reach more than 100 um beyond their pins in the global route (at most 305 um); 0 DRC and
+  0 antenna violations. Its own extraction reads setup +0.295 ns and hold +0.004 ns, and flow/eco_keep.tcl kept it
+  (reports/5_3_eco_decision.txt).
+- After the ECO's routing: the trim (flow/eco_retrim.tcl) read CLK_CORE at 3.129 to 3.739 ns against its window of
+  3.220 to 3.620 ns, moved 1 gate and put 13 delay points on CLK_CORE and 1 on SCLK (planned 3.162 to 3.676 ns); in
+  shift it put 0.139 ns on the SCAN_CLK input of the CLK_SMP multiplexer, and found the SCLK multiplexer's tree
+  0.177 ns over its ceiling with no shorter cell in that input's chain. flow/eco_hold.tcl found 2 register inputs
+  under 0.02 ns of hold in shift and in capture, and flow/eco_fix.tcl upsized 2 drivers (capacitance) and put 6
+  delay cells for hold.
+- The die's final database (flow reports): setup +0.295 ns in func (bin_rd_addr[2] to bin_rd_data[11]), +0.268 ns in
+  shift and capture (RST_N to u_pair_ctl.tgt_free_req[0], recovery); hold +0.022 ns in every mode at fast. Clock
+  insertion at slow in func: CLK_CORE 3.094 to 3.625 ns (the bank counted by its pin plus its mean), CLK_SMP 2.503
+  to 2.913 ns, SCLK 3.164 to 3.387 ns; in shift SCAN_CLK 2.906 to 3.629 ns.
+- The die's sign-off (``signoff run signoff/bateleur_dcr.toml --record``, 3,377 s): SIGNOFF FAIL, 27 checks passed;
+  failed ``clocks`` (21 of 24 items: the clock-pin slew at typical, 205.24 ps at scan_lockup_3/GATE_N against 150
+  ps, 1 of 5,087 pins, in func, shift and capture) and ``ir`` (an error: the [power] feed point ['TopMetal1',
+  2261.18, 1240.0] lies on no wire of VDD; the points were those of the 1,880 um core). Passed: design, size,
+  placement, structure, antenna, grid, bench, parasitics, equiv, crossings, electrical, slack (setup +0.295 ns in
+  func and +0.268 ns in shift and capture at slow; hold +0.022 ns at fast in every mode), corners, coverage, macros,
+  sdc, exceptions, constrained, routing, power (31.2 mW), gatesim, mutants (86.7%), rtl, lvs, drc and levels. Not
+  applicable: lock (the clone has no locked limits beside it), frozen, rebuilt, faults and record.
+- After the run, on the same build: flow/power_sources.tcl on the die's grid stage gives the points of the 1,896 um
+  core (commit 9036b9f), and ``signoff run signoff/bateleur_dcr.toml --only ir`` at commit 6ec16fc gives SIGNOFF
+  PARTIAL with ``ir`` PASS (2 of 2 items, 724 s; die drop 0.25%, 2.98 mV); ``checks/ir_total.py`` on its output and
+  the bank's sign-off passes: VDD 4.02 mV (0.33%), VSS 3.47 mV (0.29%), bar 3%.
+- The hand-off and the own checks: hand-off read-back PASS (25 views); utilization PASS, 53.24% (target 53%);
+  keep-out PASS; pad order PASS (49 of 49); floorplan targets PASS (7 of 7); scan flush PASS at the die (8 chains of
+  860 to 867 flip-flops, 10 off chain, 90 spare) and the bank (3 chains of 617 to 619, 24 spare);
+  ``checks/clock_flat.py`` FAIL: CLK_CORE 3.094 to 3.638 ns in func and capture (latest
+  u_bank/g_lane[1].u_lane.pi[31]), CLK_SMP 2.503 to 2.913 ns, SCLK 3.163 to 3.387 ns, SCAN_CLK in shift 2.906 to
+  3.629 ns (skew 0.723 ns, latest u_spi.read_shift[30]), at slow; at fast 0.306, 0.185, 0.127 and 0.314 ns; flat
+  setup +0.268 ns, flat hold +0.022 ns. Two pulses PASS (3 captures per controller at slow and fast, 1,105 s).
+  ``checks/ir_total.py`` FAIL in the run: sign-off's ``ir`` had not run.
+- Exit criteria, as the record reads them: 1 is not met (the die's ``clocks`` and ``ir``), 2 is met, 3 is not met.
+  ``signoff run --release`` was not run: the run makes no release.
+- Hold cells at the die's ECO: 62 for hold and 118 for shift in the ECO, 6 after its routing (186).
+- Picture: runs/pictures/run_97828b7_bateleur_dcr_final.png, drawn by the run (66 die and 24 bank spare clusters
+  marked). runs/pictures/bateleur_dcr_final.png stays release 1.2's.
+
+``make signoff`` exits non-zero (wall time 9,332 s). Its record is runs/release.rst.
 
 Full run of 53a4aaa (release 1.3's RTL; the die not signed off)
 ===============================================================
