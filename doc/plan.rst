@@ -686,11 +686,11 @@ Release 1.2 added IRQ_EN[3] to chain 3 by metal (section Release 1.2: a metal-on
    * - chains
      - release 1.1 (df3bbd7)
      - release 1.2 (8c0c0d4)
-     - full run of 53a4aaa (release 1.3's RTL; not signed off)
+     - full run of 97828b7 (release 1.3's layout; not signed off)
    * - lengths of chains 0 to 7
      - 863 each but chain 7, 856
      - 863 each but chain 3, 864 (IRQ_EN[3] is flip-flop 480), and chain 7, 856
-     - 866 each, from the flow's stitch report at placement (chains 5 to 7: 247, 247 and 249 die flip-flops before the bank's 619, 619 and 617); not traced on a sign-off netlist
+     - 867 each but chain 7, 860 (``checks/scan_flush.py`` on the sign-off netlists; shift latency 866 cycles on chain 1); 10 flip-flops off chain and 90 spare
 
 Resets
 ======
