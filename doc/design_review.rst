@@ -52,8 +52,8 @@ A row is open when it needs a run that has not been made, or when its run fails.
    * - O4, L1
      - The SCLK reset synchronizer needs two SCLK edges after RST_N, so the first bits of a frame are lost. A frame cut by CS_N after 20 bits leaves the bit counter offset for every later frame.
      - high
-     - The SCLK domain's bit counter and frame state clear asynchronously while RST_N is low or CS_N is high, and release while SCLK is idle. Writes and pops commit only after the last data bit. In test mode only RST_N resets the domain.
-     - Closed by die bench ``regs`` (frame cut by CS_N) and ``reset`` (first frame 10 ns after RST_N) at a6362e8.
+     - The SCLK domain's bit counter and frame state clear asynchronously while RST_N is low or CS_N is high. After RST_N they stay cleared until CLK_CORE has seen CS_N high (frame_ok), so the rest of a frame in which RST_N was low has no effect; the domain is then released by CS_N falling. Writes and pops commit only after the last data bit. In test mode only RST_N resets the domain.
+     - Closed by die bench ``regs`` (frame cut by CS_N) and ``reset`` (RST_N inside a frame, case ``rst_in_frame``; first frame 40 ns after RST_N, the stated minimum) at 6ec16fc.
    * - O5, L4
      - A host read of CAR2 in cycle 700 of a pair takes lane 2's only port, or waits up to 17 us while MISO shifts stale data. A write taken one cycle before ``pair_start`` reaches WIN with the first read.
      - medium

@@ -416,7 +416,7 @@ Where requests meet
    * - snapshot armed while CTRL.EN = 0
      - The compare runs on the raw ADC words whatever EN is. After a match, the kept pair is the first pair that forms after EN is set. ARM and DONE read 0 from the match until the pair is kept.
    * - snapshot armed again while DONE = 1
-     - ARM is taken and the compare runs, but no pair is kept until DONE is cleared. The first match after DONE clears keeps the next pair.
+     - ARM is taken, and the compare starts when DONE is cleared. The first match after that keeps the next pair.
    * - ARM written while ARM = 1, or after the match and before the pair is kept, or while the snapshot is disarming after a DONE write
      - Ignored.
    * - DONE written with 1 while ARM = 1
