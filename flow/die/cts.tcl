@@ -45,3 +45,6 @@ foreach pair $detached {
 
 # The ADC input registers get a clock branch of their own.
 source [file dirname [info script]]/cts_adc_clock.tcl
+
+# The die's versions of steps 3a (late gates) and 4 (local buffers) of flow/common/clock_balance.tcl.
+source [file dirname [info script]]/cts_tree.tcl
