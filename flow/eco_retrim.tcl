@@ -357,13 +357,16 @@ puts $out [format "# CLK_CORE tree %.3f to %.3f ns, bank %.3f to %.3f ns; window
     [tcl::mathfunc::min {*}$core] [tcl::mathfunc::max {*}$core] [expr {$bank_arrival + $bank_low}] \
     [expr {$bank_arrival + $bank_high}] $bottom $top]
 
-# The delay cells in front of a multiplexer's A1, from A1 upward (the ECO names them eco_trim*).
+# The delay cells in front of a multiplexer's A1, from A1 upward: the ECO's (eco_trim*) and the clock-tree stage's
+# shift balancing's (scan_clk_delay_*, flow/die/shift_balance.tcl). In the full run of 706db14 the SCLK tree lay
+# 0.284 ns over the ceiling in shift, behind two sg13g2_dlygate4sd1_1 of the clock-tree stage and no ECO cell, and
+# this step found nothing to shorten; the die's shift skew was then 0.673 ns (bar 0.6 ns).
 proc a1_chain {mux} {
     set chain {}
     set net [[[block] findITerm $mux/A1] getNet]
     while {1} {
         set driver [net_driver $net]
-        if {$driver eq "" || ![string match "eco_trim*" [[$driver getInst] getName]]} {
+        if {$driver eq "" || ![regexp {^(eco_trim|scan_clk_delay_)} [[$driver getInst] getName]]} {
             break
         }
         lappend chain [$driver getInst]
@@ -385,50 +388,60 @@ foreach mux {u_occ_smp.u_occ_mux.u_mux u_sclk_mux.u_mux} {
     set x_pin [get_pins $mux/X]
     if {$late > $ceiling + 0.01} {
         # Too late: each cell of the chain is tried at each shorter cell, alone, and the one that brings the tree's
-        # latest closest under the ceiling, without its earliest dropping under the bottom, is kept.
-        set excess [expr {$late - $ceiling}]
-        set fits {}
-        set short {}
-        foreach inst [a1_chain $mux] {
-            set master [[$inst getMaster] getName]
-            set index [lsearch $ladder $master]
-            if {$index < 0} {
-                continue
-            }
-            foreach cell [lrange $ladder [expr {$index + 1}] end] {
-                set before [get_property $x_pin arrival_max_rise]
-                replace_cell [get_cells [$inst getName]] $cell
-                set gain [expr {$before - [get_property $x_pin arrival_max_rise]}]
-                replace_cell [get_cells [$inst getName]] $master
-                if {$early - $gain < $bottom} {
+        # latest closest under the ceiling, without its earliest dropping under the bottom, is kept. While the tree
+        # stays over the ceiling, the next cell of the chain is tried the same way.
+        set resized {}
+        while {$late > $ceiling + 0.01} {
+            set excess [expr {$late - $ceiling}]
+            set fits {}
+            set short {}
+            foreach inst [a1_chain $mux] {
+                if {[$inst getName] in $resized} {
                     continue
                 }
-                if {$late - $gain <= $ceiling} {
-                    lappend fits [list [$inst getName] $cell $gain]
-                } else {
-                    lappend short [list [$inst getName] $cell $gain]
+                set master [[$inst getMaster] getName]
+                set index [lsearch $ladder $master]
+                if {$index < 0} {
+                    continue
+                }
+                foreach cell [lrange $ladder [expr {$index + 1}] end] {
+                    set before [get_property $x_pin arrival_max_rise]
+                    replace_cell [get_cells [$inst getName]] $cell
+                    set gain [expr {$before - [get_property $x_pin arrival_max_rise]}]
+                    replace_cell [get_cells [$inst getName]] $master
+                    if {$early - $gain < $bottom} {
+                        continue
+                    }
+                    if {$late - $gain <= $ceiling} {
+                        lappend fits [list [$inst getName] $cell $gain]
+                    } else {
+                        lappend short [list [$inst getName] $cell $gain]
+                    }
                 }
             }
+            # The smallest gain that fits, or else the largest gain.
+            set best ""
+            if {[llength $fits]} {
+                set best [lindex [lsort -real -index 2 $fits] 0]
+            } elseif {[llength $short]} {
+                set best [lindex [lsort -real -decreasing -index 2 $short] 0]
+            }
+            if {$best eq ""} {
+                puts [format "retrim shift: %s: %.3f ns over the ceiling; no shorter cell in its A1 chain helps" $mux $excess]
+                puts $out [format "# %s: %.3f ns over the ceiling; no shorter cell in its A1 chain helps" $mux $excess]
+                break
+            }
+            lassign $best name cell gain
+            replace_cell [get_cells $name] $cell
+            lappend resized $name
+            puts $out [list resize $name $cell]
+            set early [expr {$early - $gain}]
+            set late [expr {$late - $gain}]
+            puts [format "retrim shift: %s: %s to %s, %.3f ns earlier; tree then %.3f to %.3f ns" $mux $name $cell $gain \
+                $early $late]
+            puts $out [format "# %s: %s to %s, %.3f ns earlier; tree then %.3f to %.3f ns" $mux $name $cell $gain \
+                $early $late]
         }
-        # The smallest gain that fits, or else the largest gain.
-        set best ""
-        if {[llength $fits]} {
-            set best [lindex [lsort -real -index 2 $fits] 0]
-        } elseif {[llength $short]} {
-            set best [lindex [lsort -real -decreasing -index 2 $short] 0]
-        }
-        if {$best eq ""} {
-            puts [format "retrim shift: %s: %.3f ns over the ceiling; no shorter cell in its A1 chain helps" $mux $excess]
-            puts $out [format "# %s: %.3f ns over the ceiling; no shorter cell in its A1 chain helps" $mux $excess]
-            continue
-        }
-        lassign $best name cell gain
-        replace_cell [get_cells $name] $cell
-        puts $out [list resize $name $cell]
-        puts [format "retrim shift: %s: %s to %s, %.3f ns earlier; tree then %.3f to %.3f ns" $mux $name $cell $gain \
-            [expr {$early - $gain}] [expr {$late - $gain}]]
-        puts $out [format "# %s: %s to %s, %.3f ns earlier; tree then %.3f to %.3f ns" $mux $name $cell $gain \
-            [expr {$early - $gain}] [expr {$late - $gain}]]
     } elseif {$early < $bottom - 0.01 || ($mux eq "u_occ_smp.u_occ_mux.u_mux" && $late < $ceiling - 0.06)} {
         # Too early: delay on A1, with the tree's latest kept under the ceiling. The CLK_SMP tree is raised to the
         # ceiling: its registers feed the CLK_CORE synchronizers (ref_win_s, tgt_win_s, ref_win_event), which
