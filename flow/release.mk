@@ -16,11 +16,7 @@ RELEASE := build/release
 THREADS ?= 8
 export THREADS
 
-# The two sign-off runs go side by side: each reads its own level's build and writes its own folder, and the die's
-# reads the bank's views, not the bank's sign-off (its DRC alone took 56 minutes of the die's 86 in the full run of
-# 97828b7). Both renew their rows of runs/signoff.csv (--record); the bank's figures are the same in every run of
-# release 1.1's bank, and its run ends first. A failed bank run still fails the target. The hand-off is written
-# after both sign-off runs, because it takes sign-off's SPEF of each corner.
+# The hand-off is written after both sign-off runs, because it takes sign-off's SPEF of each corner.
 # The bank's GDS fill reads its final abstract, so the views come before it.
 # Both levels are built from their RTL; the die's picture is drawn from the final DEF. The bank's RTL and flow are
 # release 1.1's, so bank-base-check compares its DEF, netlist, abstract and timing views with release 1.1's
@@ -57,9 +53,8 @@ signoff:
 	for target in $(RELEASE_BUILD); do \
 	  step $$target $(MAKE) --no-print-directory $$target || built=0; \
 	done; \
-	step signoff_dft_bank signoff run signoff/dft_bank.toml --record --out build/signoff/dft_bank & bank_pid=$$!; \
+	step signoff_dft_bank signoff run signoff/dft_bank.toml --record --out build/signoff/dft_bank; \
 	step signoff_bateleur_dcr signoff run signoff/bateleur_dcr.toml --record --out build/signoff/bateleur_dcr; \
-	wait $$bank_pid || failed=1; \
 	check="python3 flow/handoff_check.py --handoff build/handoff --build build --work build/handoff_check"; \
 	if step handoff $(MAKE) --no-print-directory handoff; then step handoff_check $$check; \
 	else printf 'handoff_check\t-\t0\tnot run: no hand-off\t%s\n' "$$check" >> $(RELEASE)/steps.tsv; fi; \
