@@ -1,6 +1,91 @@
-=============================================================================================================================================
-Full runs of 97828b7, 53a4aaa, 3e48446, df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
-=============================================================================================================================================
+===============================================================================================================================================================
+Full runs of 83b1ee6, 706db14, 97828b7, 53a4aaa, 3e48446, df3bbd7, 1d3018f, 74409ba, cd11bca, bb06070, 720f28a, 54b9dcb, 56a4152 and e30d618, trials and reruns
+===============================================================================================================================================================
+
+Full run of 83b1ee6 (exit criteria 2 and 3 met; the die's sign-off spoilt by the side-by-side runs)
+===================================================================================================
+
+``make signoff`` in a clean clone of commit 83b1ee6, THREADS=8, from 06:49:30 UTC on 2026-12-28. Its build/ held
+copies of the full run of 706db14's bank and die stages through detailed routing; 83b1ee6 changes
+flow/eco_retrim.tcl (commit a7f9816) and flow/release.mk, so make ran both levels' ECO stage and everything after
+it. The full run of 706db14's die sign-off (at the lowest priority from 07:50 UTC) and short report sessions shared
+the machine. No tracked file of the clone was changed during the run.
+
+- ``dft_bank``: the ECO stage ran again (356 s) and wrote the same design: ``make bank-base-check`` PASS
+  (release 1.1's checksums). ``signoff run --record``: SIGNOFF PASS, 27 checks (1,301 s).
+- ``bateleur_dcr``: the stages up to detailed routing are those of the full run of 706db14 (above). The ECO made
+  the same plan and kept it (setup +0.160 ns, hold -0.050 ns after its routing). The retrim in shift then resized
+  scan_clk_delay_0 and scan_clk_delay_1 to sg13g2_buf_8 (0.115 and 0.136 ns), which took the SCLK tree from 3.150
+  to 3.565 ns to 2.898 to 3.313 ns in its estimate (0.033 ns over its ceiling). flow/eco_hold.tcl found 63 register
+  inputs under 0.02 ns of hold in shift and 13 in capture; flow/eco_fix.tcl upsized 3 drivers (capacitance) and
+  put 63 delay cells for hold.
+- The die's final database (flow reports): setup +0.175 ns in func and capture (u_bank/pair_done to
+  u_combiner.ctx_s_ref[36]), +0.346 ns in shift (RST_N to cfg_ref_thr[11], recovery); hold +0.025 ns in func and
+  capture, +0.012 ns in shift, at fast. Clock insertion at slow: CLK_CORE 2.959 to 3.409 ns, CLK_SMP 2.566 to
+  2.974 ns, SCLK 2.993 to 3.390 ns; SCAN_CLK in shift 2.813 to 3.317 ns (0.504 ns).
+- The two sign-off runs went side by side (flow/release.mk of 83b1ee6). The die's (5,822 s) gave SIGNOFF FAIL,
+  26 checks passed; failed ``levels`` (no run of dft_bank's own had judged its GDS), ``drc`` (2,304 markers of rule
+  3.1 metal1_pin_Offgrid, from (2,222.58, 1,689.00) um, inside the bank's outline) and ``lvs`` (an error: nothing
+  showed the bank clean). Each of the three reads the bank's sign-off, which the bank's run had emptied and was
+  writing again; commit 9816e94 puts the runs one after the other again. Passed, among them: clocks (clock-pin slew
+  at typical 132.94 ps at most, bar 150 ps), slack (setup +0.175 ns, hold +0.012 ns), electrical, crossings,
+  equiv, gatesim, mutants (86.7%), antenna, routing, grid, ir (die drop 0.125%) and power (11.64 mW on the workload
+  run). Not applicable: lock, frozen, rebuilt, faults and record.
+- Own checks: hand-off read-back PASS (25 views); utilization PASS, 53.39%; keep-out PASS; pad order PASS (49 of
+  49); floorplan targets PASS (7 of 7); scan flush PASS at the die (8 chains of 860 to 867, 10 off chain, 90
+  spare) and the bank (3 chains of 617 to 619); ``checks/clock_flat.py`` PASS: worst insertion 3.409 ns (CLK_CORE,
+  bar 3.5 ns), SCAN_CLK in shift 2.813 to 3.317 ns (skew 0.504 ns, bar 0.6 ns), CLK_CORE skew 0.450 ns, CLK_SMP
+  0.408 ns, SCLK 0.397 ns at slow; at fast 0.302, 0.213, 0.207 and 0.314 ns; flat setup +0.130 ns, flat hold
+  +0.012 ns. Two pulses PASS (3 captures per controller at slow and fast, 900 s). ``checks/ir_total.py`` PASS: VDD 0.20%,
+  VSS 0.20% (bar 3%), on sign-off's ``ir`` of this run.
+- Exit criteria, as the record reads them: 1 is not met (the die's ``levels``, ``drc`` and ``lvs``), 2 is met, 3 is met.
+  ``signoff run --release`` was not run: the run makes no release.
+- The die's final DEF holds 98 feed buffers (clkfeed_*) from the clock-tree stage.
+- Picture: runs/pictures/run_83b1ee6_bateleur_dcr_final.png, drawn by the run. runs/pictures/bateleur_dcr_final.png
+  stays release 1.2's.
+- After the run, ``signoff run signoff/bateleur_dcr.toml`` was started again by hand on the same build, with the
+  bank's sign-off complete and an ``--out`` of its own (build/signoff_rerun/bateleur_dcr), at 09:27 UTC; it had not ended when this record was written.
+
+``make signoff`` exits non-zero (wall time 10,501 s). Its record is runs/release.rst. runs/signoff.csv is not
+renewed from it (its die figures came from the failed sign-off run; the die's power read 11.64 mW against 32.35 mW
+in the run of 706db14).
+
+Full run of 706db14 (both levels signed off; exit criterion 3 not met)
+======================================================================
+
+``make signoff`` in a clean clone of commit 706db14, THREADS=12, from 05:06:18 UTC on 2026-12-28. Its build/ held
+copies of the full run of 97828b7's bank and die stages; 706db14 changes the die's clock-tree stage
+(flow/die/cts.tcl, flow/die/cts_tree.tcl), so make ran the die from the clock-tree stage on, and nothing of the bank.
+A trial of the clock-tree stage (runs/closure.rst), a CI run of 706db14 (THREADS=3; passed, every step) and from
+06:49 the full run of 83b1ee6 shared the machine.
+
+- ``dft_bank``: ``make bank-base-check`` PASS (release 1.1's checksums); ``signoff run --record``: SIGNOFF PASS,
+  27 checks (1,096 s).
+- ``bateleur_dcr``, flow stages (slow, func): clock-tree stage setup +0.247 ns; 63 gates fed in two rounds, latest
+  register before balancing 3.442 ns; clock report 3.011 to 3.491 ns for CLK_CORE, 2.909 to 3.405 ns for SCLK,
+  SCAN_CLK in shift 3.220 to 3.795 ns. After global routing and its repair -0.514 ns (u_pair_ctl.unmatched_tgt[0]
+  to the enable of clock gate _38770_, through a net of 0.36 pF from (825, 915) um to (837, 1,848) um; total
+  negative slack -0.6 ns). Detailed routing: 0 violations, 2,635 mm of wire. Routed setup +0.117 ns, hold
+  -0.074 ns.
+- The ECO planned the clock trim (3 gates moved, 40 delay cells), 2 local clock buffers, 5 cells upsized for setup,
+  150 delay cells for hold, 77 for shift, 16 cells upsized and 15 buffers for slew and capacitance, and 2 buffers
+  for antenna faults; flow/eco_apply.tcl made it (19 cells resized, 289 inserted, 1,180 nets touched, 12 of them
+  beyond 100 um in the global route, at most 301 um). After its routing: setup +0.160 ns, hold -0.050 ns; kept.
+  The retrim in shift read the SCLK tree 0.284 ns over its ceiling and found no shorter cell in the A1 chain.
+- The die's final database (flow reports): setup +0.177 ns in func and capture, +0.332 ns in shift; hold +0.024,
+  +0.012 and +0.024 ns at fast. Clock insertion at slow: CLK_CORE 2.959 to 3.409 ns, CLK_SMP 2.566 to 2.974 ns,
+  SCLK 2.993 to 3.387 ns; SCAN_CLK in shift 2.813 to 3.487 ns (0.673 ns: over 0.6 ns). runs/closure.rst, section
+  Release 1.3: the SCLK tree in shift, gives the cause; commit a7f9816 mends it.
+- The die's sign-off (``signoff run --record``, 4,016 s; at the lowest priority from 07:50 UTC, when the full run
+  of 83b1ee6 reached its sign-off): SIGNOFF PASS, 29 checks; clock-pin slew at typical 132.94 ps at most (bar
+  150 ps). Not applicable: lock, frozen, rebuilt, faults and record.
+- Own checks: hand-off read-back PASS (25 views), utilization 53.38%, keep-out, pad order (49 of 49), floorplan
+  targets (7 of 7), scan flush (die 8 chains of 860 to 867, bank 3 of 617 to 619), two pulses and IR total (VDD
+  0.34%, VSS 0.29%) pass. ``checks/clock_flat.py`` FAIL: worst insertion 3.487 ns (bar 3.5 ns), skew in shift at
+  slow 0.674 ns (u_pair_sync_tgt.hold_ovr_cnt_q[9] at 2.813 ns, u_spi.read_shift[15] at 3.487 ns; bar 0.6 ns);
+  flat setup +0.132 ns, flat hold +0.012 ns.
+- ``make signoff`` exits non-zero (wall time 12,990 s). Its record is not kept in runs/: the full run of 83b1ee6
+  replaces it.
 
 Full run of 97828b7 (release 1.3's layout; exit criteria 1 and 3 not met)
 =========================================================================
