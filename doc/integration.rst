@@ -94,7 +94,7 @@ The floorplan reserves it with a hard placement blockage and obstructions on Met
 * ``SUPPLY`` comment lines for the die's supply shapes nearest to each edge of the square, per net and layer, up to 100 um away: net, layer, ring, strap or rail, edge, gap, width and rectangle in die coordinates.
 
 ``checks/keepout.py`` fails while the abstract and the die disagree on size, position, obstructed layers or supply shapes.
-On the 1,896 um core of release 1.3's RTL the square is 379.105 um, from (1,868.74, 1,866.22) to (2,247.84, 2,245.32) um in die coordinates. In the final database of the full run of 83b1ee6 it holds no cell, no signal shape and no grid shape (``checks/keepout.py``).
+On the 1,896 um core of release 1.3's RTL the square is 379.105 um, from (1,868.74, 1,866.22) to (2,247.84, 2,245.32) um in die coordinates. In the final database of the full run of 6d4c057 (release 1.3) it holds no cell, no signal shape and no grid shape (``checks/keepout.py``).
 The supply shapes beside it (core ring, straps and rails by edge, with layer, width, net and distance) are listed in ``doc/keepout.lef``, which ``flow/keepout_lef.py`` wrote from a placed database of the same floorplan; ``checks/keepout.py --abstract`` passes with it on that run's final database.
 
 The bank's outline lies 12 um below the square; its supply pins are the bank's own and are not listed.
@@ -257,7 +257,7 @@ Release 1.3 hand-off
 --------------------
 
 Release 1.3 mends four faults of release 1.2 (specification, sections Capture, Centroid timer, Combiner, Snapshot and Resets).
-It is built from its RTL through every stage, so every layer of the die is new. Its die is not yet signed off in one run (README, section State); what follows holds for its RTL.
+It is built from its RTL through every stage, so every layer of the die is new. It is the full run of 6d4c057, signed off at both levels (README, section State).
 
 What changes for the host:
 

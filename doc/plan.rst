@@ -676,7 +676,7 @@ Such a stage can go metastable in capture, and one whole shift cycle must pass b
 The MISO register, clocked through ``clk_inv``, is the last element of a chain, so no rising-edge register follows it in shift.
 In RTL, SCAN_OUT and the bank's ``scan_out`` are tied to 0 and the flow replaces the ties.
 
-Lengths of releases 1.1 and 1.2 are the flip-flops that ``checks/scan_flush.py`` traces on the sign-off netlists of their full runs.
+Lengths of releases 1.1, 1.2 and 1.3 are the flip-flops that ``checks/scan_flush.py`` traces on the sign-off netlists of their full runs.
 Release 1.2 added IRQ_EN[3] to chain 3 by metal (section Release 1.2: a metal-only ECO); release 1.3's RTL is stitched anew by the flow.
 
 .. list-table::
@@ -686,7 +686,7 @@ Release 1.2 added IRQ_EN[3] to chain 3 by metal (section Release 1.2: a metal-on
    * - chains
      - release 1.1 (df3bbd7)
      - release 1.2 (8c0c0d4)
-     - full run of 97828b7 (release 1.3's layout; not signed off)
+     - release 1.3 (6d4c057)
    * - lengths of chains 0 to 7
      - 863 each but chain 7, 856
      - 863 each but chain 3, 864 (IRQ_EN[3] is flip-flop 480), and chain 7, 856
